@@ -1,0 +1,26 @@
+// Two-port register file wrapper
+
+module mda_rf_64x64 (
+  input  logic clk,
+  input  logic read_enable,
+  input  logic [5:0] read_address,
+  output logic [63:0] read_data,
+  input  logic write_enable,
+  input  logic [5:0] write_address,
+  input  logic [63:0] write_data
+);
+
+  // A read and a write of one address on the same edge return the old contents.
+  fakeregfile_64x64 u_macro (
+    .rdata_out(read_data),
+    .wdata_in(write_data),
+    .raddr_in(read_address),
+    .waddr_in(write_address),
+    .wmask_in({64{1'b1}}),
+    .rclk(clk),
+    .wclk(clk),
+    .ren_in(read_enable),
+    .wen_in(write_enable)
+  );
+
+endmodule
