@@ -17,8 +17,8 @@ Port           Dir     Description
 ``axi_clk``    in      AXI4-Lite clock, 2.0 ns, divided by 2 from ``clk`` outside the
                        block. Its rising edges coincide with every other rising edge of
                        ``clk``.
-``rst_n``      in      Core reset, active low, asynchronous to nothing (sampled by
-                       ``clk``).
+``rst_n``      in      Core reset, active low. It may change at any time and is
+                       sampled by ``clk``.
 ``axi_rst_n``  in      AXI4-Lite reset, active low, sampled by ``axi_clk``.
 =============  ======  ================================================================
 
@@ -42,13 +42,16 @@ both                   The union of the two.
 
 Minimum reset lengths, in cycles of the reset's own clock:
 
-=============  ========  =======================================================================
-Reset          Minimum   Derivation
-=============  ========  =======================================================================
-``rst_n``      4 clk     2 synchronizer edges, 1 edge at which every register is cleared, and
-                         1 edge of margin for the ready registers that lead the logic.
-``axi_rst_n``  4 axi_clk 2 synchronizer edges, 1 clearing edge, 1 margin edge.
-=============  ========  =======================================================================
+=============  ==========  =====================================================================
+Reset          Minimum     Derivation
+=============  ==========  =====================================================================
+``rst_n``      4 clk       1 cycle that an asynchronous assertion can lose in the synchronizer,
+                           2 cycles so that the spine and the slices (one register later) are
+                           in reset together on one edge and the ``axi_clk`` domain samples
+                           the core reset, and 1 cycle of margin.
+``axi_rst_n``  4 axi_clk   1 cycle that an asynchronous assertion can lose, 1 clearing edge,
+                           and 2 cycles of margin.
+=============  ==========  =====================================================================
 
 After a release, the first transfer is accepted no earlier than the fourth
 edge of the reset's clock after the release is sampled; a master that presents
@@ -84,8 +87,8 @@ Signal                     Width  Dir    Description
                                          ``length`` are 0.
 ``host_out_tag``           8      out
 ``host_out_offset``        24     out    Host address space of the command.
-``host_out_length``        6      out    0 to 32, a multiple of 8 (0 only with ``error``
-                                         and ``last``).
+``host_out_length``        6      out    0 to 32, a multiple of 8 (0 only with
+                                         ``error``).
 ``host_out_kind``          1      out    As ``host_in_kind``.
 ``host_out_last``          1      out    Final beat of the command.
 ``host_out_error``         1      out    The command broke a rule of this document;
@@ -149,15 +152,19 @@ Write commands (host to buffer)
 
 The buffer manager's memories have 64-bit words and no write mask. Every
 ``buf_out`` beat therefore carries whole, 8-byte aligned words of one kind at
-consecutive addresses (offset and length multiples of 8, length 8 to 32), and
-every word of the command's data and metadata leaves exactly once.
+consecutive addresses (offset and length multiples of 8, length 8 to 32, or 0
+for an empty beat with ``error``), and every word of the command's data and
+metadata leaves exactly once.
 
 The host may send a command in several pieces (descriptors), each an in-order
 run of beats, in any order of pieces. A boundary between two pieces that falls
 inside a word (at an offset that is 4 mod 8) leaves a dword that waits for
 the other piece. The host keeps at most three such boundaries of one command
-unjoined at a time. A dword that would be a fourth is discarded and the beat
-that carried it leaves with ``error``. A dword still waiting when the
+unjoined at a time. Boundaries are counted dword by dword in address order.
+The last dword of a run that ends inside a word counts only when the next
+beat of the command does not continue the run, and it is counted before that
+beat's own dwords. A dword that would be a fourth is discarded, and the beat
+in which it is counted leaves with ``error``. A dword still waiting when the
 command's ``last`` beat has been converted is discarded, and the command's
 final ``buf_out`` beat carries ``error``.
 
@@ -191,7 +198,8 @@ Beats of one command leave in the order of their bytes' arrival. Beats of
 different commands may interleave in any order. A ``*_out`` beat carries
 adjacent words of one command and one kind. ``last`` is set on exactly one
 beat of each command, the final one, which may be an empty beat (length 0)
-with ``error``.
+with ``error``. A beat with ``error`` is never merged with another, and it is
+empty when the input that caused it formed no word.
 
 Errors
 ~~~~~~
@@ -202,8 +210,9 @@ Case                                          Outcome
 Namespace entry not VALID when the command     Every beat of the command is accepted and
 opens                                          discarded. The ``last`` beat is answered by one
                                                empty output beat with ``error`` and ``last``.
-A fourth unjoined boundary                     The dword is discarded; its beat leaves with
-                                               ``error``.
+A fourth unjoined boundary                     The dword is discarded; the beat in which it is
+                                               counted leaves with ``error``, empty if it
+                                               formed no word.
 Dwords still waiting after ``last``            Discarded; the final beat carries ``error``.
 Broken read metadata order                     The command is discarded from that beat on; its
                                                ``last`` is answered by an empty beat with
@@ -250,8 +259,9 @@ Latency
 
 A word's latency is the number of ``clk`` edges from the edge that captures
 the input beat holding the last byte that the word needs to the edge at which
-the output beat that carries it is taken, with no backpressure and no other
-command in its slice. It is at most 13 and the same for every slice.
+the output beat that carries it is taken, with no backpressure, no other
+command in its slice and no piece boundary inside a word in the beats ahead
+of it. It is at most 13 and the same for every slice.
 
 AXI4-Lite slave
 ---------------

@@ -1,0 +1,180 @@
+Matheson-MDA design review
+==========================
+
+The plan was reviewed twice before RTL by reviewers who had no part in it
+and worked concrete cases through it by hand. The tables give each fault
+that held, the fix in the plan and the test or run that covers it.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 36 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - serious
+     - A write command and a read command alternate in one slice. Every cycle
+       one beat reads the single-port banks at S1 while the beat three behind
+       writes them at S4, so the slice runs at half rate, and a join needed a
+       third access.
+     - The residue (at most one dword per run) lives in the two-port tracker.
+       The edge store keeps only held pieces and staged metadata, with one
+       read and one write per beat, a posted-write buffer per bank and
+       ``in_hold``.
+     - bench run workload with misaligned and out-of-order commands, bench
+       case bank_conflict, assertion of one access per bank and cycle with
+       covers of the posted write and ``in_hold``
+   * - R2
+     - serious
+     - Beats of one command one, two or three apart read a tracker entry that
+       the older beat has not yet written. A0 B0 A1 B1 reopens command A, and
+       A x x A misses every planned source.
+     - S3 takes the entry from S4, S5 or the write-history register, youngest
+       first. The wrapper returns the old entry on a same-edge read and write.
+     - model tracker_pipeline, bench cases AA, AxA, AxxA and AxxxA, an
+       assertion and a cover per bypass source
+   * - R3
+     - serious
+     - Three interleaved commands in one slice each cross a sector end, and a
+       beat completes up to three words. A two-word deferral queue overflows
+       and deferred words break the fixed latency.
+     - The egress carries four whole words per cycle with separate data and
+       metadata offsets, so nothing is deferred.
+     - bench run three_commands, assertion that every beat fits the egress
+       with a cover of the largest beat
+   * - R4
+     - serious
+     - A 512 + 8 read whose buffer sends all data first and all metadata after
+       needs a held piece for every odd sector, and a stall deadlocks the
+       single ``buf_in`` stream.
+     - Each metadata line comes right after the data beat that ends the first
+       sector it serves, and the rest of the line is staged in one edge
+       entry.
+     - bench run formats (reads in 512 + 8, 512 + 16, 512 + 64, 4096 + 8 and
+       4096 + 64), bench run read_order for the error
+   * - R5
+     - serious
+     - A single write and a single read reach half the line rate, and 256-byte
+       interleaving reached 56% even with 64-entry queues.
+     - The traffic contract asks for beat-level interleaving over at least
+       eight commands per direction, and the bar applies to that. Queue depths
+       come from their loops.
+     - bench run workload (``FIGURE bytes_per_ns``), bench run runs256
+       recorded without a bar
+   * - R6
+     - serious
+     - A 64 KiB write starting 4 bytes into a page has every page boundary
+       inside a word. Pages P1 P3 P5 P7 P0 need a fifth slot, a stall
+       deadlocks and any other choice breaks the word rule.
+     - At most three unjoined boundaries per command. A fourth dword is
+       discarded and its beat leaves with ``error``, counted in the CSR.
+     - bench run pieces (four out-of-order boundaries), model edge_store,
+       cover of the discard
+   * - R7
+     - serious
+     - A ready register with synchronous reset still shows 1 on the first
+       reset edge, so a beat is taken while the skid is cleared.
+       ``axi_awready`` fails the same way and the master waits for BVALID.
+     - Resets are synchronized on assertion and release, and ready falls one
+       edge before the logic behind it and rises one edge after.
+     - bench run resets (each alone in mid-traffic, both together, at the
+       minimum length, from a random start, an access in the first cycle
+       after release), assertion that no handshake completes in reset
+   * - R8
+     - serious
+     - An AXI reset alone clears the format table while the streams keep
+       accepting, so new commands take an invalid format.
+     - The table belongs to the core domain and only ``rst_n`` clears it. AXI
+       accepts nothing while either reset is asserted.
+     - bench run resets, AXI reset alone with table and traffic checked
+   * - R9
+     - serious
+     - Four 16.72 × 42 um banks in one column need a slice about 172 um tall,
+       but the estimated cells at 48% and 1:2 give about 75 × 150 um.
+     - Two columns of two, back to back, with no macro pin facing a macro's
+       back. A single column only if the first synthesis needs it.
+     - floorplan check in CI (utilization, aspect, macro orientation, pin
+       sides)
+   * - R10
+     - serious
+     - Queue, skid and credit storage makes the spine about twice the
+       estimate.
+     - Queues are sized from their loops and the sizes are corrected at the
+       first synthesis.
+     - first synthesis cell counts in runs/ and in the plan
+   * - R11
+     - serious
+     - Counted from a beat's first byte, words that wait for the next beat
+       launch at edge 13 or 14.
+     - Latency counts from the capture of the last byte a word needs. Aligned
+       traffic never waits, and the worst launch is edge 12.
+     - bench run latency per slice and direction in every format
+       (``FIGURE latency_cycles`` at most 13, ``latency_spread_cycles`` 0)
+   * - R12
+     - minor
+     - The macros' own energy at full rate is above the specified power, and
+       point-fed top grids read 1.3% to 2.7%, so a 2.0/1.0 split starves the
+       top.
+     - IR drop split 2.5% at the top and 0.5% in the slice.
+     - sign-off IR check at both levels, top fed at its real feed points
+   * - R13
+     - minor
+     - With R0 and MY only, a pin d from mid-edge lies 92 − d um from the hub
+       on the south copies and 92 + d um on the north, about 500 ps apart at
+       the far pins.
+     - The north pair is placed MX and R180, with the slice pins at the
+       hub-side corner.
+     - flat timing run across both levels, bus plan check on the routed top
+   * - R14
+     - minor
+     - W = 12 splits a 32-byte beat 12 + 12 + 8 (42.7 bytes/ns against a
+       scaled 48), and W = 20 splits it 20 + 12 with no gain.
+     - The throughput bar is restated for the W chosen at the first
+       synthesis.
+     - first synthesis at the chosen W, bench run workload
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 35 20
+
+   * - Case
+     - Failing case
+     - Outcome in the design
+     - Covered by
+   * - S1
+     - The partial first and last words of a command would all have to leave
+       with ``last``.
+     - Does not arise. Offsets count from the command's start and every
+       command covers whole sectors, so its first and last words are whole. A
+       dword still waiting at ``last`` is discarded and the final beat carries
+       ``error``.
+     - bench run pieces (a piece missing at ``last``), model edge_store
+   * - S2
+     - Beat A holds dwords 20 to 23 at S4 while beat B, the short piece 16 to
+       19 right behind it, reads the edge store at S1 before A's write lands,
+       so the join reads stale data.
+     - Edge-store writes and slot releases are forwarded to S3 from S4, S5
+       and the write-history register as for the tracker, and from the posted
+       writes, whose snapshot is taken with the read at S1.
+     - model tracker_pipeline, bench case join_after_hold and bench case
+       posted_drain_before_join
+   * - S3
+     - Line rate with 256-byte runs of one command, as PCIe payloads come.
+     - Queues of 16 entries per slice and direction absorb one run while the
+       slice drains it.
+     - bench run workload and bench run runs256, both measured
+   * - S4
+     - A command whose namespace entry is invalid when it opens.
+     - Every beat is accepted and discarded up to ``last``, which is answered
+       by one empty output beat with ``error`` and ``last``, and counted. The
+       same holds in both directions.
+     - bench run invalid_namespace, write and read

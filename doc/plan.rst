@@ -1,0 +1,612 @@
+Matheson-MDA plan
+=================
+
+Matheson-MDA is the metadata and interleaved-format aligner in the host
+transfer path of the SSD controller. It sits between the PCIe transaction
+layer to the south and the buffer manager to the north, and converts every
+command between the host's sector format and the buffer manager's separate
+data and metadata buffers, in both directions at the line rate of a Gen6 x4
+link. It is built on ASAP7 with a 1.0 GHz core clock. Four identical hardened
+slices do the conversion. A central spine receives the four 256-bit streams,
+steers each beat to the slice that owns its command and packs the slices'
+words back into 256-bit beats.
+
+The ports and registers are specified in the Matheson-MDA interface
+specification. This plan is the specification of the design behind them. It
+takes its targets from the Matheson-MDA requirements, and the faults found in
+review are listed in the Matheson-MDA design review.
+
+Function
+--------
+
+A command is identified by its 8-bit tag and moves in one direction. A write
+command enters on ``host_in`` and leaves on ``buf_out``, and a read command
+enters on ``buf_in`` and leaves on ``host_out``. Tag bits [1:0] select the
+slice, and bits [7:2] are the local tag inside it. Offsets count from the
+start of the command on each side, and every command covers whole sectors, so
+the first and last words of its data and metadata are always whole.
+
+Formats
+~~~~~~~
+
+The namespace format table gives each command its layout, sector size S and
+metadata size M when the command opens. In extended-LBA layout the host
+interleaves each sector with its metadata in units of U = S + M bytes. Every
+S, M and U is a multiple of 8, so each 8-byte unit of a host stream is wholly
+data or wholly metadata, and a word never mixes the two kinds.
+
+=============  =====  ====  =====  ===================================  ================================================
+Layout         S      M     U      Write (host to buffer)               Read (buffer to host)
+=============  =====  ====  =====  ===================================  ================================================
+separate       any    any   n/a    kind and offset pass through         kind and offset pass through
+extended-LBA   512    0     512    identity mapping, kind 0             identity mapping
+extended-LBA   512    8     520    each host word goes to data or       one line serves 4 sectors, 3 words staged
+                                   metadata at its mapped address
+extended-LBA   512    16    528    as above                             one line serves 2 sectors, 2 words staged
+extended-LBA   512    64    576    as above                             two lines per sector, nothing staged
+extended-LBA   4096   0     4096   identity mapping, kind 0             identity mapping
+extended-LBA   4096   8     4104   as 512 + 8                           as 512 + 8
+extended-LBA   4096   16    4112   as 512 + 16                          as 512 + 16
+extended-LBA   4096   64    4160   as 512 + 64                          as 512 + 64
+=============  =====  ====  =====  ===================================  ================================================
+
+A host byte at offset *o*, with *k* = ⌊*o*/U⌋ and *r* = *o* mod U, is data
+byte *k*·S + *r* when *r* < S and metadata byte *k*·M + *r* − S otherwise. The
+slice applies this mapping per word, so one egress beat can carry data words
+and metadata words, each kind with its own offset.
+
+The word rule
+~~~~~~~~~~~~~
+
+The buffer manager's memories have 64-bit words and no write mask. Every word
+of a command's data and metadata buffer is therefore written exactly once and
+whole. Both sides move dwords, so an in-order run of beats leaves at most one
+dword waiting for the other half of its word. That dword is the residue, and
+it lives in the command's tracker entry.
+
+Write direction
+~~~~~~~~~~~~~~~
+
+The host may deliver a write command in pieces that arrive in any order. A
+boundary between pieces at an offset of 4 mod 8 leaves a dword that must wait
+for its partner. The slice converts each slice beat (dwords at host dword
+addresses *a* to *b*) in address order:
+
+1. If a residue is waiting and the beat does not continue its run (*a* is not
+   the next dword, or the kind differs), the residue becomes a boundary and
+   moves to a held slot.
+2. A leading dword at an odd address joins the residue when the beat
+   continues the run, or else a held dword at *a* − 1. Without a partner it
+   is held.
+3. Pairs in between form words directly.
+4. A trailing dword at an even address joins a held dword at *b* + 1, or
+   else becomes the new residue.
+5. On ``last``, any dword still waiting is discarded and the beat carries
+   ``error``. The entry closes.
+
+A held dword marks a boundary between pieces. The residue does not, as long
+as the next beat may still continue its run, so a command can have three held
+dwords and a residue at once, and the three slots and the tracker hold them.
+A boundary that would be the fourth is discarded, and the beat in which it is
+counted leaves with ``error``. When the fourth is a residue, that beat is the
+one that ends its run. Slots are taken after the beat's joins, so a slot that the beat frees
+can take the beat's own hold.
+
+Read direction
+~~~~~~~~~~~~~~
+
+The buffer manager sends a read command's data in order and in whole words,
+and each 32-byte metadata line right after the data beat that ends the first
+sector whose metadata the line holds. The slice sends that sector's metadata
+words on at once, after its data, and stages the rest of the line in the edge
+store. A data beat that ends a later sector of the line carries that sector's
+staged words with it. With M = 16 such a beat carries two data words and two
+metadata words, which is the most any slice beat produces. With M = 64 both
+lines of a sector pass at once and nothing is staged.
+
+Traffic contract
+~~~~~~~~~~~~~~~~
+
+You get the full rate only when the senders keep the contract below. Outside
+it the design still converts correctly, only slower, except where the
+interface specification asks for ``error``.
+
+=====================================  ==============================================================
+Contract                               Rule
+=====================================  ==============================================================
+Interleaving                           Consecutive 32-byte beats go to different slices, with at least
+                                       eight open commands per direction, or runs of up to 256 bytes
+                                       of one command followed by other slices' commands.
+Read metadata order                    Each metadata line follows the data beat that ends the first
+                                       sector it serves. Any other order discards the command.
+Unjoined boundaries                    At most three boundaries inside words per command at a time.
+Offsets                                Counted from the command's start on each side.
+=====================================  ==============================================================
+
+Slice
+-----
+
+Each slice takes one 16-byte beat per cycle and holds a residue tracker, the
+split and pack funnels, an edge store and the egress register.
+
+Pipeline
+~~~~~~~~
+
+=====  =========  ====================================================================
+Stage  Edge       Work
+=====  =========  ====================================================================
+S1     4          Beat registered from the ingress skid. Tracker read by local tag.
+                  Edge store read when needed, with a snapshot of matching posted
+                  writes.
+S2     5          Macro outputs valid 218 ps after the edge, registered at the S2/S3
+                  edge.
+S3     6          Bypass of tracker entry and held slots, funnel over a 32-byte window,
+                  next state.
+S4     7          Words formed. Tracker write presented and sampled at the S4/S5 edge.
+                  Edge store written, or the write posted.
+S5     8          ``out_*`` registered at the slice pins.
+=====  =========  ====================================================================
+
+The pipeline never stops. A beat that cannot enter S1 waits in the ingress
+skid, and every later stage moves on each edge.
+
+Tracker bypass
+~~~~~~~~~~~~~~
+
+A beat at S1 samples the tracker at the S1/S2 edge. An older beat of the same
+command writes its new state at its own S4/S5 edge, so beats one, two and
+three behind read a stale entry. S3 takes the newest entry, youngest first:
+
+==========  ===============================  ===========================================
+Distance    Source at S3                     Reason
+==========  ===============================  ===========================================
+1           S4 register                      The write is still one edge away.
+2           S5 register                      Written on the edge after the read.
+3           write-history register           Written on the same edge as the read. The
+                                             ``mda_rf_64x64`` wrapper returns the old
+                                             entry in that case.
+4 or more   macro data                       Written before the read.
+==========  ===============================  ===========================================
+
+The write-history register is a copy of S5 taken one edge later, so at S3 it
+holds exactly the value written on the edge at which that beat's read was
+sampled. A bubble only lengthens the distance, and a beat two slots behind
+with a bubble in between still finds its source in the table. The loop from
+S3 through the S4 register back into the S3 select is the single-cycle
+residue bypass that the requirements name as a risk. It carries 64 bits
+through a four-input select, the funnel and the next-state logic.
+
+Entries are invalidated by a 64-bit vector of flops that reset clears, not by
+clearing the macro. A read of an entry whose flop says closed is treated as
+closed.
+
+Edge store
+~~~~~~~~~~
+
+The edge store has four single-port banks (``mda_ram_256x64``) without write
+mask, 256 entries of 64 bits each, addressed by {local tag, slot}. Aligned
+traffic never touches it.
+
+==============  ======  ==============  ===================================================
+Use             Banks   Address         Contents
+==============  ======  ==============  ===================================================
+held piece      0 to 2  {tag, 2'b00}    {kind, host dword address[21:0], dword[31:0]}, valid
+                                        bit in the tracker
+staged line     0 to 3  {tag, 2'b01}    metadata word *w* of the staged line in bank *w*
+==============  ======  ==============  ===================================================
+
+A write beat reads banks 0 to 2 at S1 only when its first dword is a high half
+or its last dword is a low half. A read data beat reads the staged words that
+its sector end needs. A beat writes at S4, at most one word per bank and at
+most two banks.
+
+Each bank serves one access per edge. A write that meets a read of its bank
+on the same edge goes into that bank's posted-write buffer (two entries),
+which drains in order on the next edge on which the bank is not read. A read
+takes, with the array data, a snapshot of the youngest posted write of its
+tag, on the same edge. A bank that is read cannot drain on that edge, so the
+snapshot and the array data agree. The snapshot must be taken at S1 and not
+looked up at S3, because a posted write can drain into the array after the
+read and before S3 (see Models).
+
+S3 then takes each held slot youngest first, from the S4 register, the S5
+register, the write-history register, the posted snapshot and finally the
+array data. These are the same distances as for the tracker, and both bypasses
+use the same stage registers.
+
+A beat that reads the store enters S1 only if no bank's posted-write buffer
+will hold two entries after the current edge. Otherwise it waits in the
+ingress skid, and the bank drains because the hold-back leaves it unread.
+``in_hold`` is a register that is high while the ingress skid holds a beat.
+While ``in_hold`` is high in cycle *t* the hub drives no ``in_valid`` in cycle
+*t* + 1, so the two skid entries take the beats already issued. The pipeline
+model shows that no posted write is lost, the skid never overflows and a beat
+is held back at most four cycles.
+
+Egress
+~~~~~~
+
+A slice beat can produce up to four words: two data words and two staged
+metadata words in a 512 + 16 or 4096 + 16 read, or three words for a write
+(a held dword joined at each end of a 16-byte beat). The egress carries four
+64-bit word slots with separate data and metadata offsets, so nothing is ever
+deferred and the slice latency stays fixed.
+
+Entry layouts
+~~~~~~~~~~~~~
+
+Every entry fits one 64-bit word.
+
+=========================  ====  ============================================================
+Tracker field (write)      Bits  Meaning
+=========================  ====  ============================================================
+state                      2     00 closed, 01 open write, 10 open read, 11 discard
+format                     4     layout, sector, meta
+exp_kind                   1     kind of the next expected dword
+exp_dword                  22    next expected host dword address, residue pending if odd
+residue                    32    the waiting dword
+held_valid                 3     held slots 0 to 2
+total                      64
+=========================  ====  ============================================================
+
+=========================  ====  ============================================================
+Tracker field (read)       Bits  Meaning
+=========================  ====  ============================================================
+state                      2     as above
+format                     4     as above
+next data word             21    buffer word address of the next data word
+next metadata word         21    buffer word address of the next metadata word
+line_due                   1     a metadata line must come before the next data beat
+staged_valid               4     words of the staged line still held
+spare                      11
+total                      64
+=========================  ====  ============================================================
+
+Offsets are 24-bit byte addresses, so a dword address needs 22 bits and a word
+address 21. A held piece needs 1 + 22 + 32 = 55 bits of its 64-bit edge entry,
+and a staged metadata word uses all 64.
+
+Spine
+-----
+
+The south port captures ``host_in`` at the pins into a two-entry skid and
+registers ``host_out`` there. The north port does the same for the buffer
+streams. Every ``*_ready`` output comes from a register at its pin. The hub
+splits each 32-byte input beat into slice beats (bytes 0 to 15, then 16 to 31
+at offset + 16), looks up the format and queues them by slice and direction.
+
+Queues
+~~~~~~
+
+Each of the eight queues (slice by direction) has 16 entries. A 256-byte run
+of one command is 8 input beats, which is 16 slice beats for one queue,
+arriving in 8 cycles. The slice takes at most one beat per cycle and shares it
+round-robin with its other queue, so with both directions busy the queue
+drains 4 beats in those 8 cycles and holds 12. The room check that releases
+beats from the pin skid is registered, and 2 input beats (4 slice beats) are
+already past it in the hub input and dispatch registers, so the queue needs
+12 + 4 = 16 entries. The pin skid covers the registered ready at the pin, and
+the slice's ingress skid covers ``in_hold``.
+
+Merger and credits
+~~~~~~~~~~~~~~~~~~
+
+The merger keeps a word queue of 16 words per slice and direction. A slice
+beat is issued only with credits for the most words that it can produce,
+three for a write beat and four for a read beat. Unused credits return when
+the beat reaches the merger input, and used ones when the word leaves the
+queue. A beat holds its credits for about 7 cycles and its words for one more,
+so a slice that issues half a beat per cycle in one direction (the line-rate
+pattern) keeps about 0.5 × (4 × 7 + 2) = 15 credits out. The packer holds a
+partial beat at most one cycle for the second half of the same input beat,
+so both halves leave in one output beat. Output beats carry adjacent words of
+one command and one kind. A beat with ``error`` is never merged with another
+beat, and it leaves empty when its slice beat formed no word.
+
+Latency and throughput
+----------------------
+
+Latency is counted in ``clk`` edges from the capture of the input beat that
+holds the last byte a word needs to the edge at which the output beat with
+that word is taken.
+
+==============================  ==========
+Step                            Edge
+==============================  ==========
+pin capture                     1
+hub input                       2
+dispatch register               3
+S1 to S5                        4 to 8
+merger input                    9
+packing                         10
+pin launch                      11
+second half of an input beat    12
+==============================  ==========
+
+The second half of an input beat enters S1 one edge after the first and the
+packer waits for it, so both halves are taken at edge 12, against the bound of
+13. Every slice has the same stages and the same distance to the hub, so the
+latency is the same for all four and the merger keeps the order in which
+beats entered the slices. The bound holds without contention. A beat held
+back at S1 for posted edge-store writes counts as contention, and that only
+happens when boundaries inside words follow one another in one slice.
+
+Each slice converts 16 bytes per cycle, so the four give 4 × 16 B × 1 GHz =
+64 bytes/ns, which is both directions of the link at 256 Gb/s each. The
+workload run must reach 98% of that, 0.98 × 64 = 62.7 bytes/ns, with the
+interleaved pattern of the traffic contract. A run with 256-byte runs per
+command is measured and recorded. One command alone is limited to 16
+bytes/ns.
+
+Clocks, resets and modes
+------------------------
+
+===========  =======  ======================================================
+Clock        Period   Use
+===========  =======  ======================================================
+``clk``      1.0 ns   everything but the AXI4-Lite slave
+``axi_clk``  2.0 ns   AXI4-Lite slave, divided by 2 from ``clk`` outside the
+                      block, its rising edges on every other ``clk`` edge
+===========  =======  ======================================================
+
+The two clocks are synchronous, and the SDC declares ``axi_clk`` as generated
+from ``clk``. Paths between them are timed, and no synchronizer sits between
+them. The format table and the error counters belong to the core domain. A
+table write takes effect on the ``clk`` edge that completes both the AW and
+the W handshake, so an AXI reset never leaves a write half done.
+
+Resets
+~~~~~~
+
+Each reset passes a two-flop synchronizer (``mda_reset_sync``) in its own
+domain, on assertion as well as release, and every other register resets
+synchronously. Clock-gate enables are forced on while the synchronized reset
+is low, so that the registers behind gates see the reset. Take edge E0 as the
+first ``clk`` edge that samples ``rst_n`` low and R0 as the first that samples
+it high again.
+
+=====================  ==========  =====================================================
+Event                  Edge        What happens
+=====================  ==========  =====================================================
+``*_in_ready`` low     after E1    cleared from the first synchronizer stage
+spine cleared          E2 on       the synchronized reset, one edge after ready
+slices cleared         E3 on       ``rst_n`` of each slice is one register later
+spine running          R2          first edge with the synchronized reset high
+slices running         R3
+``*_in_ready`` high    after R3    first transfer accepted at R4
+=====================  ==========  =====================================================
+
+=====================  ==============================================================
+Reset                  Behaviour
+=====================  ==============================================================
+``rst_n`` alone        Clears the spine, the format table, the error counters and the
+                       slices. Tracker entries are closed by their flops, and the
+                       macros keep their contents. Beats in flight are lost. The AXI4-Lite
+                       slave is held in reset by a register in the ``axi_clk`` domain that
+                       samples the synchronized core reset.
+``axi_rst_n`` alone    Clears only the slave's handshake state. A transfer in progress is
+                       dropped without response. The table, the counters and all traffic
+                       are untouched.
+both                   The union of the two. The releases can come in any order, and the
+                       slave accepts again only after both are released.
+=====================  ==============================================================
+
+The minimum lengths come from what each reset must clear. For ``rst_n``, one
+cycle can be lost when an asynchronous assertion meets the first synchronizer
+stage. The spine and the slices must then be in reset together on at least
+one edge, or the merger could take a slice output launched just before the
+slices were cleared, and since the slices follow the spine by one edge this
+takes two clean cycles. Two cycles also contain one ``axi_clk`` edge, at which
+the AXI domain samples the core reset. That makes three cycles, and the
+specification asks for 4 ``clk`` cycles to keep one in hand. For
+``axi_rst_n``, one lost cycle and one clearing edge give two, and the
+specification asks for 4 ``axi_clk`` cycles. Asserting both resets together
+changes neither minimum.
+
+Modes and scan
+~~~~~~~~~~~~~~
+
+========  ================================  ================
+Mode      Clocks                            scan_en, test_mode
+========  ================================  ================
+func      ``clk`` 1.0 ns, ``axi_clk`` 2 ns  0, 0
+shift     both at 10 ns                     1, 1
+========  ================================  ================
+
+In test mode the clock gates are forced open and the reset synchronizers
+take the pin directly. There are 24 chains at the top: 0 to 15 in the slices
+(slice *s* owns 4*s* to 4*s* + 3), 16 to 22 in the spine's ``clk`` domain and
+23 in the ``axi_clk`` domain. No chain mixes the two clocks. Chains are
+stitched by location after the first global placement.
+
+Floorplan
+---------
+
+=====  =============  ==============================================================
+Level  Module         Contents
+=====  =============  ==============================================================
+slice  ``mda_slice``  ingress skid, residue tracker, funnels, edge store, egress,
+                      5 macros
+top    ``mda_top``    south port, north port, hub (dispatcher and merger), CSR,
+                      reset synchronizers, 4 slices
+=====  =============  ==============================================================
+
+The slices sit in two mirrored pairs either side of a vertical spine, with
+the hub at the middle of the spine. Every slice has its pins on the
+spine-facing edge, grouped at the corner next to the hub, so every copy sees
+the same pin distances and one set of port budgets holds for all four.
+
+===========  ==========  ===========  ==========================
+Instance     Position    Orientation  Pin corner in the die
+===========  ==========  ===========  ==========================
+u_slice0     south-west  R0           east edge, north end
+u_slice1     north-west  MX           east edge, south end
+u_slice2     south-east  MY           west edge, north end
+u_slice3     north-east  R180         west edge, south end
+===========  ==========  ===========  ==========================
+
+Host, AXI4-Lite, clock, reset and test pins are spread along the south edge,
+and the buffer pins along the north edge. Their capture and launch registers
+sit in a strip of standard cells along each edge. The channel between the
+north and south slices of each pair is at most 10 um.
+
+Slice outline
+~~~~~~~~~~~~~
+
+The slice is a tall outline of about 1:2 at 48% utilization, macros counted.
+Its macros are four 16.72 × 42 um banks (2,809 um²) and the 8.36 × 28 um
+tracker (234 um²). With 22,000 cells at about 0.105 um² each, the placed area
+is 2,310 + 3,043 = 5,353 um², and at 48% the outline is about 75 × 150 um.
+
+A single column of the four banks is 4 × 42 um plus halos, so the slice would
+have to be about 172 um tall. At 1:2 and 48% that outline holds about
+4,000 um² of cells, nearly twice the estimate. The banks therefore stand in
+two columns of two, back to back. The macros block M1 to M4 and have their
+pins on one long edge, so the column nearer the outer edge is placed R0 with
+its pins facing a strip of logic along that edge, and the inner column is
+mirrored with its pins facing the funnels. No macro pin faces another
+macro's back. The tracker stands next to the slice pins. A single column is
+used only if the first synthesis gives more than about 4,000 um² of cells.
+
+The slice pins (about 500 signals) fill about 50 um of the spine-facing edge
+at every second M4 track.
+
+Routing and bus plan
+~~~~~~~~~~~~~~~~~~~~
+
+======  ====================  ============================================
+Level   Signal layers         Power
+======  ====================  ============================================
+slice   M1 to M5              slice grid on M1 to M5
+top     M1 to M7              M8 and M9
+======  ====================  ============================================
+
+About 1,200 bus bits run north-south between the edge strips and the hub.
+They do not fit the spine's own tracks, so each stream runs over the slice
+pair nearer its edge on M7 (vertical, 64 nm pitch), half its bits over each
+slice of the pair, and turns into the hub on M6 in the band between the
+north and south pairs. The host streams (about 600 bits) use under a third of
+the M7 tracks over the two south slices, and the buffer streams do the same
+over the north pair. The bus plan records for each bus its width, stations,
+layers and any feedthrough, and the routed top is checked against it.
+
+Power
+~~~~~
+
+The static IR-drop limit of 3% per rail is shared as 2.5% at the top and 0.5%
+in the slice, because the drops of the two levels add. The analysis counts
+1.5 mW per 256x64 macro and 1.0 mW per 64x64 macro. The top is fed at its real
+feed points on M8 and M9.
+
+Budgets and sizes
+-----------------
+
+Timing
+~~~~~~
+
+=========================  =================  ====================================
+Boundary                   Outside            Inside, after 30 ps uncertainty
+=========================  =================  ====================================
+host ports                 650 ps             1000 − 650 − 30 = 320 ps
+buffer ports               450 ps             1000 − 450 − 30 = 520 ps
+AXI4-Lite ports            800 ps, axi_clk    2000 − 800 − 30 = 1,170 ps
+slice ports, every copy    500 ps             1000 − 500 − 30 = 470 ps
+=========================  =================  ====================================
+
+With only 320 ps inside, every host bit is captured and launched by a
+register in the south strip, and the path to the hub has a full cycle. The
+slice split is the same for inputs and outputs, because every slice input
+comes from a hub register and every slice output goes to one. SLVT cells are
+at most 28% at each level.
+
+Sizes
+~~~~~
+
+=================================  ===============  ==========================================
+Item                               Estimate         Derivation
+=================================  ===============  ==========================================
+slice cells                        22,000           the requirements' estimate at W = 16
+slice outline                      75 × 150 um      see Slice outline
+dispatcher queues                  21,200 flops     8 queues × 16 entries × 166 bits
+merger word queues                 12,000 flops     8 queues × 16 words × 94 bits
+pin strips and hub registers       3,600 flops      skids, output, hub input, dispatch
+spine cells                        about 50,000     37,000 flops and their select logic
+=================================  ===============  ==========================================
+
+The spine estimate is above the sign-off configuration's figure of 30,000
+cells for the top level, which it may exceed by at most half (45,000). Queue
+entries that hold whole 32-byte input beats share their sideband and save
+about 2,400 flops. The first synthesis corrects these sizes and sets the
+slice width W (SLICE_BYTES, 12 to 20 bytes). A W of 12 splits a beat
+12 + 12 + 8 and one of 20 splits it 20 + 12, so the throughput bar is restated
+for the W chosen.
+
+The first synthesis gives the following counts.
+
+=========  =====  =====  ===========  ==========
+Level      Cells  Flops  SLVT share   Area (um²)
+=========  =====  =====  ===========  ==========
+slice      ..     ..     ..           ..
+spine      ..     ..     ..           ..
+=========  =====  =====  ===========  ==========
+
+Models
+------
+
+The edge store's hold-and-join protocol and the slice pipeline were
+model-checked in Murphi before their RTL, at the smallest sizes at which
+requests collide. ``make model`` runs both outside CI, each under five
+minutes, and ``make model-planted`` checks that each fails with a planted
+fault.
+
+======================  ======================================================  ===========  ======  ======
+Model                   Size                                                    States       Time    Result
+======================  ======================================================  ===========  ======  ======
+``edge_store.m``        one command of 4 words, beats of 1 to 4 dwords in any   6,389,939    30 s    pass
+                        order, 3 slots, skid, posted writes, egress
+``tracker_pipeline.m``  2 commands of 2 words in one slice, 4 piece orders,     25,653,836   200 s   pass
+                        bubbles, S1 to S5, skid and ``in_hold``
+======================  ======================================================  ===========  ======  ======
+
+The message model checks that each dword waits in at most one place and
+that the waiting dwords and the residue match a reference that applies the
+rule dword by dword in address order, that every word leaves once,
+whole and with the right two dwords, at the beat that carries its last dword,
+that ``error`` is set exactly when a fourth boundary or a dword left at
+``last`` requires it, and that every command ends. A message that a state
+does not expect (a beat after ``last``, a second write of a word, a hold into
+a taken slot, a lost posted write, a read of a slot never written) is an
+error. The pipeline model checks every beat at S3 against a reference
+updated at issue, for the tracker entry and every held slot, and then the
+words at S5, the skid, the posted writes and a bounded hold-back.
+
+With the planted faults both models fail. Without forwarding from the posted
+writes the message model reads a slot whose hold has not reached the array.
+Without the distance-2 bypass the pipeline model finds a beat that sees a
+stale tracker entry. Removing the S4 or the write-history source fails in the
+same way.
+
+The models found one fault in the first form of the design. When the posted
+writes are looked up at S3, as first planned, a join beat reads bank 0 at S1
+while the hold of its partner is still posted, the posted write drains into
+the array on the next edge, and at S3 neither the posted buffer nor the read
+data holds it. The snapshot is therefore taken at S1, and the trace is a
+bench case (a join right behind a posted hold, with the bank idle for one
+cycle in between).
+
+Writing the models also settled rules that the sections above state: the
+posted snapshot taken at S1, slots taken after the beat's joins, a run's
+trailing dword counted as a boundary only when the run ends, the hold-back
+at S1 for full posted-write buffers, and ``in_hold`` driven by the ingress
+skid. The times are on 15 threads of a loaded machine, and the pipeline model
+needs about 7 GB.
+
+The models leave out the read direction's staged metadata line, which uses
+the same forwarding paths as a held piece, the formats and funnels, the
+invalid-namespace and two-stream faults, resets, and the hub's queues and
+credits. The message model converts each beat in one step, so it checks the
+rules and leaves the timing to the pipeline model. The pipeline model uses
+four fixed piece orders of a 4-dword command instead of every order, because
+a free choice of pieces passed 195 million states without finishing and ran
+out of 48 GB. With 4 dwords a command has only two boundaries, so its
+fourth-boundary path is covered by the message model alone.
