@@ -1,0 +1,77 @@
+{
+  "top": "mda_slice",
+  "files": [
+    "rtl/mda_pkg.sv",
+    "rtl/lib/mda_clock_gate.sv",
+    "rtl/lib/mda_rf_64x64.sv",
+    "rtl/lib/mda_ram_256x64.sv",
+    "rtl/slice/mda_slice_divider.sv",
+    "rtl/slice/mda_slice_edge_store.sv",
+    "rtl/slice/mda_slice_egress.sv",
+    "rtl/slice/mda_slice_funnel.sv",
+    "rtl/slice/mda_slice_ingress.sv",
+    "rtl/slice/mda_slice_read_convert.sv",
+    "rtl/slice/mda_slice_tracker.sv",
+    "rtl/slice/mda_slice_write_convert.sv",
+    "rtl/mda_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/mda_model.py",
+  "platform": "asap7",
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  },
+  "bench": {
+    "top": "mda_tb",
+    "files": [
+      "rtl/lib/mda_reset_sync.sv",
+      "rtl/top/mda_beat_queue.sv",
+      "rtl/top/mda_csr.sv",
+      "rtl/top/mda_dispatcher.sv",
+      "rtl/top/mda_merge_queue.sv",
+      "rtl/top/mda_merger.sv",
+      "rtl/top/mda_north_port.sv",
+      "rtl/top/mda_reset_ctrl.sv",
+      "rtl/top/mda_run_extract.sv",
+      "rtl/top/mda_south_port.sv",
+      "rtl/top/mda_stream_capture.sv",
+      "rtl/top/mda_stream_launch.sv",
+      "rtl/mda_top.sv",
+      "tb/mda_tb_model.sv",
+      "tb/mda_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_slice0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "macros": [
+    "fakeram_256x64",
+    "fakeregfile_64x64"
+  ],
+  "flow": {
+    "config": "tools/tools.mk",
+    "sdc": [
+      "constraints/mda_slice.sdc"
+    ]
+  }
+}

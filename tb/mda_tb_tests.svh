@@ -1,0 +1,1019 @@
+// Matheson-MDA bench runs
+
+  function automatic logic [5:0] format_code(bit extended, int sector, int meta);
+    logic [1:0] meta_code;
+    case (meta)
+      0: meta_code = 0;
+      8: meta_code = 1;
+      16: meta_code = 2;
+      default: meta_code = 3;
+    endcase
+    return {meta_code, 1'b0, sector == 4096, extended, 1'b1};
+  endfunction
+
+  // both resets from time zero, whatever the start state
+  task automatic power_on();
+    wait_cycles(5);
+    monitor_on = 1;
+    wait_cycles(3);
+    release_core();
+    release_axi();
+    axi_idle();
+    wait_cycles(8);
+  endtask
+
+  function automatic void span_list(ref span_t spans[$], input int kind, input int cuts[$],
+                                    input int order[$]);
+    spans.delete();
+    foreach (order[i])
+      spans.push_back('{kind, cuts[order[i]], cuts[order[i] + 1]});
+  endfunction
+
+  // Workload: eight lanes per direction, each a stream of commands on slice lane % 4
+  function automatic void fill_workload(int direction, int total, int run);
+    logic [5:0] formats [8];
+    int sectors [8];
+    int pushed;
+    logic [7:0] tag;
+    formats[0] = format_code(1, 512, 64);
+    formats[1] = format_code(1, 512, 0);
+    formats[2] = format_code(1, 4096, 64);
+    formats[3] = format_code(0, 512, 8);
+    formats[4] = format_code(0, 512, 0);
+    formats[5] = format_code(0, 4096, 0);
+    formats[6] = format_code(1, 512, 8);
+    formats[7] = format_code(0, 512, 64);
+    sectors = '{4, 4, 1, 8, 4, 1, 4, 4};
+    for (int l = 0; l < 8; l++)
+      lane[l].delete();
+    pushed = 0;
+    while (pushed < total) begin
+      for (int l = 0; l < 8; l++) begin
+        if (lane[l].size() == 0) begin
+          beat_t beats [$];
+          tag = new_tag(direction, l % 4);
+          if (direction == 0)
+            beats = build_write(tag, nsid_of(formats[l]), formats[l], sectors[l], 0);
+          else
+            beats = build_read(tag, nsid_of(formats[l]), formats[l], sectors[l], 0);
+          foreach (beats[i])
+            lane[l].push_back(beats[i]);
+        end
+        for (int k = 0; k < run && lane[l].size() > 0; k++) begin
+          source_push(direction, lane[l].pop_front());
+          pushed++;
+        end
+      end
+    end
+    mix_lanes(direction, 8, run);
+  endfunction
+
+  task automatic measure(string figure, int run, int window);
+    int start_bytes;
+    int end_bytes;
+    int write_bytes;
+    int read_bytes;
+    int start_cycle;
+    real rate;
+    fill_workload(0, window + 500, run);
+    fill_workload(1, window + 500, run);
+    wait_cycles(200);
+    start_cycle = cycle;
+    start_bytes = bytes_in[0] + bytes_in[1];
+    write_bytes = bytes_in[0];
+    read_bytes = bytes_in[1];
+    $display("FIGURE %s_start_ns %0d", figure, int'($realtime));
+    wait_cycles(window);
+    end_bytes = bytes_in[0] + bytes_in[1];
+    $display("FIGURE %s_end_ns %0d", figure, int'($realtime));
+    if (source_size(0) == 0 || source_size(1) == 0)
+      fail($sformatf("%s: a stream ran dry inside the window", figure));
+    rate = real'(end_bytes - start_bytes) / (real'(cycle - start_cycle) * period_ns);
+    $display("  %s: %0d bytes in %0d cycles, host_in %0d, buf_in %0d", figure,
+             end_bytes - start_bytes, cycle - start_cycle, bytes_in[0] - write_bytes,
+             bytes_in[1] - read_bytes);
+    $display("FIGURE %s %0.2f", figure, rate);
+    drain(figure, 10000);
+  endtask
+
+  task automatic test_workload();
+    power_on();
+    program_formats();
+    $display("workload: beat-interleaved commands, eight per direction");
+    measure("bytes_per_ns", 1, 2000);
+    $display("workload: 256-byte runs per command");
+    measure("bytes_per_ns_256", 8, 1500);
+  endtask
+
+  // Latency: one command per slice and direction at a time
+  // Beats are paced at half the slice rate, so that a command never queues behind its own beats.
+  task automatic test_latency();
+    beat_t beats [$];
+    logic [5:0] format;
+    int sectors;
+    span_t spans [$];
+    power_on();
+    program_formats();
+    latency_on = 1;
+    for (int f = 0; f < 16; f++) begin
+      format = format_of(f);
+      sectors = format[2] ? 1 : 4;
+      for (int s = 0; s < 4; s++) begin
+        beats.delete();
+        beats = build_write(new_tag(0, s), f, format, sectors, 0, 0, 3);
+        send(0, beats);
+        beats.delete();
+        beats = build_read(new_tag(1, (s + 1) % 4), f, format, sectors, 0, 0, 3);
+        send(1, beats);
+        drain($sformatf("latency %s slice %0d", format_name(format), s), 4000);
+      end
+    end
+
+    latency_on = 0;
+    report_latency("latency");
+
+    // runs with a residue in every beat, held to the bound on their own
+    for (int d = 0; d < 2; d++)
+      for (int s = 0; s < 4; s++)
+        latency_worst[d][s] = -1;
+    latency_on = 1;
+    for (int s = 0; s < 4; s++) begin
+      beats.delete();
+      beats = build_write(new_tag(0, s), 1, format_of(1), 2, 12, 0, 3);
+      send(0, beats);
+      beats.delete();
+      spans.delete();
+      spans.push_back('{0, 0, 4});
+      spans.push_back('{0, 4, 1040});
+      beats = build_pieces(new_tag(0, (s + 2) % 4), 5, spans, 20, 3);
+      send(0, beats);
+      drain($sformatf("latency misaligned slice %0d", s), 4000);
+    end
+    latency_on = 0;
+    report_latency("latency_misaligned");
+  endtask
+
+  task automatic report_latency(string figure);
+    int worst;
+    int spread;
+    int high;
+    int low;
+    worst = 0;
+    spread = 0;
+    for (int d = 0; d < 2; d++) begin
+      high = 0;
+      low = INFINITE;
+      for (int s = 0; s < 4; s++) begin
+        if (latency_worst[d][s] < 0)
+          continue;
+        $display("  %s %s slice %0d: %0d cycles", figure, d ? "read" : "write", s,
+                 latency_worst[d][s]);
+        if (latency_worst[d][s] > high)
+          high = latency_worst[d][s];
+        if (latency_worst[d][s] < low)
+          low = latency_worst[d][s];
+      end
+      if (high > worst)
+        worst = high;
+      if (low != INFINITE && high - low > spread)
+        spread = high - low;
+    end
+    for (int f = 0; f < 16; f++)
+      if (latency_format[0][format_of(f)] >= 0 || latency_format[1][format_of(f)] >= 0)
+        $display("  %s %s: write %0d, read %0d cycles", figure, format_name(format_of(f)),
+                 latency_format[0][format_of(f)], latency_format[1][format_of(f)]);
+    for (int d = 0; d < 2; d++)
+      for (int f = 0; f < 64; f++)
+        latency_format[d][f] = -1;
+    $display("  %0d words timed", latency_words);
+    $display("FIGURE %s_cycles %0d", figure, worst);
+    $display("FIGURE %s_spread_cycles %0d", figure, spread);
+    if (worst > LATENCY_BOUND)
+      fail($sformatf("%s: %0d cycles exceeds %0d", figure, worst, LATENCY_BOUND));
+    if (spread != 0)
+      fail($sformatf("%s: differs by %0d cycles between slices", figure, spread));
+  endtask
+
+  // Formats: every format both ways, reads with metadata lines
+  function automatic int read_sectors(logic [5:0] format);
+    if (!format[1] || meta_bytes(format) == 0)
+      return format[2] ? 1 : random_range(RANDOM_STIMULUS, 1, 4);
+    case ({format[2], format[5:4]})
+      3'b0_01: return 6;
+      3'b0_10: return 3;
+      3'b0_11: return 2;
+      3'b1_01: return 2;
+      3'b1_10: return 1;
+      default: return 1;
+    endcase
+  endfunction
+
+  task automatic test_formats();
+    beat_t beats [$];
+    logic [5:0] format;
+    int slice;
+    power_on();
+    program_formats();
+    ready_mode[0] = READY_RANDOM;
+    ready_mode[1] = READY_RANDOM;
+    ready_percent[0] = 75;
+    ready_percent[1] = 75;
+    for (int group = 0; group < 16; group += 4) begin
+      for (int i = 0; i < 4; i++) begin
+        format = format_of(group + i);
+        slice = random_range(RANDOM_STIMULUS, 0, 3);
+        lane[i].delete();
+        lane[i] = build_write(new_tag(0, slice), group + i, format,
+                              format[2] ? 1 : random_range(RANDOM_STIMULUS, 1, 4),
+                              random_range(RANDOM_STIMULUS, 0, 2), random_range(RANDOM_STIMULUS, 0, 1));
+      end
+      mix_lanes(0, 4, 4, 1);
+      for (int i = 0; i < 4; i++) begin
+        format = format_of(group + i);
+        slice = random_range(RANDOM_STIMULUS, 0, 3);
+        lane[i].delete();
+        lane[i] = build_read(new_tag(1, slice), group + i, format, read_sectors(format),
+                             random_range(RANDOM_STIMULUS, 0, 2));
+      end
+      mix_lanes(1, 4, 4, 1);
+      drain($sformatf("formats %0d to %0d", group, group + 3));
+    end
+
+    // more sectors per command in the line formats
+    foreach (lane[i])
+      lane[i].delete();
+    lane[0] = build_read(new_tag(1, 0), 5, format_of(5), 8, 0);
+    lane[1] = build_read(new_tag(1, 1), 9, format_of(9), 5, 1);
+    lane[2] = build_read(new_tag(1, 2), 7, format_of(7), 5, 0);
+    lane[3] = build_read(new_tag(1, 3), 13, format_of(13), 3, 2);
+    mix_lanes(1, 4, 2, 1);
+    lane[0] = build_write(new_tag(0, 0), 5, format_of(5), 5, 1);
+    lane[1] = build_write(new_tag(0, 1), 9, format_of(9), 5, 1);
+    lane[2] = build_write(new_tag(0, 2), 7, format_of(7), 2, 1);
+    lane[3] = build_write(new_tag(0, 3), 4, format_of(4), 2, 1, 1);
+    mix_lanes(0, 4, 2, 1);
+    drain("formats, longer commands");
+
+    // a broken line order answers with error
+    beats.delete();
+    beats = build_read(new_tag(1, 2), 5, format_of(5), 4, 0, 1);
+    send(1, beats);
+    drain("formats, late metadata line");
+  endtask
+
+  // Pieces: out-of-order descriptors with boundaries inside words
+  task automatic test_pieces();
+    beat_t beats [$];
+    span_t spans [$];
+    int cuts [$];
+    int order [$];
+    logic [5:0] separate;
+    logic [5:0] separate8;
+    logic [5:0] extended8;
+    power_on();
+    program_formats();
+    ready_mode[0] = READY_RANDOM;
+    ready_percent[0] = 80;
+    separate = format_code(0, 512, 0);
+    separate8 = format_code(0, 512, 8);
+    extended8 = format_code(1, 512, 8);
+
+    // three unjoined boundaries
+    cuts = '{0, 100, 200, 300, 400, 500, 600, 1024};
+    order = '{1, 3, 5, 0, 2, 4, 6};
+    span_list(spans, 0, cuts, order);
+    beats.delete();
+    beats = build_pieces(new_tag(0, 0), nsid_of(separate), spans, 0);
+    send(0, beats);
+
+    // a fourth unjoined boundary: its dword is discarded, the rest waits at last
+    cuts = '{0, 100, 200, 300, 400, 500, 600, 700, 712, 800, 1024};
+    order = '{1, 3, 5, 7, 8, 0, 2, 4, 6, 9};
+    span_list(spans, 0, cuts, order);
+    beats.delete();
+    begin
+      logic [7:0] tag;
+      tag = new_tag(0, 1);
+      foreach (spans[i])
+        build_span(beats, tag, nsid_of(separate), spans[i], spans[i].start == 700 ? 12 : 0, 4, 0);
+    end
+    finish_command(beats);
+    send(0, beats);
+
+    // join right behind the hold
+    spans.delete();
+    spans.push_back('{0, 20, 36});
+    spans.push_back('{0, 16, 20});
+    spans.push_back('{0, 0, 16});
+    spans.push_back('{0, 36, 512});
+    beats.delete();
+    beats = build_pieces(new_tag(0, 2), nsid_of(separate), spans, 0);
+    send(0, beats);
+    spans[3].stop = 1040;
+    beats.delete();
+    beats = build_pieces(new_tag(0, 3), nsid_of(extended8), spans, 2);
+    send(0, beats);
+    drain("pieces: three unjoined, a fourth, join behind a hold");
+
+    // reverse order
+    cuts = '{0, 12, 100, 204, 308, 412, 512, 1024};
+    order = '{6, 5, 4, 3, 2, 1, 0};
+    span_list(spans, 0, cuts, order);
+    beats.delete();
+    beats = build_pieces(new_tag(0, 0), nsid_of(separate), spans, 0);
+    send(0, beats);
+
+    // dwords left waiting at last
+    spans.delete();
+    spans.push_back('{0, 0, 20});
+    spans.push_back('{0, 24, 32});
+    beats.delete();
+    beats = build_pieces(new_tag(0, 1), nsid_of(separate), spans, 0);
+    send(0, beats);
+    spans.delete();
+    spans.push_back('{0, 104, 512});
+    spans.push_back('{0, 0, 100});
+    beats.delete();
+    beats = build_pieces(new_tag(0, 2), nsid_of(separate), spans, 1);
+    send(0, beats);
+
+    // a change of kind ends a piece
+    spans.delete();
+    spans.push_back('{0, 0, 12});
+    spans.push_back('{1, 0, 12});
+    spans.push_back('{0, 12, 2048});
+    spans.push_back('{1, 12, 32});
+    beats.delete();
+    beats = build_pieces(new_tag(0, 3), nsid_of(separate8), spans, 1);
+    send(0, beats);
+    drain("pieces: reverse order, waiting at last, change of kind");
+
+    // extended-LBA host pieces split inside metadata words
+    cuts = '{0, 516, 1036, 1040};
+    order = '{0, 2, 1};
+    span_list(spans, 0, cuts, order);
+    beats.delete();
+    beats = build_pieces(new_tag(0, 0), nsid_of(extended8), spans, 0);
+    send(0, beats);
+    cuts = '{0, 260, 524, 1036, 1560};
+    order = '{3, 1, 2, 0};
+    span_list(spans, 0, cuts, order);
+    beats.delete();
+    beats = build_pieces(new_tag(0, 1), nsid_of(extended8), spans, 1);
+    send(0, beats);
+
+    // single-dword pieces
+    spans.delete();
+    spans.push_back('{0, 4, 8});
+    spans.push_back('{0, 12, 16});
+    spans.push_back('{0, 8, 12});
+    spans.push_back('{0, 0, 4});
+    spans.push_back('{0, 16, 512});
+    beats.delete();
+    beats = build_pieces(new_tag(0, 2), nsid_of(separate), spans, 1);
+    send(0, beats);
+    drain("pieces: extended-LBA, single dwords");
+  endtask
+
+  // Bypass distances and edge-store bank conflicts
+  function automatic void filler(int slice, int count);
+    lane[slice].delete();
+    lane[slice] = build_write(new_tag(0, slice), 1, format_of(1), count, 0);
+  endfunction
+
+  task automatic test_bypass();
+    beat_t a [$];
+    beat_t beats [$];
+    span_t spans [$];
+    int cuts [$];
+    int order [$];
+    int pick;
+    power_on();
+    program_formats();
+
+    // AA, AxA, AxxA, AxxxA with other-slice beats between
+    for (int distance = 1; distance <= 4; distance++) begin
+      a.delete();
+      a = build_write(new_tag(0, 0), 1, format_of(1), 1, 12);
+      for (int s = 1; s < 4; s++)
+        filler(s, 3);
+      pick = 1;
+      foreach (a[i]) begin
+        source_push(0, a[i]);
+        for (int k = 1; k < distance; k++) begin
+          if (lane[pick].size() > 0)
+            source_push(0, lane[pick].pop_front());
+          pick = pick % 3 + 1;
+        end
+      end
+      mix_lanes(0, 4, 1);
+      drain($sformatf("bypass distance %0d, other slices between", distance));
+    end
+
+    // the same with idle cycles, 32-byte misaligned beats and joins behind holds
+    for (int distance = 1; distance <= 4; distance++) begin
+      spans.delete();
+      spans.push_back('{0, 0, 4});
+      spans.push_back('{0, 4, 1024});
+      beats.delete();
+      beats = build_pieces(new_tag(0, 1), 1, spans, 0, distance - 1);
+      send(0, beats);
+      beats.delete();
+      beats = build_read(new_tag(1, 2), 5, format_of(5), 4, 2, 0, distance - 1);
+      send(1, beats);
+
+      spans.delete();
+      spans.push_back('{0, 20, 36});
+      spans.push_back('{0, 16, 20});
+      spans.push_back('{0, 0, 16});
+      spans.push_back('{0, 36, 512});
+      beats.delete();
+      beats = build_pieces(new_tag(0, 3), 1, spans, 0);
+      for (int s = 0; s < 3; s++)
+        filler(s, 1);
+      source_push(0, beats.pop_front());
+      pick = 0;
+      for (int k = 1; k < distance; k++) begin
+        source_push(0, lane[pick].pop_front());
+        pick = (pick + 1) % 3;
+      end
+      foreach (beats[i])
+        source_push(0, beats[i]);
+      mix_lanes(0, 3, 1);
+      drain($sformatf("bypass distance %0d, gaps and joins", distance));
+    end
+
+    // four commands with holds and misaligned runs in slice 0, with staged reads beside them
+    ready_mode[0] = READY_RANDOM;
+    ready_percent[0] = 85;
+    cuts.delete();
+    for (int c = 0; c < 512; c += 40)
+      cuts.push_back(c == 0 ? 0 : c + 4);
+    cuts.push_back(1024);
+    order.delete();
+    for (int p = 0; p + 1 < cuts.size() - 1; p += 2) begin
+      order.push_back(p + 1);
+      order.push_back(p);
+    end
+    if (cuts.size() % 2 == 0)
+      order.push_back(cuts.size() - 2);
+    span_list(spans, 0, cuts, order);
+    lane[0].delete();
+    lane[0] = build_pieces(new_tag(0, 0), 1, spans, 2);
+    lane[1].delete();
+    lane[1] = build_write(new_tag(0, 0), 1, format_of(1), 2, 12);
+    spans.delete();
+    spans.push_back('{0, 0, 4});
+    spans.push_back('{0, 4, 1036});
+    spans.push_back('{0, 1036, 1040});
+    lane[2].delete();
+    lane[2] = build_pieces(new_tag(0, 0), 5, spans, 20);
+    span_list(spans, 0, cuts, order);
+    lane[3].delete();
+    lane[3] = build_pieces(new_tag(0, 0), 1, spans, 1);
+    mix_lanes(0, 4, 1);
+    beats.delete();
+    beats = build_read(new_tag(1, 0), 5, format_of(5), 8, 1);
+    send(1, beats);
+    beats.delete();
+    beats = build_read(new_tag(1, 0), 9, format_of(9), 4, 0);
+    send(1, beats);
+    drain("bypass: bank conflicts in one slice");
+  endtask
+
+  // Backpressure: long stalls with traffic in flight
+  task automatic load_mixed(int commands);
+    logic [5:0] format;
+    int f;
+    for (int l = 0; l < commands; l++) begin
+      f = random_range(RANDOM_STIMULUS, 0, 15);
+      format = format_of(f);
+      lane[l].delete();
+      lane[l] = build_write(new_tag(0, l % 4), f, format, format[2] ? 1 : 2,
+                            random_range(RANDOM_STIMULUS, 0, 2), 1);
+    end
+    mix_lanes(0, commands, 2, 1);
+    for (int l = 0; l < commands; l++) begin
+      f = random_range(RANDOM_STIMULUS, 0, 15);
+      format = format_of(f);
+      lane[l].delete();
+      lane[l] = build_read(new_tag(1, (l + 1) % 4), f, format, format[2] ? 1 : 2,
+                           random_range(RANDOM_STIMULUS, 0, 2));
+    end
+    mix_lanes(1, commands, 2, 1);
+  endtask
+
+  task automatic test_backpressure();
+    power_on();
+    program_formats();
+    load_mixed(8);
+    wait_cycles(40);
+    $display("backpressure: buf_out stalled");
+    ready_mode[0] = READY_NEVER;
+    wait_cycles(300);
+    if (host_in_ready !== 1'b0)
+      $display("  host_in_ready still high after 300 stalled cycles");
+    ready_mode[0] = READY_ALWAYS;
+    wait_cycles(20);
+    $display("backpressure: host_out stalled");
+    ready_mode[1] = READY_NEVER;
+    wait_cycles(300);
+    ready_mode[1] = READY_ALWAYS;
+    wait_cycles(10);
+    $display("backpressure: both stalled");
+    ready_mode[0] = READY_NEVER;
+    ready_mode[1] = READY_NEVER;
+    wait_cycles(200);
+    ready_mode[0] = READY_BURSTS;
+    ready_mode[1] = READY_BURSTS;
+    drain("backpressure, stalls", 12000);
+    load_mixed(8);
+    ready_mode[0] = READY_RANDOM;
+    ready_mode[1] = READY_RANDOM;
+    ready_percent[0] = 30;
+    ready_percent[1] = 50;
+    drain("backpressure, random ready", 12000);
+  endtask
+
+  // AXI4-Lite slave
+  task automatic test_axi();
+    logic [31:0] value;
+    logic [11:0] unmapped [$];
+    beat_t beats [$];
+    power_on();
+
+    $display("axi: identifier and reset values");
+    read_register(12'h000, ID_VALUE);
+    write_register(12'h000, 32'h1234_5678);
+    read_register(12'h000, ID_VALUE);
+    read_register(12'h010, 0);
+    read_register(12'h014, 0);
+    for (int n = 0; n < 32; n++)
+      read_register(12'h100 + 12'(4 * n), 0);
+
+    $display("axi: every table entry, three channel orders, back to back");
+    for (int n = 0; n < 32; n++) begin
+      value = random_next(RANDOM_STIMULUS);
+      write_register(12'h100 + 12'(4 * n), value, n % 3);
+    end
+    for (int n = 0; n < 32; n++)
+      read_register(12'h100 + 12'(4 * n), {26'd0, table_shadow[n]});
+    write_register(12'h104, 32'hffff_ffff);
+    read_register(12'h104, 32'h37);
+
+    $display("axi: strobe without byte 0");
+    write_register(12'h108, 32'h0000_0000, 0, 2'b00, 4'b1110);
+    read_register(12'h108, {26'd0, table_shadow[2]});
+
+    $display("axi: unmapped addresses");
+    unmapped = '{12'h004, 12'h008, 12'h00c, 12'h018, 12'h020, 12'h0fc, 12'h180, 12'h200,
+                 12'h800, 12'hffc};
+    foreach (unmapped[i]) begin
+      write_register(unmapped[i], 32'hffff_ffff, i % 3, 2'b10);
+      read_register(unmapped[i], 0, 2'b10);
+    end
+
+    $display("axi: read and write at once");
+    fork
+      write_register(12'h10c, 32'h13, 1);
+      read_register(12'h000, ID_VALUE);
+    join
+    fork
+      read_register(12'h10c, 32'h13);
+      write_register(12'h110, 32'h1b, 2);
+    join
+    read_register(12'h110, 32'h1b & 32'h37);
+
+    $display("axi: table write while a command of that namespace is open");
+    program_formats();
+    for (int n = 24; n < 32; n++)
+      set_format(n, 6'h00);
+    beats.delete();
+    beats = build_write(new_tag(0, 1), 6, format_of(6), 1, 0);
+    for (int i = 0; i < 10; i++)
+      source_push(0, beats.pop_front());
+    wait_cycles(30);
+    set_format(6, format_code(1, 512, 16));
+    wait_cycles(4);
+    begin
+      // commands opened from now on take the new entry
+      logic [5:0] saved;
+      saved = table_shadow[6];
+      send(0, beats);
+      beats.delete();
+      beats = build_write(new_tag(0, 2), 6, saved, 1, 0);
+      send(0, beats);
+    end
+    drain("axi: open command across a table write");
+    beats.delete();
+    beats = build_read(new_tag(1, 3), 7, format_of(7), 2, 0);
+    for (int i = 0; i < 6; i++)
+      source_push(1, beats.pop_front());
+    wait_cycles(30);
+    set_format(7, 6'h00);
+    wait_cycles(4);
+    send(1, beats);
+    beats.delete();
+    beats = build_read(new_tag(1, 0), 7, format_of(7), 1, 0);
+    send(1, beats);
+    drain("axi: open read across a table write");
+    set_format(7, format_of(7));
+
+    $display("axi: error counters");
+    read_register(12'h010, 0);
+    read_register(12'h014, error_beats_seen[1]);
+    for (int i = 0; i < 3; i++) begin
+      beats.delete();
+      beats = build_write(new_tag(0, i), 30, format_of(1), 1, 0);
+      send(0, beats);
+    end
+    beats.delete();
+    beats = build_read(new_tag(1, 2), 31, format_of(1), 1, 0);
+    send(1, beats);
+    drain("axi: invalid namespace commands");
+    $display("  error beats seen: buf_out %0d, host_out %0d", error_beats_seen[0], error_beats_seen[1]);
+    read_register(12'h010, error_beats_seen[0]);
+    read_register(12'h014, error_beats_seen[1]);
+    if (error_beats_seen[0] != 3)
+      fail($sformatf("expected 3 buf_out error beats, saw %0d", error_beats_seen[0]));
+    write_register(12'h010, 32'h0, 0, 2'b00, 4'b0010);
+    read_register(12'h010, 3);
+    write_register(12'h010, 32'h0, 1, 2'b00, 4'b0001);
+    read_register(12'h010, 0);
+    read_register(12'h014, error_beats_seen[1]);
+    write_register(12'h014, 32'hffff_ffff, 2);
+    read_register(12'h014, 0);
+  endtask
+
+  // Resets
+  task automatic reset_core_for(int length);
+    assert_core();
+    repeat (length - 1)
+      @(negedge clk);
+    release_core();
+  endtask
+
+  // present one single-beat command on each stream for the edges just after a release
+  task automatic present_after_release(int nsid);
+    beat_t beats [$];
+    beats.delete();
+    beats = build_write(new_tag(0, 1), nsid, format_of(1), 1, 0);
+    source_push(0, beats[0]);
+    source_write[0].last = 1;
+    source_write[0].length = 32;
+    beats.delete();
+    beats = build_read(new_tag(1, 2), nsid, format_of(1), 1, 0);
+    source_push(1, beats[0]);
+    source_read[0].last = 1;
+    source_read[0].length = 32;
+  endtask
+
+  task automatic check_table_cleared();
+    for (int n = 0; n < 32; n++)
+      read_register(12'h100 + 12'(4 * n), 0);
+    read_register(12'h010, error_beats_seen[0]);
+    read_register(12'h014, error_beats_seen[1]);
+  endtask
+
+  task automatic check_table_kept();
+    for (int n = 0; n < 32; n++)
+      read_register(12'h100 + 12'(4 * n), {26'd0, table_shadow[n]});
+    read_register(12'h010, error_beats_seen[0]);
+    read_register(12'h014, error_beats_seen[1]);
+  endtask
+
+  task automatic resets_in_traffic();
+    int first_edge;
+
+    $display("resets: core reset alone in mid-traffic");
+    load_mixed(6);
+    wait_cycles(120);
+    reset_core_for(4);
+    present_after_release(1);
+    axi_idle();
+    read_register(12'h104, 0);
+    drain("resets: after core reset");
+    check_table_cleared();
+    program_formats();
+
+    $display("resets: AXI reset alone in mid-traffic and mid-transfer");
+    load_mixed(6);
+    wait_cycles(100);
+    fork
+      begin
+        logic [1:0] response;
+        bit done;
+        axi_write(12'h120, 32'h3f, 4'hf, 0, response, done);
+      end
+      begin
+        wait_cycles(3);
+        assert_axi();
+        repeat (3)
+          axi_slot();
+        release_axi();
+      end
+    join
+    axi_idle();
+    begin
+      logic [31:0] value;
+      logic [1:0] response;
+      bit done;
+      axi_read(12'h120, value, response, done);
+      if (value[5:0] !== table_shadow[8] && value[5:0] !== 6'h37)
+        fail($sformatf("FORMAT[8] reads 0x%02h after an AXI reset", value));
+      table_shadow[8] = value[5:0];
+    end
+    drain("resets: during AXI reset");
+    check_table_kept();
+    set_format(8, format_of(8));
+
+    $display("resets: both together in mid-traffic");
+    read_register(12'h010, error_beats_seen[0]);
+    load_mixed(6);
+    wait_cycles(80);
+    fork
+      reset_core_for(4);
+      begin
+        assert_axi();
+        repeat (3)
+          axi_slot();
+        release_axi();
+      end
+    join
+    axi_idle();
+    present_after_release(2);
+    drain("resets: after both");
+    check_table_cleared();
+    program_formats();
+
+    $display("resets: long core reset with beats presented throughout");
+    load_mixed(2);
+    wait_cycles(50);
+    assert_core();
+    wait_cycles(2);
+    present_after_release(3);
+    wait_cycles(12);
+    release_core();
+    axi_idle();
+    drain("resets: beats held across a reset");
+    program_formats();
+  endtask
+
+  // a reset at each cycle of an AXI4-Lite write and read
+  task automatic resets_in_transfers();
+    logic [31:0] value;
+    logic [1:0] response;
+    bit done;
+    logic [5:0] earlier;
+    logic [5:0] written;
+    for (int which = 0; which < 3; which++)
+      for (int index = 0; index < 8; index++) begin
+        earlier = table_shadow[9];
+        written = 6'(random_next(RANDOM_STIMULUS)) & 6'h37;
+        fork
+          axi_write(12'h124, {26'd0, written}, 4'hf, index % 3, response, done);
+          axi_read(12'h100, value, response, done);
+          begin
+            repeat (index)
+              axi_slot();
+            if (which != 1)
+              fork
+                begin
+                  assert_core();
+                  repeat (3)
+                    @(negedge clk);
+                  release_core();
+                end
+              join_none
+            if (which != 0) begin
+              assert_axi();
+              repeat (3)
+                axi_slot();
+              release_axi();
+            end
+            wait fork;
+          end
+        join
+        axi_idle();
+
+        // an access in the first cycle after the release
+        axi_read(12'h124, value, response, done);
+        if (!done || response !== 2'b00)
+          fail($sformatf("reset case %0d cycle %0d: read after release failed", which, index));
+        else if (which == 1 && value[5:0] !== earlier && value[5:0] !== written)
+          fail($sformatf("AXI reset at cycle %0d of a write left 0x%02h (was 0x%02h, wrote 0x%02h)",
+                         index, value[5:0], earlier, written));
+        else if (which != 1 && value !== 0)
+          fail($sformatf("core reset at cycle %0d of a write left 0x%08h", index, value));
+        table_shadow[9] = value[5:0];
+        if (which != 1) begin
+          wait_cycles(6);
+          program_formats();
+        end
+      end
+  endtask
+
+  task automatic test_resets();
+    $display("resets: random start, then both at minimum length");
+    rst_n = 1;
+    axi_rst_n = 1;
+    core_release_edge = 0;
+    axi_release_edge = 0;
+    core_assert_edge = INFINITE;
+    axi_assert_edge = INFINITE;
+    // random traffic of legal shape into whatever state the design starts in
+    for (int i = 0; i < 40; i++)
+      for (int d = 0; d < 2; d++) begin
+        beat_t beat;
+        beat = make_beat(8'(random_next(RANDOM_STIMULUS)), random_range(RANDOM_STIMULUS, 0, 31),
+                         8 * random_range(RANDOM_STIMULUS, 0, 500),
+                         8 * random_range(RANDOM_STIMULUS, 1, 4), random_range(RANDOM_STIMULUS, 0, 1),
+                         random_range(RANDOM_STIMULUS, 0, 2));
+        beat.last = random_range(RANDOM_STIMULUS, 0, 3) == 0;
+        source_push(d, beat);
+      end
+    ready_mode[0] = READY_RANDOM;
+    ready_mode[1] = READY_RANDOM;
+    ready_percent[0] = 50;
+    ready_percent[1] = 50;
+    axi_awvalid = 1;
+    axi_wvalid = 1;
+    axi_arvalid = 1;
+    axi_bready = 1;
+    axi_rready = 1;
+    wait_cycles(40 + random_range(RANDOM_STIMULUS, 0, 40));
+    fork
+      begin
+        assert_core();
+        repeat (3)
+          @(negedge clk);
+        monitor_on = 1;
+        release_core();
+      end
+      begin
+        assert_axi();
+        repeat (3)
+          axi_slot();
+        release_axi();
+      end
+    join
+    axi_idle();
+    ready_mode[0] = READY_ALWAYS;
+    ready_mode[1] = READY_ALWAYS;
+    present_after_release(4);
+    drain("resets: first commands after the minimum resets");
+    check_table_cleared();
+    program_formats();
+
+    resets_in_traffic();
+    $display("resets: at each cycle of an AXI4-Lite transfer");
+    resets_in_transfers();
+
+    program_formats();
+    $display("resets: traffic after all resets");
+    load_mixed(4);
+    drain("resets: final traffic");
+  endtask
+
+  // Errors
+  task automatic test_errors();
+    beat_t beats [$];
+    logic [7:0] tag;
+    power_on();
+    program_formats();
+
+    $display("errors: invalid namespace");
+    beats.delete();
+    beats = build_write(new_tag(0, 0), 27, format_of(5), 2, 0);
+    send(0, beats);
+    beats.delete();
+    beats = build_read(new_tag(1, 1), 28, format_of(5), 2, 0);
+    send(1, beats);
+    beats.delete();
+    beats = build_write(new_tag(0, 2), 29, format_of(1), 1, 0);
+    beats = '{beats[0]};
+    finish_command(beats);
+    send(0, beats);
+    drain("errors: invalid namespace");
+
+    $display("errors: one tag open on both streams");
+    tag = new_tag(0, 3);
+    beats.delete();
+    beats = build_write(tag, 1, format_of(1), 1, 0);
+    for (int i = 0; i < 6; i++)
+      source_push(0, beats.pop_front());
+    wait_cycles(40);
+    begin
+      beat_t stray;
+      stray = make_beat(tag, 1, 0, 32, 0);
+      source_push(1, stray);
+    end
+    wait_cycles(40);
+    send(0, beats);
+    drain("errors: write tag hit by a read beat");
+    tag = new_tag(1, 0);
+    beats.delete();
+    beats = build_read(tag, 5, format_of(5), 2, 0);
+    for (int i = 0; i < 8; i++)
+      source_push(1, beats.pop_front());
+    wait_cycles(40);
+    begin
+      beat_t stray;
+      stray = make_beat(tag, 1, 0, 16, 0);
+      source_push(0, stray);
+    end
+    wait_cycles(40);
+    send(1, beats);
+    drain("errors: read tag hit by a write beat");
+
+    $display("errors: broken read metadata order");
+    for (int breakage = 1; breakage <= 3; breakage++) begin
+      beats.delete();
+      beats = build_read(new_tag(1, breakage), breakage == 3 ? 13 : 5,
+                         format_of(breakage == 3 ? 13 : 5), 4, 0, breakage);
+      send(1, beats);
+    end
+    beats.delete();
+    beats = build_read(new_tag(1, 0), 7, format_of(7), 3, 1, 1);
+    send(1, beats);
+    beats.delete();
+    beats = build_read(new_tag(1, 1), 11, format_of(11), 4, 0, 2);
+    send(1, beats);
+    drain("errors: broken order");
+
+    $display("errors: counters");
+    read_register(12'h010, error_beats_seen[0]);
+    read_register(12'h014, error_beats_seen[1]);
+    write_register(12'h014, 32'h1);
+    write_register(12'h010, 32'h1);
+    read_register(12'h010, 0);
+    read_register(12'h014, 0);
+  endtask
+
+  // Random mixture with random readiness and gaps
+  task automatic test_random();
+    logic [5:0] format;
+    int f;
+    int lanes;
+    power_on();
+    program_formats();
+    ready_mode[0] = READY_BURSTS;
+    ready_mode[1] = READY_RANDOM;
+    ready_percent[1] = 60;
+    for (int round = 0; round < 6; round++) begin
+      lanes = random_range(RANDOM_STIMULUS, 2, 8);
+      for (int l = 0; l < lanes; l++) begin
+        f = random_range(RANDOM_STIMULUS, 0, 17);
+        format = format_of(f % 16);
+        lane[l].delete();
+        if (f >= 16) begin
+          span_t spans [$];
+          int cuts [$];
+          int order [$];
+          cuts = '{0, 52, 100, 204, 260, 512};
+          order = '{2, 1, 0, 4, 3};
+          span_list(spans, 0, cuts, order);
+          lane[l] = build_pieces(new_tag(0, random_range(RANDOM_STIMULUS, 0, 3)), 1, spans, 1);
+        end else begin
+          lane[l] = build_write(new_tag(0, random_range(RANDOM_STIMULUS, 0, 3)), f, format,
+                                format[2] ? 1 : random_range(RANDOM_STIMULUS, 1, 3),
+                                random_range(RANDOM_STIMULUS, 0, 2), random_range(RANDOM_STIMULUS, 0, 1),
+                                random_range(RANDOM_STIMULUS, 0, 1));
+        end
+        for (int i = 1; i < lane[l].size(); i++)
+          lane[l][i].nsid = 5'(random_range(RANDOM_STIMULUS, 0, 31));
+      end
+      mix_lanes(0, lanes, 3, 1);
+      lanes = random_range(RANDOM_STIMULUS, 2, 8);
+      for (int l = 0; l < lanes; l++) begin
+        f = random_range(RANDOM_STIMULUS, 0, 15);
+        format = format_of(f);
+        lane[l].delete();
+        lane[l] = build_read(new_tag(1, random_range(RANDOM_STIMULUS, 0, 3)), f, format,
+                             read_sectors(format), random_range(RANDOM_STIMULUS, 0, 2), 0,
+                             random_range(RANDOM_STIMULUS, 0, 1));
+        for (int i = 1; i < lane[l].size(); i++)
+          lane[l][i].nsid = 5'(random_range(RANDOM_STIMULUS, 0, 31));
+      end
+      mix_lanes(1, lanes, 3, 1);
+      drain($sformatf("random round %0d", round), 12000);
+    end
+  endtask
+
+  task automatic run_test();
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "formats": test_formats();
+      "pieces": test_pieces();
+      "bypass": test_bypass();
+      "backpressure": test_backpressure();
+      "axi": test_axi();
+      "resets": test_resets();
+      "errors": test_errors();
+      "random": test_random();
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+      end
+    endcase
+  endtask
