@@ -2,9 +2,17 @@ include = "signoff/mda_slice.limits.toml"
 design = "designs/mda_slice.json"
 
 [files]
-synth = "build/flow/mda_slice/synth.v"
+synth = "build/flow/mda_slice/synth/mda_slice.v"
 def = "build/flow/mda_slice/final.def"
 gds = "build/flow/mda_slice/final.gds"
+
+# slice port budget: 500 ps outside, 470 ps inside, the same for every copy
+[[timing.port]]
+name = ["*"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
 
 [[macro]]
 name = "fakeram_256x64"
@@ -16,12 +24,10 @@ model = ["rtl/macros/fakeregfile_64x64.sv"]
 [[mode]]
 name = "func"
 sdc = ["constraints/mda_slice.sdc"]
-vars = { MODE = "func" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/mda_slice.sdc"]
-vars = { MODE = "shift" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -1,0 +1,45 @@
+# Matheson-MDA build
+
+SHELL := /bin/bash
+THREADS ?= 4
+SIGNOFF ?= signoff
+PYTHON ?= python3
+SIGNOFF_OUT := build/signoff
+
+include tools/tools.mk
+include model/model.mk
+
+.PHONY: test bench bench-slice bench-top mutants coverage model-test model
+.PHONY: flow-ci early signoff views clean
+
+# CI suite, the README's test command
+test:
+	bash scripts/ci_suite.sh
+
+# Testbench at both levels
+bench: bench-slice bench-top
+
+bench-slice:
+	$(SIGNOFF) run signoff/mda_slice.toml --only lock,design,bench --out $(SIGNOFF_OUT)/mda_slice.bench
+
+bench-top:
+	$(SIGNOFF) run signoff/mda_top.toml --only lock,design,bench --out $(SIGNOFF_OUT)/mda_top.bench
+
+mutants:
+	$(SIGNOFF) run signoff/mda_top.toml --only mutants -j $(THREADS) --out $(SIGNOFF_OUT)/mda_top.mutants
+
+coverage:
+	$(SIGNOFF) run signoff/mda_top.toml --only coverage --out $(SIGNOFF_OUT)/mda_top.coverage
+
+# Reference model
+model-test:
+	$(PYTHON) model/mda_model.py --selftest
+	$(PYTHON) -m pytest -q tests
+
+# Slice through global placement, its checks, equivalence and early sign-off
+flow-ci: check-slice equiv-slice early-slice views-slice synth-top early-top
+
+early: early-slice early-top
+
+clean:
+	rm -rf build/flow build/signoff

@@ -1,0 +1,46 @@
+# Top power grid
+
+source flow/common/setup.tcl
+load_stage 4_tapcell
+
+# Join the supply pins
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Resistance of the power layers
+# The platform gives M8 and M9 none, which stops the grid's own analysis.
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+
+# Core grid
+# Rails on M1 and M2 and M5 straps feed the cells of the strips, the spine
+# and the channels. M6 to M9 form the mesh over the whole die, M6 crossing the
+# slices' M5 supply pins. The grid's pins are its M9 straps, where the bumps
+# land. M6 and M7 straps are sparse, because the spine's buses run on them.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.02
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 43.2 -offset 8.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 43.2 -offset 8.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# Space the M6 to M7 and M8 to M9 cuts: pdngen's default arrays break the via spacing rules there.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Slice grid
+# Each slice brings its supplies as M5 straps, joined to the M6 straps that
+# cross it.
+define_pdn_grid -name slices -voltage_domains CORE -macro -cells mda_slice -halo {1.08 1.08 1.08 1.08}
+add_pdn_connect -grid slices -layers {M5 M6}
+
+pdngen
+
+save_stage 5_pdn
