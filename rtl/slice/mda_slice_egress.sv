@@ -122,7 +122,7 @@ module mda_slice_egress
     end
   end
 
-  assign beat_valid = s4_valid & ((s4_slot_count != 3'd0) | s4_last | s4_error);
+  assign beat_valid = s4_valid;
 
   // output register
   always_ff @(posedge clk) begin

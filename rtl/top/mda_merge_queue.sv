@@ -1,0 +1,103 @@
+// Merger slice beat queue
+
+module mda_merge_queue #(
+  parameter int DEPTH = 6,
+  parameter int WIDTH = 318
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic test_mode,
+
+  input  logic write,
+  input  logic [WIDTH-1:0] write_data,
+
+  input  logic pop,
+  output logic head_valid,
+  output logic [WIDTH-1:0] head_data,
+  output logic follower
+);
+
+  localparam int POINTER_BITS = $clog2(DEPTH);
+  localparam int COUNT_BITS = $clog2(DEPTH + 1);
+
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic [COUNT_BITS-1:0] count;
+  logic [COUNT_BITS-1:0] count_next;
+  logic empty;
+  logic [WIDTH-1:0] stored_head;
+  logic [DEPTH-1:0] entry_write;
+  logic [DEPTH-1:0] entry_clk;
+  logic [WIDTH-1:0] entry [DEPTH];
+
+  function automatic logic [POINTER_BITS-1:0] advance(input logic [POINTER_BITS-1:0] pointer);
+    if (pointer == POINTER_BITS'(DEPTH - 1)) begin
+      return '0;
+    end
+    return pointer + 1'b1;
+  endfunction
+
+  // store entries behind per-entry clock gates
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    assign entry_write[e] = write & (write_pointer == POINTER_BITS'(e));
+
+    mda_clock_gate u_entry_gate (
+      .clk(clk),
+      .enable(entry_write[e]),
+      .test_mode(test_mode),
+      .gated_clk(entry_clk[e])
+    );
+
+    logic [WIDTH-1:0] stored;
+
+    always_ff @(posedge entry_clk[e]) begin
+      stored <= write_data;
+    end
+
+    assign entry[e] = stored;
+  end
+
+  // update pointers and occupancy
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      count <= '0;
+      empty <= 1'b1;
+    end else begin
+      if (write) begin
+        write_pointer <= advance(write_pointer);
+      end
+      if (pop) begin
+        read_pointer <= advance(read_pointer);
+      end
+      count <= count_next;
+      empty <= count_next == '0;
+    end
+  end
+
+  assign count_next = count + COUNT_BITS'(write) - COUNT_BITS'(pop);
+
+  // read the head, falling through to the incoming beat when empty
+  always_comb begin
+    stored_head = entry[0];
+    for (int e = 1; e < DEPTH; e++) begin
+      if (read_pointer == POINTER_BITS'(e)) begin
+        stored_head = entry[e];
+      end
+    end
+  end
+
+  assign head_valid = !empty | write;
+
+  // A beat stands behind the head, or the head has only just arrived.
+  assign follower = empty | write | (count > COUNT_BITS'(1));
+  assign head_data = empty ? write_data : stored_head;
+
+  // check occupancy against the credits
+  no_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(write && !pop && count == COUNT_BITS'(DEPTH)));
+  empty_flag: assert property (@(posedge clk) disable iff (!rst_n) empty == (count == '0));
+  no_underflow: assert property (@(posedge clk) disable iff (!rst_n) !(pop && !head_valid));
+  full_cover: cover property (@(posedge clk) disable iff (!rst_n) count == COUNT_BITS'(DEPTH));
+
+endmodule
