@@ -61,8 +61,19 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=latency",
+      "+test=formats",
+      "+test=pieces",
+      "+test=bypass",
+      "+test=backpressure",
+      "+test=axi",
+      "+test=resets",
+      "+test=errors",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ],
+    "seconds": 10
   },
   "macros": [
     "fakeram_256x64",

@@ -82,7 +82,8 @@
       "+test=resets",
       "+test=errors",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=random +seed=12"
     ],
     "seconds": 10
   },

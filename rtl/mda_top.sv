@@ -72,8 +72,10 @@ module mda_top
   output logic [SCAN_CHAINS-1:0] scan_out
 );
 
-  localparam int QUEUE_DEPTH = 16;
+  localparam int QUEUE_DEPTH = 2;
   localparam int MERGE_DEPTH = 6;
+  localparam int WRITE_WIDE_DEPTH = 1;
+  localparam int READ_WIDE_DEPTH = 2;
 
   // resets
   logic core_rst_n;
@@ -83,7 +85,7 @@ module mda_top
   logic axi_ready_ok;
 
   // capture to hub
-  logic host_room;
+  logic host_take;
   logic host_beat_valid;
   logic [255:0] host_beat_data;
   logic [TAG_BITS-1:0] host_beat_tag;
@@ -92,7 +94,7 @@ module mda_top
   logic host_beat_kind;
   logic [NSID_BITS-1:0] host_beat_nsid;
   logic host_beat_last;
-  logic buf_room;
+  logic buf_take;
   logic buf_beat_valid;
   logic [255:0] buf_beat_data;
   logic [TAG_BITS-1:0] buf_beat_tag;
@@ -117,6 +119,9 @@ module mda_top
 
   logic [31:0][4:0] format_table;
   logic [3:0][1:0] credit_return;
+  logic [3:0][1:0] wide_return;
+  logic [3:0][1:0] issue_beat;
+  logic [3:0][1:0] issue_wide;
 
   // slice ports
   logic [3:0] slice_in_valid;
@@ -176,7 +181,7 @@ module mda_top
     .host_out_kind(host_out_kind),
     .host_out_last(host_out_last),
     .host_out_error(host_out_error),
-    .in_room(host_room),
+    .in_take(host_take),
     .in_beat_valid(host_beat_valid),
     .in_beat_data(host_beat_data),
     .in_beat_tag(host_beat_tag),
@@ -220,7 +225,7 @@ module mda_top
     .buf_out_kind(buf_out_kind),
     .buf_out_last(buf_out_last),
     .buf_out_error(buf_out_error),
-    .in_room(buf_room),
+    .in_take(buf_take),
     .in_beat_valid(buf_beat_valid),
     .in_beat_data(buf_beat_data),
     .in_beat_tag(buf_beat_tag),
@@ -243,7 +248,9 @@ module mda_top
 
   mda_dispatcher #(
     .QUEUE_DEPTH(QUEUE_DEPTH),
-    .MERGE_DEPTH(MERGE_DEPTH)
+    .MERGE_DEPTH(MERGE_DEPTH),
+    .WRITE_WIDE_DEPTH(WRITE_WIDE_DEPTH),
+    .READ_WIDE_DEPTH(READ_WIDE_DEPTH)
   ) u_dispatcher (
     .clk(clk),
     .rst_n(core_rst_n),
@@ -256,8 +263,7 @@ module mda_top
     .host_kind(host_beat_kind),
     .host_nsid(host_beat_nsid),
     .host_last(host_beat_last),
-    .host_ready(host_in_ready),
-    .host_room(host_room),
+    .host_take(host_take),
     .buf_valid(buf_beat_valid),
     .buf_data(buf_beat_data),
     .buf_tag(buf_beat_tag),
@@ -266,10 +272,12 @@ module mda_top
     .buf_kind(buf_beat_kind),
     .buf_nsid(buf_beat_nsid),
     .buf_last(buf_beat_last),
-    .buf_ready(buf_in_ready),
-    .buf_room(buf_room),
+    .buf_take(buf_take),
     .format_table(format_table),
     .credit_return(credit_return),
+    .wide_return(wide_return),
+    .issue_beat(issue_beat),
+    .issue_wide(issue_wide),
     .slice_in_valid(slice_in_valid),
     .slice_in_data(slice_in_data),
     .slice_in_tag(slice_in_tag),
@@ -283,7 +291,9 @@ module mda_top
   );
 
   mda_merger #(
-    .MERGE_DEPTH(MERGE_DEPTH)
+    .MERGE_DEPTH(MERGE_DEPTH),
+    .WRITE_WIDE_DEPTH(WRITE_WIDE_DEPTH),
+    .READ_WIDE_DEPTH(READ_WIDE_DEPTH)
   ) u_merger (
     .clk(clk),
     .rst_n(core_rst_n),
@@ -298,7 +308,10 @@ module mda_top
     .slice_out_direction(slice_out_direction),
     .slice_out_last(slice_out_last),
     .slice_out_error(slice_out_error),
+    .issue_beat(issue_beat),
+    .issue_wide(issue_wide),
     .credit_return(credit_return),
+    .wide_return(wide_return),
     .beat_valid(out_beat_valid),
     .beat_taken(out_beat_taken),
     .beat_data(out_beat_data),

@@ -34,3 +34,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after the first global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["in_length[0]", "in_length[1]", "in_offset[0]", "in_offset[1]"]
+reason = "slice beats move whole dwords, so offset and length bits 1:0 are zero by the interface contract"

@@ -1,55 +1,44 @@
-// Hub slice beat queue
+// Hub beat queue
 
 module mda_beat_queue #(
-  parameter int DEPTH = 16,
-  parameter int WIDTH = 167
+  parameter int DEPTH = 2,
+  parameter int WIDTH = 295
 ) (
   input  logic clk,
   input  logic rst_n,
   input  logic test_mode,
 
-  input  logic write_first,
-  input  logic write_second,
-  input  logic [WIDTH-1:0] first_data,
-  input  logic [WIDTH-1:0] second_data,
+  input  logic write,
+  input  logic [WIDTH-1:0] write_data,
+  output logic full,
 
   input  logic pop,
   output logic head_valid,
-  output logic [WIDTH-1:0] head_data,
-  output logic [$clog2(DEPTH+1)-1:0] count
+  output logic [WIDTH-1:0] head_data
 );
 
-  localparam int POINTER_BITS = $clog2(DEPTH);
+  localparam int POINTER_BITS = (DEPTH > 1) ? $clog2(DEPTH) : 1;
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
 
   logic [POINTER_BITS-1:0] write_pointer;
-  logic [POINTER_BITS-1:0] write_pointer_next;
   logic [POINTER_BITS-1:0] read_pointer;
-  logic [1:0][WIDTH-1:0] bank_data;
+  logic [COUNT_BITS-1:0] count;
+  logic [COUNT_BITS-1:0] count_next;
   logic [DEPTH-1:0] entry_write;
   logic [DEPTH-1:0] entry_clk;
   logic [WIDTH-1:0] entry [DEPTH];
-  logic [COUNT_BITS-1:0] count_next;
-  logic empty;
 
-  assign write_pointer_next = write_pointer + 1'b1;
-
-  // Even and odd entries form two banks. The two halves of a beat always land
-  // in different banks, so each bank needs one write bus instead of a
-  // multiplexer in front of every entry.
-  assign bank_data[0] = write_pointer[0] ? second_data : first_data;
-  assign bank_data[1] = write_pointer[0] ? first_data : second_data;
-
-  // decode the entry write enables
-  always_comb begin
-    for (int e = 0; e < DEPTH; e++) begin
-      entry_write[e] = (write_first & (write_pointer == e[POINTER_BITS-1:0]))
-                     | (write_second & (write_pointer_next == e[POINTER_BITS-1:0]));
+  function automatic logic [POINTER_BITS-1:0] advance(input logic [POINTER_BITS-1:0] pointer);
+    if (pointer == POINTER_BITS'(DEPTH - 1)) begin
+      return '0;
     end
-  end
+    return pointer + 1'b1;
+  endfunction
 
   // store entries behind per-entry clock gates
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    assign entry_write[e] = write & (write_pointer == POINTER_BITS'(e));
+
     mda_clock_gate u_entry_gate (
       .clk(clk),
       .enable(entry_write[e]),
@@ -60,38 +49,42 @@ module mda_beat_queue #(
     logic [WIDTH-1:0] stored;
 
     always_ff @(posedge entry_clk[e]) begin
-      stored <= bank_data[e % 2];
+      stored <= write_data;
     end
 
     assign entry[e] = stored;
   end
 
   // update pointers and occupancy
-  assign count_next = count + COUNT_BITS'(write_first) + COUNT_BITS'(write_second) - COUNT_BITS'(pop);
+  assign count_next = count + COUNT_BITS'(write) - COUNT_BITS'(pop);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer <= '0;
       count <= '0;
-      empty <= 1'b1;
+      head_valid <= 1'b0;
+      full <= 1'b0;
     end else begin
-      write_pointer <= write_pointer + POINTER_BITS'(write_first) + POINTER_BITS'(write_second);
-      read_pointer <= read_pointer + POINTER_BITS'(pop);
+      if (write) begin
+        write_pointer <= advance(write_pointer);
+      end
+      if (pop) begin
+        read_pointer <= advance(read_pointer);
+      end
       count <= count_next;
-      empty <= count_next == '0;
+      head_valid <= count_next != '0;
+      full <= count_next == COUNT_BITS'(DEPTH);
     end
   end
 
-  // fall through to the incoming first half when empty
-  assign head_valid = !empty | write_first;
-  assign head_data = empty ? first_data : entry[read_pointer];
+  assign head_data = entry[read_pointer];
 
   // check occupancy
-  no_overflow: assert property (@(posedge clk) disable iff (!rst_n) count <= COUNT_BITS'(DEPTH));
+  no_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(write && full));
   no_underflow: assert property (@(posedge clk) disable iff (!rst_n) !(pop && !head_valid));
-  nearly_full_cover: cover property (@(posedge clk) disable iff (!rst_n) count >= COUNT_BITS'(DEPTH - 2));
-  empty_flag: assert property (@(posedge clk) disable iff (!rst_n) empty == (count == '0));
-  pop_cover: cover property (@(posedge clk) disable iff (!rst_n) pop && count != '0);
+  full_cover: cover property (@(posedge clk) disable iff (!rst_n) full);
+  flags_agree: assert property (@(posedge clk) disable iff (!rst_n)
+    head_valid == (count != '0) && full == (count == COUNT_BITS'(DEPTH)));
 
 endmodule

@@ -1,8 +1,8 @@
 // Merger slice beat queue
 
 module mda_merge_queue #(
-  parameter int DEPTH = 6,
-  parameter int WIDTH = 318
+  parameter int DEPTH = 4,
+  parameter int WIDTH = 314
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -17,15 +17,14 @@ module mda_merge_queue #(
   output logic follower
 );
 
-  localparam int POINTER_BITS = $clog2(DEPTH);
+  localparam int POINTER_BITS = (DEPTH > 1) ? $clog2(DEPTH) : 1;
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
 
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
   logic [COUNT_BITS-1:0] count;
   logic [COUNT_BITS-1:0] count_next;
-  logic empty;
-  logic [WIDTH-1:0] stored_head;
+  logic several;
   logic [DEPTH-1:0] entry_write;
   logic [DEPTH-1:0] entry_clk;
   logic [WIDTH-1:0] entry [DEPTH];
@@ -37,7 +36,8 @@ module mda_merge_queue #(
     return pointer + 1'b1;
   endfunction
 
-  // store entries behind per-entry clock gates
+  // The entries take the slice outputs directly, so they are the hub
+  // registers that the slice output budget asks for.
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
     assign entry_write[e] = write & (write_pointer == POINTER_BITS'(e));
 
@@ -58,12 +58,15 @@ module mda_merge_queue #(
   end
 
   // update pointers and occupancy
+  assign count_next = count + COUNT_BITS'(write) - COUNT_BITS'(pop);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer <= '0;
       count <= '0;
-      empty <= 1'b1;
+      head_valid <= 1'b0;
+      several <= 1'b0;
     end else begin
       if (write) begin
         write_pointer <= advance(write_pointer);
@@ -72,31 +75,20 @@ module mda_merge_queue #(
         read_pointer <= advance(read_pointer);
       end
       count <= count_next;
-      empty <= count_next == '0;
+      head_valid <= count_next != '0;
+      several <= count_next > COUNT_BITS'(1);
     end
   end
 
-  assign count_next = count + COUNT_BITS'(write) - COUNT_BITS'(pop);
+  assign head_data = entry[read_pointer];
 
-  // read the head, falling through to the incoming beat when empty
-  always_comb begin
-    stored_head = entry[0];
-    for (int e = 1; e < DEPTH; e++) begin
-      if (read_pointer == POINTER_BITS'(e)) begin
-        stored_head = entry[e];
-      end
-    end
-  end
-
-  assign head_valid = !empty | write;
-
-  // A beat stands behind the head, or the head has only just arrived.
-  assign follower = empty | write | (count > COUNT_BITS'(1));
-  assign head_data = empty ? write_data : stored_head;
+  // A beat stands behind the head, or one is arriving.
+  assign follower = several | write;
 
   // check occupancy against the credits
   no_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(write && !pop && count == COUNT_BITS'(DEPTH)));
-  empty_flag: assert property (@(posedge clk) disable iff (!rst_n) empty == (count == '0));
+  flags_agree: assert property (@(posedge clk) disable iff (!rst_n)
+    head_valid == (count != '0) && several == (count > COUNT_BITS'(1)));
   no_underflow: assert property (@(posedge clk) disable iff (!rst_n) !(pop && !head_valid));
   full_cover: cover property (@(posedge clk) disable iff (!rst_n) count == COUNT_BITS'(DEPTH));
 

@@ -3,7 +3,9 @@
 module mda_merger
   import mda_pkg::*;
 #(
-  parameter int MERGE_DEPTH = 6
+  parameter int MERGE_DEPTH = 6,
+  parameter int WRITE_WIDE_DEPTH = 1,
+  parameter int READ_WIDE_DEPTH = 2
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -20,7 +22,10 @@ module mda_merger
   input  logic [3:0] slice_out_last,
   input  logic [3:0] slice_out_error,
 
+  input  logic [3:0][1:0] issue_beat,
+  input  logic [3:0][1:0] issue_wide,
   output logic [3:0][1:0] credit_return,
+  output logic [3:0][1:0] wide_return,
 
   output logic [1:0] beat_valid,
   input  logic [1:0] beat_taken,
@@ -34,15 +39,49 @@ module mda_merger
 );
 
   localparam int WORD_OFFSET_BITS = OFFSET_BITS - 3;
-  localparam int DWORD_OFFSET_BITS = OFFSET_BITS - 2;
-  localparam int ENTRY_BITS = 2 + LOCAL_TAG_BITS + 2 * WORD_OFFSET_BITS + 4 + 8 + 256;
-  localparam int OFFER_BITS = 256 + DWORD_OFFSET_BITS + LENGTH_BITS + 1 + LOCAL_TAG_BITS + 2;
+  localparam int ENTRY_BITS = 3 + LOCAL_TAG_BITS + 2 * WORD_OFFSET_BITS + 4 + 4 + 128;
+  localparam int OFFER_BITS = 256 + WORD_OFFSET_BITS + LENGTH_BITS + 1 + LOCAL_TAG_BITS + 2;
 
-  // merger input registers, one per slice
-  logic [3:0] input_valid;
-  logic [3:0] input_direction;
-  logic [3:0][ENTRY_BITS-1:0] input_entry;
-  logic [3:0] input_clk;
+  // Merger queue entry, one slice beat of whole words. Slots 0 and 1 are
+  // kept here and slots 2 and 3 in a shorter queue of their own.
+  typedef struct packed {
+    logic wide;
+    logic error;
+    logic last;
+    logic [LOCAL_TAG_BITS-1:0] tag;
+    logic [WORD_OFFSET_BITS-1:0] meta_offset;
+    logic [WORD_OFFSET_BITS-1:0] data_offset;
+    logic [3:0] word_kind;
+    logic [3:0] word_valid;
+    logic [127:0] data;
+  } entry_t;
+
+  typedef struct packed {
+    logic error;
+    logic last;
+    logic [LOCAL_TAG_BITS-1:0] tag;
+    logic [WORD_OFFSET_BITS-1:0] meta_offset;
+    logic [WORD_OFFSET_BITS-1:0] data_offset;
+    logic [3:0] word_kind;
+    logic [3:0] word_valid;
+    logic [255:0] data;
+  } beat_t;
+
+  // A read beat carries one kind, so its entry keeps a single offset.
+  typedef struct packed {
+    logic wide;
+    logic error;
+    logic last;
+    logic [LOCAL_TAG_BITS-1:0] tag;
+    logic [WORD_OFFSET_BITS-1:0] offset;
+    logic kind;
+    logic [3:0] word_valid;
+    logic [127:0] data;
+  } read_entry_t;
+
+  localparam int READ_ENTRY_BITS = $bits(read_entry_t);
+
+  logic [3:0][3:0] slice_word_valid;
 
   // offer registers, one per slice and direction, hold the packed beat
   logic [3:0][1:0] offer_ready;
@@ -54,50 +93,43 @@ module mda_merger
   logic [1:0] launch_free;
 
   for (genvar s = 0; s < 4; s++) begin : g_input
-    logic input_direction_q;
-    logic [ENTRY_BITS-1:0] input_entry_q;
+    logic [3:0] word_valid;
 
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        input_valid[s] <= 1'b0;
-      end else begin
-        input_valid[s] <= slice_out_valid[s];
-      end
+    for (genvar i = 0; i < 4; i++) begin : g_word
+      assign word_valid[i] = slice_out_dword_valid[s][2*i] | slice_out_dword_valid[s][2*i+1];
     end
 
-    mda_clock_gate u_input_gate (
-      .clk(clk),
-      .enable(slice_out_valid[s]),
-      .test_mode(test_mode),
-      .gated_clk(input_clk[s])
-    );
+    assign slice_word_valid[s] = word_valid;
 
-    always_ff @(posedge input_clk[s]) begin
-      input_direction_q <= slice_out_direction[s];
-      input_entry_q <= {
-        slice_out_error[s],
-        slice_out_last[s],
-        slice_out_tag[s],
-        slice_out_meta_offset[s][OFFSET_BITS-1:3],
-        slice_out_data_offset[s][OFFSET_BITS-1:3],
-        slice_out_word_kind[s],
-        slice_out_dword_valid[s],
-        slice_out_data[s]
-      };
-    end
-
-    assign input_direction[s] = input_direction_q;
-    assign input_entry[s] = input_entry_q;
-
+    // The slice sends whole words from slot 0 up, so a word is kept by its
+    // valid bit alone and the offsets are word addresses.
     word_aligned_offsets: assert property (@(posedge clk) disable iff (!rst_n)
       !(slice_out_valid[s] && (slice_out_data_offset[s][2:0] != 3'd0 || slice_out_meta_offset[s][2:0] != 3'd0)));
+    whole_words: assert property (@(posedge clk) disable iff (!rst_n)
+      !(slice_out_valid[s] && ({slice_out_dword_valid[s][7], slice_out_dword_valid[s][5],
+                                slice_out_dword_valid[s][3], slice_out_dword_valid[s][1]}
+                               != {slice_out_dword_valid[s][6], slice_out_dword_valid[s][4],
+                                   slice_out_dword_valid[s][2], slice_out_dword_valid[s][0]})));
+    slots_from_zero: assert property (@(posedge clk) disable iff (!rst_n)
+      !(slice_out_valid[s] && ((word_valid & (word_valid + 4'b0001)) != 4'b0000)));
   end
 
   for (genvar s = 0; s < 4; s++) begin : g_slice
     for (genvar d = 0; d < 2; d++) begin : g_direction
       logic head_valid;
       logic follower;
-      logic [ENTRY_BITS-1:0] head;
+      localparam int STORED_BITS = (d == 0) ? ENTRY_BITS : READ_ENTRY_BITS;
+      logic [STORED_BITS-1:0] arriving_bits;
+      logic [STORED_BITS-1:0] head_bits;
+      entry_t stored_head;
+      beat_t head;
+      logic arrive;
+      logic arrive_wide;
+      logic upper_valid;
+      logic [127:0] upper_head;
+      logic flag_valid;
+      logic flag_follower;
+      entry_t arriving;
       logic pop;
       logic [3:0] consumed;
       logic head_error;
@@ -117,10 +149,9 @@ module mda_merger
       logic run_none;
       logic [255:0] run_words;
       logic [2:0] run_count;
-      logic [DWORD_OFFSET_BITS-1:0] run_address;
+      logic [WORD_OFFSET_BITS-1:0] run_address;
       logic [WORD_OFFSET_BITS-1:0] run_next;
       logic run_kind;
-      logic run_partial;
       logic run_final;
       logic [3:0] run_consumed;
       logic run_last;
@@ -135,7 +166,7 @@ module mda_merger
       logic offer_waiting;
       logic offer_one;
       logic [255:0] offer_words;
-      logic [DWORD_OFFSET_BITS-1:0] offer_address;
+      logic [WORD_OFFSET_BITS-1:0] offer_address;
       logic [WORD_OFFSET_BITS-1:0] offer_next;
       logic [LENGTH_BITS-1:0] offer_length;
       logic offer_kind;
@@ -143,50 +174,154 @@ module mda_merger
       logic offer_last;
       logic offer_error;
 
+      // Each issued beat leaves its wide reservation here, in issue order,
+      // and the slice returns exactly one output beat for it.
+      assign arrive = slice_out_valid[s] & (slice_out_direction[s] == 1'(d));
+
       mda_merge_queue #(
         .DEPTH(MERGE_DEPTH),
-        .WIDTH(ENTRY_BITS)
+        .WIDTH(1)
+      ) u_flags (
+        .clk(clk),
+        .rst_n(rst_n),
+        .test_mode(test_mode),
+        .write(issue_beat[s][d]),
+        .write_data(issue_wide[s][d]),
+        .pop(arrive),
+        .head_valid(flag_valid),
+        .head_data(arrive_wide),
+        .follower(flag_follower)
+      );
+
+      assign arriving = '{
+        wide: arrive_wide,
+        error: slice_out_error[s],
+        last: slice_out_last[s],
+        tag: slice_out_tag[s],
+        meta_offset: slice_out_meta_offset[s][OFFSET_BITS-1:3],
+        data_offset: slice_out_data_offset[s][OFFSET_BITS-1:3],
+        word_kind: slice_out_word_kind[s],
+        word_valid: slice_word_valid[s],
+        data: slice_out_data[s][127:0]
+      };
+
+      if (d == 0) begin : g_write_entry
+        assign arriving_bits = arriving;
+        assign stored_head = head_bits;
+      end else begin : g_read_entry
+        read_entry_t packed_entry;
+        read_entry_t unpacked_entry;
+
+        assign packed_entry = '{
+          wide: arriving.wide,
+          error: arriving.error,
+          last: arriving.last,
+          tag: arriving.tag,
+          offset: arriving.word_kind[0] ? arriving.meta_offset : arriving.data_offset,
+          kind: arriving.word_kind[0],
+          word_valid: arriving.word_valid,
+          data: arriving.data
+        };
+        assign arriving_bits = packed_entry;
+        assign unpacked_entry = head_bits;
+        assign stored_head = '{
+          wide: unpacked_entry.wide,
+          error: unpacked_entry.error,
+          last: unpacked_entry.last,
+          tag: unpacked_entry.tag,
+          meta_offset: unpacked_entry.offset,
+          data_offset: unpacked_entry.offset,
+          word_kind: {4{unpacked_entry.kind}} & unpacked_entry.word_valid,
+          word_valid: unpacked_entry.word_valid,
+          data: unpacked_entry.data
+        };
+
+        one_read_kind: assert property (@(posedge clk) disable iff (!rst_n)
+          !(arrive && slice_out_word_kind[s] != 4'b0000 && slice_out_word_kind[s] != slice_word_valid[s]));
+        read_meta_cover: cover property (@(posedge clk) disable iff (!rst_n)
+          arrive && slice_out_word_kind[s] != 4'b0000);
+      end
+
+      mda_merge_queue #(
+        .DEPTH(MERGE_DEPTH),
+        .WIDTH(STORED_BITS)
       ) u_queue (
         .clk(clk),
         .rst_n(rst_n),
         .test_mode(test_mode),
-        .write(input_valid[s] & (input_direction[s] == 1'(d))),
-        .write_data(input_entry[s]),
+        .write(arrive),
+        .write_data(arriving_bits),
         .pop(pop),
         .head_valid(head_valid),
-        .head_data(head),
+        .head_data(head_bits),
         .follower(follower)
       );
 
-      assign head_error = head[ENTRY_BITS-1];
-      assign head_last = head[ENTRY_BITS-2];
-      assign head_tag = head[ENTRY_BITS-3 -: LOCAL_TAG_BITS];
+      mda_merge_queue #(
+        .DEPTH((d == 0) ? WRITE_WIDE_DEPTH : READ_WIDE_DEPTH),
+        .WIDTH(128)
+      ) u_upper (
+        .clk(clk),
+        .rst_n(rst_n),
+        .test_mode(test_mode),
+        .write(arrive & slice_word_valid[s][2]),
+        .write_data(slice_out_data[s][255:128]),
+        .pop(pop & stored_head.word_valid[2]),
+        .head_valid(upper_valid),
+        .head_data(upper_head),
+        .follower()
+      );
 
-      // The join takes the leading whole words of one kind in slots 0 and 1
-      // of an untouched beat and leaves the rest of it for the next load, but
-      // only where the next word is of the other kind, since staged metadata
-      // must leave with the end of its sector's data. It is decoded from the
-      // head directly to keep the run extraction off this path.
-      assign head_lead_one = (consumed == 4'b0000) & (head[257:256] == 2'b11);
-      assign head_lead_two = head_lead_one & (head[259:258] == 2'b11) & (head[264] == head[265]);
-      assign join_final = (head[263:260] == 4'b0000) & (head_lead_two | (head[259:258] == 2'b00));
-      assign lead_complete = head_lead_two ? ((head[261:260] != 2'b11) | (head[266] != head[264]))
-                                           : ((head[259:258] != 2'b11) | (head[265] != head[264]));
+      // The wide reservation ends when its beat leaves the queue.
+      assign wide_return[s][d] = pop & stored_head.wide;
+
+      assign head = '{
+        error: stored_head.error,
+        last: stored_head.last,
+        tag: stored_head.tag,
+        meta_offset: stored_head.meta_offset,
+        data_offset: stored_head.data_offset,
+        word_kind: stored_head.word_kind,
+        word_valid: stored_head.word_valid,
+        data: {upper_head, stored_head.data}
+      };
+
+      reserved_arrival: assert property (@(posedge clk) disable iff (!rst_n) !(arrive && !flag_valid));
+      wide_reserved: assert property (@(posedge clk) disable iff (!rst_n)
+        !(arrive && slice_word_valid[s][2] && !arrive_wide));
+      upper_present: assert property (@(posedge clk) disable iff (!rst_n)
+        !(head_valid && stored_head.word_valid[2] && !upper_valid));
+      wide_cover: cover property (@(posedge clk) disable iff (!rst_n) arrive && slice_word_valid[s][2]);
+      assign head_error = head.error;
+      assign head_last = head.last;
+      assign head_tag = head.tag;
+
+      // The join takes the leading words of one kind in slots 0 and 1 of an
+      // untouched beat and leaves the rest of it for the next load, but only
+      // where the next word is of the other kind, since staged metadata must
+      // leave with the end of its sector's data. It is decoded from the head
+      // directly to keep the run extraction off this path.
+      assign head_lead_one = (consumed == 4'b0000) & head.word_valid[0];
+      assign head_lead_two = head_lead_one & head.word_valid[1] & (head.word_kind[0] == head.word_kind[1]);
+      assign join_final = (head.word_valid[3:2] == 2'b00) & (head_lead_two | !head.word_valid[1]);
+      assign lead_complete = head_lead_two ? (!head.word_valid[2] | (head.word_kind[2] != head.word_kind[0]))
+                                           : (!head.word_valid[1] | (head.word_kind[1] != head.word_kind[0]));
       assign join_last = head_last & (join_final | run_none);
 
       // At a sector end the beat can open with a word of the other kind. The
       // join then takes the word in slot 1 alone and leaves slot 0 behind.
-      assign head_second_lead = (consumed == 4'b0000) & (head[257:256] == 2'b11) & (head[259:258] == 2'b11)
-                              & (head[265] != head[264]) & ((head[261:260] != 2'b11) | (head[266] != head[265]));
-      assign offer_kind_base = offer_kind ? head[268 + WORD_OFFSET_BITS +: WORD_OFFSET_BITS] : head[268 +: WORD_OFFSET_BITS];
-      assign join_first_word = join_second ? head[127:64] : head[63:0];
+      assign head_second_lead = (consumed == 4'b0000) & head.word_valid[0] & head.word_valid[1]
+                              & (head.word_kind[1] != head.word_kind[0])
+                              & (!head.word_valid[2] | (head.word_kind[2] != head.word_kind[1]));
+      assign offer_kind_base = offer_kind ? head.meta_offset : head.data_offset;
+      assign join_first_word = join_second ? head.data[127:64] : head.data[63:0];
 
       mda_run_extract u_extract (
-        .data(head[255:0]),
-        .dword_valid(head[263:256]),
-        .word_kind(head[267:264]),
-        .data_offset(head[268 +: WORD_OFFSET_BITS]),
-        .meta_offset(head[268 + WORD_OFFSET_BITS +: WORD_OFFSET_BITS]),
+        .data(head.data),
+        .word_valid(head.word_valid),
+        .word_kind(head.word_kind),
+        .data_offset(head.data_offset),
+        .meta_offset(head.meta_offset),
         .consumed(consumed),
         .none(run_none),
         .words(run_words),
@@ -194,7 +329,6 @@ module mda_merger
         .address(run_address),
         .next_word(run_next),
         .kind(run_kind),
-        .partial(run_partial),
         .final_run(run_final),
         .consumed_next(run_consumed)
       );
@@ -208,14 +342,14 @@ module mda_merger
       // behind it has no partner coming and is not held. A metadata run that
       // follows data in its beat ends a sector and is not held either, since
       // the next beat opens with data.
-      assign holdable = head_valid & follower & !head_error & !head_last & !run_none & !run_partial & run_final
+      assign holdable = head_valid & follower & !head_error & !head_last & !run_none & run_final
                       & ((run_count == 3'd1) | (run_count == 3'd2)) & ((consumed == 4'b0000) | !run_kind);
 
       assign join_run = offer_waiting & head_valid & !head_error & (head_tag == offer_tag)
                       & (((lead_first | join_second) & (offer_kind_base == offer_next))
                          | (run_none & head_last));
-      assign lead_first = head_lead_one & lead_complete & (head[264] == offer_kind);
-      assign join_second = !lead_first & head_second_lead & (head[265] == offer_kind);
+      assign lead_first = head_lead_one & lead_complete & (head.word_kind[0] == offer_kind);
+      assign join_second = !lead_first & head_second_lead & (head.word_kind[1] == offer_kind);
       assign join_words = join_run & !run_none;
 
       // drop a slice beat with neither words nor flags
@@ -226,15 +360,16 @@ module mda_merger
       assign consume = drop | load | join_run;
       assign pop = drop | (join_run & !join_second & (join_final | run_none)) | (load & run_final);
 
+      // Each freed queue entry returns its credit to the dispatcher at once.
+      assign credit_return[s][d] = pop;
+
       always_ff @(posedge clk) begin
         if (!rst_n) begin
           consumed <= 4'b0000;
           offer_ready[s][d] <= 1'b0;
           offer_waiting <= 1'b0;
           offer_one <= 1'b0;
-          credit_return[s][d] <= 1'b0;
         end else begin
-          credit_return[s][d] <= pop;
           if (pop) begin
             consumed <= 4'b0000;
           end else if (join_run) begin
@@ -269,10 +404,10 @@ module mda_merger
         if (offer_waiting) begin
           if (offer_one) begin
             offer_words[255:192] <= 64'd0;
-            offer_words[191:128] <= (join_words & !join_second & head_lead_two) ? head[127:64] : 64'd0;
+            offer_words[191:128] <= (join_words & !join_second & head_lead_two) ? head.data[127:64] : 64'd0;
             offer_words[127:64] <= join_words ? join_first_word : 64'd0;
           end else begin
-            offer_words[255:192] <= (join_words & !join_second & head_lead_two) ? head[127:64] : 64'd0;
+            offer_words[255:192] <= (join_words & !join_second & head_lead_two) ? head.data[127:64] : 64'd0;
             offer_words[191:128] <= join_words ? join_first_word : 64'd0;
           end
           offer_length <= offer_length + {1'b0, join_words & !join_second & head_lead_two,
@@ -282,13 +417,7 @@ module mda_merger
           offer_words <= run_words;
           offer_address <= run_address;
           offer_next <= run_next;
-          if (run_none) begin
-            offer_length <= 6'd0;
-          end else if (run_partial) begin
-            offer_length <= 6'd4;
-          end else begin
-            offer_length <= {run_count, 3'b000};
-          end
+          offer_length <= {run_count, 3'b000};
           offer_kind <= run_kind;
           offer_tag <= head_tag;
           offer_last <= run_last;
@@ -351,7 +480,7 @@ module mda_merger
     assign selected = offer[stream_slice][d];
     assign beat_valid[d] = stream_granted;
     assign beat_data[d] = selected[OFFER_BITS-1 -: 256];
-    assign beat_offset[d] = {selected[LENGTH_BITS + LOCAL_TAG_BITS + 3 +: DWORD_OFFSET_BITS], 2'b00};
+    assign beat_offset[d] = {selected[LENGTH_BITS + LOCAL_TAG_BITS + 3 +: WORD_OFFSET_BITS], 3'b000};
     assign beat_length[d] = selected[LOCAL_TAG_BITS + 3 +: LENGTH_BITS];
     assign beat_kind[d] = selected[LOCAL_TAG_BITS + 2];
     assign beat_tag[d] = {selected[2 +: LOCAL_TAG_BITS], stream_slice};

@@ -28,7 +28,7 @@ module mda_north_port
   output logic buf_out_last,
   output logic buf_out_error,
 
-  input  logic in_room,
+  input  logic in_take,
   output logic in_beat_valid,
   output logic [255:0] in_beat_data,
   output logic [TAG_BITS-1:0] in_beat_tag,
@@ -57,7 +57,7 @@ module mda_north_port
     .rst_n(rst_n),
     .ready_ok(ready_ok),
     .test_mode(test_mode),
-    .room(in_room),
+    .take(in_take),
     .pin_valid(buf_in_valid),
     .pin_ready(buf_in_ready),
     .pin_data(buf_in_data),

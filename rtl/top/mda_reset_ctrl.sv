@@ -16,14 +16,11 @@ module mda_reset_ctrl (
 
   logic core_early;
   logic core_sync;
-  logic core_late_q;
   logic core_late;
   logic [3:0] slice_rst_q;
   logic axi_early;
   logic axi_sync;
-  logic axi_late_q;
   logic axi_late;
-  logic core_axi_late_q;
   logic core_axi_late;
 
   // synchronize each reset in its own domain
@@ -43,12 +40,14 @@ module mda_reset_ctrl (
     .rst_n_sync(axi_sync)
   );
 
+  // Only the synchronizer outputs are used from here on, in test mode too,
+  // so that the reset pins reach nothing but the synchronizer chains.
+
   // delay the release of the core ready registers by one edge
   always_ff @(posedge clk) begin
-    core_late_q <= core_sync;
+    core_late <= core_sync;
   end
 
-  assign core_late = test_mode ? rst_n : core_late_q;
   assign core_rst_n = core_sync;
   assign core_ready_ok = core_early & core_late;
 
@@ -57,22 +56,19 @@ module mda_reset_ctrl (
     slice_rst_q <= {4{core_sync}};
   end
 
-  assign slice_rst_n = test_mode ? {4{rst_n}} : slice_rst_q;
+  assign slice_rst_n = slice_rst_q;
 
   // hold the AXI slave in reset by either reset
   assign axi_logic_rst_n = axi_sync & core_sync;
 
   always_ff @(posedge axi_clk) begin
-    axi_late_q <= axi_sync;
-    core_axi_late_q <= core_sync;
+    axi_late <= axi_sync;
+    core_axi_late <= core_sync;
   end
 
-  assign axi_late = test_mode ? axi_rst_n : axi_late_q;
-  assign core_axi_late = test_mode ? rst_n : core_axi_late_q;
-
-  // The raw core reset pin is sampled here as well. The AXI ready registers
-  // see it at the first axi_clk edge, which can come two clk edges after the
-  // core synchronizer's first stage has fallen, too late by one edge.
-  assign axi_ready_ok = axi_early & axi_late & rst_n & core_early & core_axi_late;
+  // The first core stage falls on the edge that samples rst_n low, and the
+  // next axi_clk edge, at most two clk edges later, clears the AXI ready
+  // registers before the first transfer that must be refused.
+  assign axi_ready_ok = axi_early & axi_late & core_early & core_axi_late;
 
 endmodule

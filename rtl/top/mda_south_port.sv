@@ -28,7 +28,7 @@ module mda_south_port
   output logic host_out_last,
   output logic host_out_error,
 
-  input  logic in_room,
+  input  logic in_take,
   output logic in_beat_valid,
   output logic [255:0] in_beat_data,
   output logic [TAG_BITS-1:0] in_beat_tag,
@@ -57,7 +57,7 @@ module mda_south_port
     .rst_n(rst_n),
     .ready_ok(ready_ok),
     .test_mode(test_mode),
-    .room(in_room),
+    .take(in_take),
     .pin_valid(host_in_valid),
     .pin_ready(host_in_ready),
     .pin_data(host_in_data),

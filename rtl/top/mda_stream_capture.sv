@@ -7,7 +7,7 @@ module mda_stream_capture
   input  logic rst_n,
   input  logic ready_ok,
   input  logic test_mode,
-  input  logic room,
+  input  logic take,
 
   input  logic pin_valid,
   output logic pin_ready,
@@ -29,22 +29,48 @@ module mda_stream_capture
   output logic beat_last
 );
 
-  logic capture_clk;
+  localparam int FIELD_BITS = 256 + TAG_BITS + OFFSET_BITS + LENGTH_BITS + 1 + NSID_BITS + 1;
 
-  // ready at the pin, room reserved by the hub for every beat in flight
+  logic capture_valid;
+  logic spare_valid;
+  logic capture_valid_next;
+  logic spare_valid_next;
+  logic capture_taken;
+  logic spare_taken;
+  logic capture_stays;
+  logic move;
+  logic [FIELD_BITS-1:0] capture_fields;
+  logic [FIELD_BITS-1:0] spare_fields;
+  logic [FIELD_BITS-1:0] head_fields;
+  logic capture_clk;
+  logic spare_clk;
+
+  // The capture register takes the pins on every cycle with ready high. The
+  // spare entry behind it keeps the older beat when the hub cannot take it,
+  // so the ready at the pin only has to look at the occupancy.
+  assign spare_taken = take & spare_valid;
+  assign capture_taken = take & !spare_valid & capture_valid;
+  assign capture_stays = capture_valid & !capture_taken;
+  assign move = capture_stays & (!spare_valid | spare_taken);
+  assign spare_valid_next = move | (spare_valid & !spare_taken);
+  assign capture_valid_next = (pin_valid & pin_ready) | (capture_stays & !move);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      capture_valid <= 1'b0;
+      spare_valid <= 1'b0;
+    end else begin
+      capture_valid <= capture_valid_next;
+      spare_valid <= spare_valid_next;
+    end
+  end
+
+  // ready at the pin while at most one entry is taken
   always_ff @(posedge clk) begin
     if (!ready_ok) begin
       pin_ready <= 1'b0;
     end else begin
-      pin_ready <= room;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      beat_valid <= 1'b0;
-    end else begin
-      beat_valid <= pin_valid & pin_ready;
+      pin_ready <= !(capture_valid_next & spare_valid_next);
     end
   end
 
@@ -57,17 +83,31 @@ module mda_stream_capture
   );
 
   always_ff @(posedge capture_clk) begin
-    beat_data <= pin_data;
-    beat_tag <= pin_tag;
-    beat_offset <= pin_offset;
-    beat_length <= pin_length;
-    beat_kind <= pin_kind;
-    beat_nsid <= pin_nsid;
-    beat_last <= pin_last;
+    capture_fields <= {pin_data, pin_tag, pin_offset, pin_length, pin_kind, pin_nsid, pin_last};
   end
 
-  // check the port against reset
+  // move an untaken beat into the spare entry
+  mda_clock_gate u_spare_gate (
+    .clk(clk),
+    .enable(move),
+    .test_mode(test_mode),
+    .gated_clk(spare_clk)
+  );
+
+  always_ff @(posedge spare_clk) begin
+    spare_fields <= capture_fields;
+  end
+
+  // present the older beat first
+  assign head_fields = spare_valid ? spare_fields : capture_fields;
+  assign beat_valid = capture_valid | spare_valid;
+  assign {beat_data, beat_tag, beat_offset, beat_length, beat_kind, beat_nsid, beat_last} = head_fields;
+
+  // check the port against reset and overflow
   no_accept_in_reset: assert property (@(posedge clk) !(!rst_n && pin_valid && pin_ready));
   no_accept_in_reset_cover: cover property (@(posedge clk) !rst_n && pin_valid);
+  no_overwrite: assert property (@(posedge clk) disable iff (!rst_n)
+    !(pin_ready && capture_stays && !move));
+  spare_used_cover: cover property (@(posedge clk) disable iff (!rst_n) move && pin_valid && pin_ready);
 
 endmodule
