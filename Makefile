@@ -8,6 +8,8 @@ SIGNOFF_OUT := build/signoff
 
 include tools/tools.mk
 include model/model.mk
+include tools/xcheck.mk
+include scripts/scan.mk
 
 .PHONY: test bench bench-slice bench-top mutants coverage model-test model
 .PHONY: flow-ci early signoff views clean

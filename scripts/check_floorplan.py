@@ -165,7 +165,7 @@ def scan_successors(design, net, pin_to_net, sizes):
                     found.append(("flop", inst))
                 elif pin.startswith("scan_in") and master == "mda_slice":
                     found.append(("slice", inst, pin))
-                elif pin == "A" and master.startswith(("BUF", "INV", "HB")):
+                elif pin == "A" and master.startswith(("BUF", "INV", "CKINV", "HB")):
                     following.append(pin_to_net.get((inst, "Y")))
         if found:
             return found

@@ -293,7 +293,7 @@ module mda_tb;
 
   function automatic bit all_retired();
     foreach (commands[key])
-      if (!commands[key].retired && !commands[key].aborted)
+      if (!commands[key].retired && !commands[key].aborted && !commands[key].optional())
         return 0;
     return 1;
   endfunction
@@ -311,15 +311,31 @@ module mda_tb;
                edge_index, direction ? "buf_in " : "host_in", beat.tag, beat.offset, beat.length,
                beat.kind, beat.nsid, beat.last);
 
-    if (tag_open(1 - direction, beat.tag)) begin
+    // A beat of a tag that only the other stream has open discards both directions. Its
+    // own stream answers its later last with an empty error beat, and a last on the
+    // faulting beat itself may be answered or not.
+    if (tag_open(1 - direction, beat.tag) && !tag_open(direction, beat.tag)) begin
       commands[other].fault();
       if (beat.last)
         commands[other].ambiguous = 1;
+      if (commands.exists(key) && !commands[key].retired && !commands[key].aborted
+          && !commands[key].optional())
+        fail($sformatf("bench reused tag 0x%02h before %s retired", beat.tag,
+                       commands[key].describe()));
+      record = new(command_count, beat.tag, direction, table_shadow[beat.nsid], edge_index);
+      command_count++;
+      record.fault();
+      record.stray = 1;
+      record.stray_last = beat.last;
+      commands[key] = record;
+      commands[key].input_beat(beat.offset, beat.length, beat.kind, beat.data, beat.last,
+                               edge_index);
       return;
     end
 
     if (!commands.exists(key) || commands[key].last_in || commands[key].aborted) begin
-      if (commands.exists(key) && !commands[key].retired && !commands[key].aborted)
+      if (commands.exists(key) && !commands[key].retired && !commands[key].aborted
+          && !commands[key].optional())
         fail($sformatf("bench reused tag 0x%02h before %s retired", beat.tag,
                        commands[key].describe()));
       record = new(command_count, beat.tag, direction, table_shadow[beat.nsid], edge_index);
@@ -494,7 +510,7 @@ module mda_tb;
     int shown;
     shown = 0;
     foreach (commands[key])
-      if (!commands[key].retired && !commands[key].aborted) begin
+      if (!commands[key].retired && !commands[key].aborted && !commands[key].optional()) begin
         if (shown < 8)
           fail($sformatf("%s never finished: %0d of %0d words, last in %0d, %0d beats out",
                          commands[key].describe(), commands[key].received,
@@ -1070,19 +1086,23 @@ module mda_tb;
 
   // read command as the buffer manager sends it
   // breakage 1: first line one data beat late, 2: one beat early, 3: the two lines swapped
+  // crossing: data beats run on across every sector end that no line follows
   function automatic beat_list_t build_read(input logic [7:0] tag, input int nsid,
                                             input logic [5:0] format, input int sectors,
                                             input int policy, input int breakage = 0,
-                                            input int gap = 0);
+                                            input int gap = 0, input bit crossing = 0);
     beat_t beats [$];
     int sector_size;
     int meta_size;
     int line_count;
     int position;
+    int run_start;
+    bit cut;
     span_t span;
     beat_t swap;
     sector_size = sector_bytes(format);
     meta_size = meta_bytes(format);
+    run_start = 0;
     if (!format[1] || meta_size == 0) begin
       span = '{0, 0, sectors * sector_size};
       build_span(beats, tag, nsid, span, policy, 8, gap);
@@ -1093,8 +1113,15 @@ module mda_tb;
     end else begin
       line_count = (sectors * meta_size + LINE_BYTES - 1) / LINE_BYTES;
       for (int sector = 0; sector < sectors; sector++) begin
-        span = '{0, sector * sector_size, (sector + 1) * sector_size};
+        cut = !crossing || sector == sectors - 1;
+        for (int line = 0; line < line_count; line++)
+          if (line * LINE_BYTES / meta_size == sector)
+            cut = 1;
+        if (!cut)
+          continue;
+        span = '{0, run_start, (sector + 1) * sector_size};
         build_span(beats, tag, nsid, span, policy, 8, gap);
+        run_start = (sector + 1) * sector_size;
         for (int line = 0; line < line_count; line++)
           if (line * LINE_BYTES / meta_size == sector) begin
             int length;

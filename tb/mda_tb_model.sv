@@ -240,26 +240,32 @@ package mda_tb_model;
       if (kind == 0) begin
         if (offset != data_next)
           ambiguous = 1;
-        // a sector starts only after the metadata of the one before it
-        if (offset % sector_size == 0 && offset > 0
-            && lines * LINE_BYTES < (offset / sector_size) * meta_size) begin
-          broken = 1;
-          breaks = 1;
-          staged.delete();
-          return;
+        // a sector starts only after the metadata of the one before it, also inside a beat
+        for (int i = 0; i < length / 8; i++) begin
+          address = offset + 8 * i;
+          if (address % sector_size == 0 && address > 0
+              && lines * LINE_BYTES < (address / sector_size) * meta_size) begin
+            broken = 1;
+            breaks = 1;
+            staged.delete();
+            return;
+          end
         end
-        for (int i = 0; i < length / 8; i++)
+
+        // staged metadata follows the last word of its sector
+        for (int i = 0; i < length / 8; i++) begin
           push(0, buffer_to_host(format, 0, offset + 8 * i), data[64*i +: 64], 0, 0, words);
-        data_next = offset + length;
-        if (data_next % sector_size == 0) begin
-          sector = data_next / sector_size - 1;
-          end_word = buffer_to_host(format, 0, data_next - 8);
-          for (address = sector * meta_size; address < (sector + 1) * meta_size; address += 8)
-            if (staged.exists(address)) begin
-              push(0, buffer_to_host(format, 1, address), staged[address], 1, end_word, words);
-              staged.delete(address);
-            end
+          if ((offset + 8 * i + 8) % sector_size == 0) begin
+            sector = (offset + 8 * i + 8) / sector_size - 1;
+            end_word = buffer_to_host(format, 0, offset + 8 * i);
+            for (address = sector * meta_size; address < (sector + 1) * meta_size; address += 8)
+              if (staged.exists(address)) begin
+                push(0, buffer_to_host(format, 1, address), staged[address], 1, end_word, words);
+                staged.delete(address);
+              end
+          end
         end
+        data_next = offset + length;
       end else begin
         first_sector = offset / meta_size;
         if (offset != lines * LINE_BYTES || data_next != (first_sector + 1) * sector_size) begin
@@ -294,6 +300,8 @@ package mda_tb_model;
     bit aborted;
     bit last_in;
     bit retired;
+    bit stray;
+    bit stray_last;
     int beats_in;
     int open_cycle;
     logic [63:0] expect_data [longint];
@@ -323,6 +331,8 @@ package mda_tb_model;
       aborted = 0;
       last_in = 0;
       retired = 0;
+      stray = 0;
+      stray_last = 0;
       beats_in = 0;
       open_cycle = cycle;
       expected = 0;
@@ -377,6 +387,11 @@ package mda_tb_model;
       end
       if (last)
         last_in = 1;
+    endfunction
+
+    // opened by a faulting beat that never sent, or was itself, its last
+    function automatic bit optional();
+      return stray && (!last_in || stray_last);
     endfunction
 
     // discard from now on (one tag on both streams)

@@ -254,11 +254,45 @@
     mix_lanes(0, 4, 2, 1);
     drain("formats, longer commands");
 
+    // read data beats across the ends of sectors whose metadata is staged
+    foreach (lane[i])
+      lane[i].delete();
+    lane[0] = build_read(new_tag(1, 0), 9, format_of(9), 6, 1, 0, 0, 1);
+    lane[1] = build_read(new_tag(1, 1), 5, format_of(5), 8, 1, 0, 0, 1);
+    lane[2] = build_read(new_tag(1, 2), 9, format_of(9), 4, 24, 0, 0, 1);
+    lane[3] = build_read(new_tag(1, 3), 11, format_of(11), 4, 1, 0, 0, 1);
+    mix_lanes(1, 4, 2, 1);
+    lane[0] = build_read(new_tag(1, 0), 5, format_of(5), 5, 24, 0, 0, 1);
+    lane[1] = build_read(new_tag(1, 1), 7, format_of(7), 3, 1, 0, 0, 1);
+    lane[2] = build_read(new_tag(1, 2), 13, format_of(13), 2, 1, 0, 0, 1);
+    lane[3] = build_read(new_tag(1, 3), 9, format_of(9), 5, 2, 0, 1, 1);
+    mix_lanes(1, 4, 3, 1);
+    drain("formats, read beats across sector ends");
+
     // a broken line order answers with error
     beats.delete();
     beats = build_read(new_tag(1, 2), 5, format_of(5), 4, 0, 1);
     send(1, beats);
     drain("formats, late metadata line");
+
+    // a data beat across the end of sector 0 ahead of the line that holds its metadata
+    beats.delete();
+    beats = build_read(new_tag(1, 1), 9, format_of(9), 4, 0);
+    begin
+      int position;
+      beat_t swap;
+      position = -1;
+      foreach (beats[i])
+        if (position < 0 && beats[i].kind)
+          position = i;
+      beats[position - 1].length = 24;
+      beats[position + 1].offset = 504;
+      swap = beats[position];
+      beats[position] = beats[position + 1];
+      beats[position + 1] = swap;
+    end
+    send(1, beats);
+    drain("formats, data beat across a sector before its line");
   endtask
 
   // Pieces: out-of-order descriptors with boundaries inside words
@@ -373,6 +407,39 @@
     beats = build_pieces(new_tag(0, 2), nsid_of(separate), spans, 1);
     send(0, beats);
     drain("pieces: extended-LBA, single dwords");
+
+    // extended-LBA runs at high offsets, in two pieces split inside a word
+    begin
+      int nsids [9];
+      int units [9];
+      int unit;
+      int start;
+      int stop;
+      int cut;
+      nsids = '{5, 9, 13, 5, 9, 13, 7, 11, 15};
+      units = '{4031, 991, 3639, -1, -1, -1, -1, -1, -1};
+      foreach (nsids[i]) begin
+        unit = unit_bytes(format_of(nsids[i]));
+        if (units[i] >= 0) begin
+          start = units[i] * unit;
+          stop = start + 3 * unit;
+        end else begin
+          // up to the last byte of the host address space
+          start = ((1 << 24) / unit - 1) * unit;
+          stop = 1 << 24;
+        end
+        cut = start + ((stop - start) / 16) * 8 + 4;
+        spans.delete();
+        spans.push_back('{0, cut, stop});
+        spans.push_back('{0, start, cut});
+        beats.delete();
+        beats = build_pieces(new_tag(0, i % 4), nsids[i], spans, 1);
+        send(0, beats);
+        if (i % 4 == 3)
+          drain("pieces: high offsets");
+      end
+      drain("pieces: high offsets");
+    end
   endtask
 
   // Bypass distances and edge-store bank conflicts
@@ -443,7 +510,7 @@
       drain($sformatf("bypass distance %0d, gaps and joins", distance));
     end
 
-    // four commands with holds and misaligned runs in slice 0, with staged reads beside them
+    // four commands with holds and misaligned runs in one slice, with staged reads beside them
     ready_mode[0] = READY_RANDOM;
     ready_percent[0] = 85;
     cuts.delete();
@@ -457,28 +524,52 @@
     end
     if (cuts.size() % 2 == 0)
       order.push_back(cuts.size() - 2);
-    span_list(spans, 0, cuts, order);
-    lane[0].delete();
-    lane[0] = build_pieces(new_tag(0, 0), 1, spans, 2);
-    lane[1].delete();
-    lane[1] = build_write(new_tag(0, 0), 1, format_of(1), 2, 12);
-    spans.delete();
-    spans.push_back('{0, 0, 4});
-    spans.push_back('{0, 4, 1036});
-    spans.push_back('{0, 1036, 1040});
-    lane[2].delete();
-    lane[2] = build_pieces(new_tag(0, 0), 5, spans, 20);
-    span_list(spans, 0, cuts, order);
-    lane[3].delete();
-    lane[3] = build_pieces(new_tag(0, 0), 1, spans, 1);
-    mix_lanes(0, 4, 1);
-    beats.delete();
-    beats = build_read(new_tag(1, 0), 5, format_of(5), 8, 1);
-    send(1, beats);
-    beats.delete();
-    beats = build_read(new_tag(1, 0), 9, format_of(9), 4, 0);
-    send(1, beats);
-    drain("bypass: bank conflicts in one slice");
+    for (int slice = 0; slice < 4; slice++) begin
+      span_list(spans, 0, cuts, order);
+      lane[0].delete();
+      lane[0] = build_pieces(new_tag(0, slice), 1, spans, 2);
+      lane[1].delete();
+      lane[1] = build_write(new_tag(0, slice), 1, format_of(1), 2, 12);
+      spans.delete();
+      spans.push_back('{0, 0, 4});
+      spans.push_back('{0, 4, 1036});
+      spans.push_back('{0, 1036, 1040});
+      lane[2].delete();
+      lane[2] = build_pieces(new_tag(0, slice), 5, spans, 20);
+      span_list(spans, 0, cuts, order);
+      lane[3].delete();
+      lane[3] = build_pieces(new_tag(0, slice), 1, spans, 1);
+      mix_lanes(0, 4, 1);
+      beats.delete();
+      beats = build_read(new_tag(1, slice), 5, format_of(5), 8, 1);
+      send(1, beats);
+      beats.delete();
+      beats = build_read(new_tag(1, slice), 9, format_of(9), 4, 0);
+      send(1, beats);
+      drain($sformatf("bypass: bank conflicts in slice %0d", slice));
+    end
+
+    // single-dword holds and their joins from several commands, back to back in one slice
+    ready_mode[0] = READY_ALWAYS;
+    for (int slice = 0; slice < 4; slice++)
+      for (int lanes = 2; lanes <= 4; lanes += 2) begin
+        for (int l = 0; l < lanes; l++) begin
+          spans.delete();
+          spans.push_back('{0, 4, 8});
+          spans.push_back('{0, 12, 16});
+          spans.push_back('{0, 20, 24});
+          spans.push_back('{0, 0, 4});
+          spans.push_back('{0, 8, 12});
+          spans.push_back('{0, 16, 20});
+          spans.push_back('{0, 28, 32});
+          spans.push_back('{0, 24, 28});
+          spans.push_back('{0, 32, 96});
+          lane[l].delete();
+          lane[l] = build_pieces(new_tag(0, slice), 0, spans, 1);
+        end
+        mix_lanes(0, lanes, 1);
+        drain($sformatf("bypass: hold runs of %0d commands in slice %0d", lanes, slice));
+      end
   endtask
 
   // Backpressure: long stalls with traffic in flight
@@ -533,6 +624,85 @@
     ready_percent[0] = 30;
     ready_percent[1] = 50;
     drain("backpressure, random ready", 12000);
+
+    // reads whose sector ends take staged metadata along, with host_out stalled
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int l = 0; l < 4; l++) begin
+        lane[l].delete();
+        lane[l] = build_read(new_tag(1, slice), l % 2 ? 9 : 5, format_of(l % 2 ? 9 : 5), 8, l % 2, 0, 0, l >= 2);
+      end
+      ready_mode[1] = READY_NEVER;
+      mix_lanes(1, 4, 2, 1);
+      wait_cycles(300);
+      ready_mode[1] = READY_BURSTS;
+      drain($sformatf("backpressure, staged reads on slice %0d", slice), 12000);
+    end
+  endtask
+
+  // Two writes back to back, each address ahead of its data by several cycles. The
+  // master offers the second address at once, as a pipelining master would.
+  task automatic overlapping_writes(logic [11:0] first_address, logic [31:0] first_data,
+                                    logic [11:0] second_address, logic [31:0] second_data);
+    logic [11:0] addresses [2];
+    logic [31:0] values [2];
+    logic [1:0] expected [2];
+    int address_slot [2];
+    int addresses_taken;
+    int data_taken;
+    int responses;
+    int slot;
+    bit aw_fire;
+    bit w_fire;
+    bit b_fire;
+    addresses = '{first_address, second_address};
+    values = '{first_data, second_data};
+    foreach (addresses[i])
+      expected[i] = (addresses[i] >= 12'h100 && addresses[i] < 12'h180) || addresses[i] == 12'h000
+                    || addresses[i] == 12'h010 || addresses[i] == 12'h014 ? 2'b00 : 2'b10;
+    addresses_taken = 0;
+    data_taken = 0;
+    responses = 0;
+    slot = 0;
+    axi_sync();
+    while (responses < 2 && slot < 200) begin
+      axi_awvalid = addresses_taken < 2;
+      axi_awaddr = addresses[addresses_taken < 2 ? addresses_taken : 1];
+      axi_wvalid = data_taken < addresses_taken && slot >= address_slot[data_taken] + 5;
+      axi_wdata = values[data_taken < 2 ? data_taken : 1];
+      axi_wstrb = 4'hf;
+      axi_bready = 1;
+      aw_fire = axi_awvalid && axi_awready === 1'b1;
+      w_fire = axi_wvalid && axi_wready === 1'b1;
+      b_fire = axi_bvalid === 1'b1;
+      if (b_fire) begin
+        if (responses >= data_taken)
+          fail("B response before its write's data was taken");
+        else if (axi_bresp !== expected[responses])
+          fail($sformatf("AXI write 0x%03h response %0d, expected %0d", addresses[responses],
+                         axi_bresp, expected[responses]));
+        responses++;
+      end
+      if (aw_fire) begin
+        axi_handshake("AW");
+        address_slot[addresses_taken] = slot;
+        addresses_taken++;
+      end
+      if (w_fire) begin
+        axi_handshake("W");
+        data_taken++;
+      end
+      axi_slot();
+      slot++;
+    end
+    axi_awvalid = 0;
+    axi_wvalid = 0;
+    axi_bready = 0;
+    if (responses < 2)
+      fail($sformatf("overlapping writes to 0x%03h and 0x%03h got %0d responses", first_address,
+                     second_address, responses));
+    foreach (addresses[i])
+      if (addresses[i] >= 12'h100 && addresses[i] < 12'h180 && expected[i] == 2'b00)
+        table_shadow[(addresses[i] - 12'h100) / 4] = values[i][5:0] & 6'h37;
   endtask
 
   // AXI4-Lite slave
@@ -583,6 +753,13 @@
       write_register(12'h110, 32'h1b, 2);
     join
     read_register(12'h110, 32'h1b & 32'h37);
+
+    $display("axi: a second write address offered while the first write waits for data");
+    overlapping_writes(12'h138, 32'h35, 12'h13c, 32'h17);
+    overlapping_writes(12'h140, 32'h21, 12'h00c, 32'h3f);
+    read_register(12'h138, 32'h35);
+    read_register(12'h13c, 32'h17);
+    read_register(12'h140, 32'h21);
 
     $display("axi: table write while a command of that namespace is open");
     program_formats();
@@ -925,6 +1102,31 @@
     wait_cycles(40);
     send(1, beats);
     drain("errors: read tag hit by a write beat");
+
+    // a stray beat that is itself a last, and one that follows an earlier stray beat
+    for (int slice = 0; slice < 4; slice++)
+      for (int variant = 0; variant < 3; variant++) begin
+        int direction;
+        direction = variant == 2 ? 1 : 0;
+        tag = new_tag(direction, slice);
+        beats.delete();
+        if (direction == 0)
+          beats = build_write(tag, 1, format_of(1), 1, 0);
+        else
+          beats = build_read(tag, 1, format_of(1), 1, 0);
+        for (int i = 0; i < 5; i++)
+          source_push(direction, beats.pop_front());
+        wait_cycles(30);
+        for (int k = variant == 1 ? 0 : 1; k < 2; k++) begin
+          beat_t stray;
+          stray = make_beat(tag, 1, 64 * k, 32, 0);
+          stray.last = k == 1;
+          source_push(1 - direction, stray);
+          wait_cycles(30);
+        end
+        send(direction, beats);
+        drain($sformatf("errors: stray last beats on slice %0d, case %0d", slice, variant));
+      end
 
     $display("errors: broken read metadata order");
     for (int breakage = 1; breakage <= 3; breakage++) begin
