@@ -162,19 +162,62 @@ Second review
      - Beat A holds dwords 20 to 23 at S4 while beat B, the short piece 16 to
        19 right behind it, reads the edge store at S1 before A's write lands,
        so the join reads stale data.
-     - Edge-store writes and slot releases are forwarded to S3 from S4, S5
-       and the write-history register as for the tracker, and from the posted
-       writes, whose snapshot is taken with the read at S1.
-     - model tracker_pipeline, bench case join_after_hold and bench case
-       posted_drain_before_join
+     - Writes and slot releases of the beat one ahead are forwarded from S4
+       into S3, those of the beat two ahead from S4 into S2, and the posted
+       writes are looked up in S2, the cycle after the S1 read, before any of
+       them can drain. A write three ahead that meets the read is always a
+       posted one.
+     - model tracker_pipeline; bench run pieces (a join right behind a hold);
+       the model's drain-before-join trace is not yet a bench case
    * - S3
      - Line rate with 256-byte runs of one command, as PCIe payloads come.
-     - Queues of 16 entries per slice and direction absorb one run while the
-       slice drains it.
-     - bench run workload and bench run runs256, both measured
+     - Open. Absorbing a run needs 12 slice beats a queue, about 14,000
+       flops more than the top's planned size allows. The queues hold two
+       input beats, sized for the interleaved contract, and 256-byte runs
+       convert at 21.3 bytes/ns.
+     - bench run workload (``FIGURE bytes_per_ns`` and
+       ``FIGURE bytes_per_ns_256``)
    * - S4
      - A command whose namespace entry is invalid when it opens.
      - Every beat is accepted and discarded up to ``last``, which is answered
        by one empty output beat with ``error`` and ``last``, and counted. The
        same holds in both directions.
-     - bench run invalid_namespace, write and read
+     - bench run errors, write and read
+
+Later findings
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 35 20
+
+   * - Case
+     - Failing case
+     - Outcome in the design
+     - Covered by
+   * - L1
+     - The posted-write lookup for a join, taken at S3, misses a hold that
+       drained into the bank between the S1 read and S3 (found by the
+       pipeline model).
+     - The lookup is taken in S2, before any drain.
+     - model tracker_pipeline with the lookup moved (planted, fails)
+   * - L2
+     - A slice beat that formed no word, no ``last`` and no ``error`` left no
+       egress beat, so its merger credit never returned and the hub hung
+       (found by the bench, every run).
+     - The slice presents every accepted beat at its egress, and the merger
+       returns the credit of an empty one.
+     - every bench run
+   * - L3
+     - The first spine had 88,600 cells against the top's planned 30,000
+       (at most 45,000).
+     - Queues sized from their loops with a two-entry pin skid, merger
+       entries of two word slots. 46,500 cells, still 3% over.
+     - sign-off size check (open)
+   * - L4
+     - The raw ``rst_n`` pin fed the AXI4-Lite ready gating and, through a
+       test-mode multiplexer, the slices' resets, so the reset reached logic
+       other than its synchronizer.
+     - Only the synchronizers read the pins; the test-mode bypass is inside
+       the synchronizer wrapper.
+     - sign-off crossings check

@@ -270,38 +270,63 @@ Spine
 -----
 
 The south port captures ``host_in`` at the pins into a two-entry skid and
-registers ``host_out`` there. The north port does the same for the buffer
-streams. Every ``*_ready`` output comes from a register at its pin. The hub
-splits each 32-byte input beat into slice beats (bytes 0 to 15, then 16 to 31
-at offset + 16), looks up the format and queues them by slice and direction.
+launches ``host_out`` from a two-entry buffer there. The north port does the
+same for the buffer streams. Every ``*_ready`` output comes from a register
+at its pin, and it is high only while at most one skid entry is taken, so a
+beat accepted in the cycle after ready falls still finds an entry. The queues
+behind the skid therefore need no room for beats in flight. The hub writes
+each 32-byte input beat, with its format looked up, into the queue of its
+slice and direction, and issues it to the slice as two slice beats (bytes 0 to
+15, then 16 to 31 at offset + 16).
 
 Queues
 ~~~~~~
 
-Each of the eight queues (slice by direction) has 16 entries. A 256-byte run
-of one command is 8 input beats, which is 16 slice beats for one queue,
-arriving in 8 cycles. The slice takes at most one beat per cycle and shares it
-round-robin with its other queue, so with both directions busy the queue
-drains 4 beats in those 8 cycles and holds 12. The room check that releases
-beats from the pin skid is registered, and 2 input beats (4 slice beats) are
-already past it in the hub input and dispatch registers, so the queue needs
-12 + 4 = 16 entries. The pin skid covers the registered ready at the pin, and
-the slice's ingress skid covers ``in_hold``.
+Each of the eight queues (slice by direction) holds two 32-byte input beats.
+Under the interleaved contract a slice gets one beat per direction every 4
+cycles. A beat that the hub sees in cycle *c* is written at *c* + 1, and its
+halves issue in *c* + 1 and *c* + 2, or up to two cycles later when the other
+direction's pair holds the slice. Its entry is then free by edge *c* + 5, when
+the next beat of the same queue arrives. A second entry is needed exactly when
+the other direction delays the pair, and two always suffice. With one entry
+the workload reached 59.8 bytes/ns.
+
+A 256-byte run of one command is 8 input beats (16 slice beats) in 8 cycles,
+while its slice drains one slice beat per cycle, shared with the other
+direction. Absorbing it would take 12 slice beats (6 entries) per queue,
+about 14,000 flops more, which the planned size of the top does not allow.
+Such runs are therefore converted at 21.3 bytes/ns (see Results).
 
 Merger and credits
 ~~~~~~~~~~~~~~~~~~
 
-The merger keeps a word queue of 16 words per slice and direction. A slice
-beat is issued only with credits for the most words that it can produce,
-three for a write beat and four for a read beat. Unused credits return when
-the beat reaches the merger input, and used ones when the word leaves the
-queue. A beat holds its credits for about 7 cycles and its words for one more,
-so a slice that issues half a beat per cycle in one direction (the line-rate
-pattern) keeps about 0.5 × (4 × 7 + 2) = 15 credits out. The packer holds a
-partial beat at most one cycle for the second half of the same input beat,
-so both halves leave in one output beat. Output beats carry adjacent words of
-one command and one kind. A beat with ``error`` is never merged with another
-beat, and it leaves empty when its slice beat formed no word.
+The merger keeps six entries per slice and direction. An entry holds word
+slots 0 and 1 of a slice beat with its word-address offsets, and a smaller
+queue holds slots 2 and 3 for the beats that can produce more than two words.
+The hub predicts those beats: a write beat produces three words only when it
+has four dwords starting at an odd dword, and a read data beat takes staged
+metadata only when it covers a sector end ((offset mod 512) + length ≥ 512).
+The upper queue has one entry per slice for writes and two for reads.
+
+A slice beat is issued only with a credit for its merger entry, and a wide one
+also with an upper-slot credit. A credit taken at issue in cycle *t* comes back
+in the cycle of the pop, after the dispatch register (*t* + 1), S1 to S5
+(*t* + 2 to *t* + 6), the merger entry (*t* + 7) and the offer register
+(*t* + 8). The interleaved pattern issues a pair every 4 cycles, which keeps
+four credits in the loop, and two more cover the offer register's wait at the
+output arbiter, where four slices meet. The first half of an input beat is
+issued only with credits for both halves, so that the second follows at once
+and the two are joined. With five credits the workload reached 59.1
+bytes/ns.
+
+The merger packs adjacent words of one command and kind from the offer
+register into 256-bit beats, and a partial run of one or two words waits one
+cycle for the second half of its input beat, so both halves leave in one
+output beat. A metadata run that ends a sector is never held, since staged
+metadata leaves with the end of its sector. A beat with ``error`` is never
+merged with another, and it leaves empty when its slice beat formed no word.
+The slice presents every accepted beat at its egress, even one that formed
+no word, so that the merger returns its credit.
 
 Latency and throughput
 ----------------------
@@ -314,11 +339,11 @@ that word is taken.
 Step                            Edge
 ==============================  ==========
 pin capture                     1
-hub input                       2
+hub queue entry                 2
 dispatch register               3
 S1 to S5                        4 to 8
-merger input                    9
-packing                         10
+merger entry                    9
+offer register (packing)        10
 pin launch                      11
 second half of an input beat    12
 ==============================  ==========
@@ -522,33 +547,29 @@ at most 28% at each level.
 Sizes
 ~~~~~
 
-=================================  ===============  ==========================================
-Item                               Estimate         Derivation
-=================================  ===============  ==========================================
-slice cells                        22,000           the requirements' estimate at W = 16
-slice outline                      75 × 150 um      see Slice outline
-dispatcher queues                  21,200 flops     8 queues × 16 entries × 166 bits
-merger word queues                 12,000 flops     8 queues × 16 words × 94 bits
-pin strips and hub registers       3,600 flops      skids, output, hub input, dispatch
-spine cells                        about 50,000     37,000 flops and their select logic
-=================================  ===============  ==========================================
+The plan estimated 22,000 cells for each slice at W = 16 and 15,000 for the
+spine. The first synthesis at the slow corner gave the counts below, with the
+macros and the slices as black boxes.
 
-The spine estimate is above the sign-off configuration's figure of 30,000
-cells for the top level, which it may exceed by at most half (45,000). Queue
-entries that hold whole 32-byte input beats share their sideband and save
-about 2,400 flops. The first synthesis corrects these sizes and sets the
-slice width W (SLICE_BYTES, 12 to 20 bytes). A W of 12 splits a beat
-12 + 12 + 8 and one of 20 splits it 20 + 12, so the throughput bar is restated
-for the W chosen.
+==============================  ========  =======  ===========  ===============
+Level                           Cells     Flops    SLVT share   Cell area (um²)
+==============================  ========  =======  ===========  ===============
+slice, first synthesis          12,696    3,202    0%           1,861
+spine, first synthesis          86,736    43,388   0%           17,624
+slice, as now built             13,161    3,200    0%           1,841
+spine, as now built             46,514    20,882   0%           8,876
+==============================  ========  =======  ===========  ===============
 
-The first synthesis gives the following counts.
-
-=========  =====  =====  ===========  ==========
-Level      Cells  Flops  SLVT share   Area (um²)
-=========  =====  =====  ===========  ==========
-slice      ..     ..     ..           ..
-spine      ..     ..     ..           ..
-=========  =====  =====  ===========  ==========
+The slice came out at 60% of its estimate, so W stays at 16. A W of 20 would
+move it nearer 22,000 cells but splits a 32-byte beat 20 + 12 and gains no
+throughput, and a W of 12 splits it 12 + 12 + 8 and falls below line rate.
+The first spine held 16-entry queues of slice beats and 16-word merger
+queues, 44,100 flops in all. The queues were then sized from their loops (see
+Spine), which brought the flops to 20,900: 4,700 in the hub queues, 9,900 in
+the merger entries, 2,600 in the offer registers and 2,400 in the pin skids
+and launch buffers. The spine is still about 3% over the 45,000 cells that
+the sign-off configuration allows (1.5 times its planned 30,000), and the
+merger's per-slice run extraction is the next place to save.
 
 Models
 ------
