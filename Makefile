@@ -10,6 +10,7 @@ include tools/tools.mk
 include model/model.mk
 include tools/xcheck.mk
 include scripts/scan.mk
+include scripts/flat.mk
 
 .PHONY: test bench bench-slice bench-top mutants coverage model-test model
 .PHONY: flow-ci early signoff views clean
