@@ -30,15 +30,18 @@ if {[llength $banks] != 4 || [llength $trackers] != 1} {
 # Place the edge store in two columns at the south end
 # Bank pins lie on the west edge of the macro. The outer column is mirrored so
 # that its pins face east, the inner column keeps R0 against the east edge,
-# and the two columns face each other across the logic between them. Banks of
-# one column abut at their pinless edges.
+# and the two columns face each other across the logic between them.
+# Banks of one column stand four M4 tracks apart, because the lowest pin of
+# the upper bank would otherwise lie against the corner of the lower bank's
+# obstruction, closer than the M4 spacing allows.
 set bank_width 16.72
 set bank_height 42.0
+set bank_gap 0.192
 foreach bank [lrange $banks 0 1] row {0 1} {
-  place_macro -macro_name $bank -location [list $core_left [expr {$core_bottom + $row * $bank_height}]] -orientation MY
+  place_macro -macro_name $bank -location [list $core_left [expr {$core_bottom + $row * ($bank_height + $bank_gap)}]] -orientation MY
 }
 foreach bank [lrange $banks 2 3] row {0 1} {
-  place_macro -macro_name $bank -location [list [expr {$core_right - $bank_width}] [expr {$core_bottom + $row * $bank_height}]] -orientation R0
+  place_macro -macro_name $bank -location [list [expr {$core_right - $bank_width}] [expr {$core_bottom + $row * ($bank_height + $bank_gap)}]] -orientation R0
 }
 
 # Place the tracker at the north edge near the slice pins

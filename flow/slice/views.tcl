@@ -1,9 +1,11 @@
 # Slice views for the top
 
+set ::clock_tree_built 1
 source flow/common/setup.tcl
-read_db $build/10_repair.odb
-read_sdc $sdc
-source $platform/setRC.tcl
+load_stage final
+
+# Time the extracted routes
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 
 # Write the timing view of this session's corner
 # The constraints are read without port drivers and with the scan controls
@@ -11,11 +13,12 @@ source $platform/setRC.tcl
 set views $build/views
 file mkdir $views
 set names [dict create SS slow FF fast TT typical]
-estimate_parasitics -placement
 write_timing_model -library_name mda_slice_[dict get $names $corner] -cell_name mda_slice $views/mda_slice_[dict get $names $corner].lib
 
-# Write the abstract once, from the slow session
+# Write the abstract, the netlist and the constraints once, from the slow session
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views/mda_slice.lef
+  write_verilog $views/mda_slice.v
+  write_sdc $views/mda_slice.sdc
 }
 puts "wrote the $corner views of mda_slice"

@@ -3,6 +3,32 @@
 # Global placement
 set place_density 0.62
 
+# Clock tree
+# The slices stay on the tree, which balances the spine's registers against
+# the insertion delay that the slices' timing views give at their clock pins.
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_detached_masters {}
+set clock_macro_buffer BUFx4_ASAP7_75t_L
+set clock_balanced {clk axi_clk}
+set clock_balance_buffer BUFx4_ASAP7_75t_L
+set clock_balance_step 15
+
+# Repair behind the tree, at the slow and the fast corner
+# Hold keeps 5 ps in hand: the spine's scan chains hold most of its hold
+# ends, and a wider margin pads each of them.
+set setup_margin 20
+set hold_margin 5
+
+# Global routing
+set routing_adjustment 0.25
+
+# Fill
+# Each threshold flavour brings its own fillers, which match the implant of
+# the cells beside them.
+set filler_cells {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}
+
 # Checks
 # The slices stand as R0, MX, MY and R180.
 set macro_orients {R0 MX MY R180}

@@ -44,6 +44,22 @@ set scan_growth 0.0729
 set placed_area [expr {($cell_area + $flops * $scan_growth) * $repair_growth}]
 set free_area [expr {$placed_area / $spine_utilization}]
 set width [expr {ceil(($free_area / $height + 2 * $slice_width) / 0.432) * 0.432}]
+
+# Widen the spine to the pins of its busier edge
+# The pins of each edge stand at least two M5 tracks apart within the
+# spine's width. The south edge, with the host streams, the AXI4-Lite slave
+# and the test pins, holds the most.
+set south_pins 0
+set north_pins 0
+foreach bterm [$block getBTerms] {
+  if {[string match buf_* [$bterm getName]]} {
+    incr north_pins
+  } else {
+    incr south_pins
+  }
+}
+set pin_span [expr {max($south_pins, $north_pins) * 2 * 0.048 + 2.0}]
+set width [expr {max($width, ceil((2 * $slice_width + $pin_span) / 0.432) * 0.432)}]
 set spine [expr {$width - 2 * $slice_width}]
 puts [format "spine cells %.1f um2, flops %d, outline %.3f x %.3f um, spine %.3f um, strips %.3f and %.3f um" \
   $cell_area $flops $width $height $spine $south_strip $north_strip]

@@ -19,14 +19,17 @@ set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
 # and the channels. M6 to M9 form the mesh over the whole die, M6 crossing the
 # slices' M5 supply pins. The grid's pins are its M9 straps, where the bumps
 # land. M6 and M7 straps are sparse, because the spine's buses run on them.
+# M8 and M9 carry nothing else, so they stand every 10.8 um: each slice draws
+# about 28 mW, and at 43.2 um its current ran up to 20 um along M7 and M8
+# and dropped 11% of the supply.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.02
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 43.2 -offset 8.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 43.2 -offset 8.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -36,10 +39,15 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Slice grid
-# Each slice brings its supplies as M5 straps, joined to the M6 straps that
-# cross it.
+# Each slice brings its supplies as M5 straps, and the static analysis draws
+# each strap's current from one point on it. Over the slices M6 carries no
+# bus, so the slice grid lays its own M6 straps every 1.08 um across them,
+# joined to the M5 pins below and the M7 straps above, which keeps that
+# current's way along the thin M5 short.
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells mda_slice -halo {1.08 1.08 1.08 1.08}
+add_pdn_stripe -grid slices -layer M6 -width 0.288 -spacing 0.096 -pitch 1.08 -offset 0.5
 add_pdn_connect -grid slices -layers {M5 M6}
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
 

@@ -1,0 +1,202 @@
+# Clock tree
+
+set corners {SS FF}
+source flow/common/setup.tcl
+load_stage 10_repair
+
+set block [ord::get_db_block]
+
+# Find the clock source nets
+set root_nets {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set bterm [$block findBTerm [get_full_name $source]]
+    if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+      lappend root_nets [$bterm getNet]
+    }
+  }
+}
+
+# Take the memories off the clock
+# The tree builder would give the macros a tree of their own, balanced on
+# their insertion delay, and clock them well ahead of the registers. Their
+# clock pins are hung on the register tree once it stands.
+set detached {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $clock_detached_masters} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && $net in $root_nets} {
+      lappend detached $iterm
+      $iterm disconnect
+    }
+  }
+}
+puts "detached [llength $detached] macro clock pins"
+
+# Build the tree
+# The router's own tree options, such as its skew bound, come from the make
+# include.
+set tree_options {}
+if {[info exists ::env(MDA_CTS_OPTIONS)]} {
+  set tree_options $::env(MDA_CTS_OPTIONS)
+}
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$tree_options
+
+# Find the leaf nets of the register tree
+# The walk follows buffers and inverters from the clock ports, not clock
+# gates, and keeps the nets that reach register clock pins upright.
+proc leaf_nets {roots} {
+  set leaves {}
+  set queue [lmap net $roots { list $net 0 }]
+  while {[llength $queue]} {
+    set queue [lassign $queue entry]
+    lassign $entry net inverted
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      set name [$master getName]
+      if {[regexp {^(BUF|INV)} $name]} {
+        set next [[[$iterm getInst] findITerm Y] getNet]
+        if {$next ne "NULL"} {
+          lappend queue [list $next [expr {$inverted ^ [string match INV* $name]}]]
+        }
+      } elseif {[string match SDFH* $name] && [[$iterm getMTerm] getName] eq "CLK"} {
+        incr registers
+      }
+    }
+    if {$registers && !$inverted} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+# Distance in microns from the nearest register clock pin of a net to a point
+proc sink_distance {net x y} {
+  set best 1e9
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    set box [[$iterm getInst] getBBox]
+    set dx [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x)}]
+    set dy [expr {abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+    set best [expr {min($best, ($dx + $dy) / 1000.0)}]
+  }
+  return $best
+}
+
+# Net that drives the buffer of a leaf net
+proc parent_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set input [[$iterm getInst] findITerm A]
+      if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+        return [$input getNet]
+      }
+    }
+  }
+  return $net
+}
+
+# Hang the memories on the register tree
+# Each macro clock pin gets a buffer of its own beside it, fed from the
+# parent of the leaf whose registers lie nearest, so that it sees the leaf
+# registers' latency and its wire loads no leaf.
+set leaves [leaf_nets $root_nets]
+if {[llength $detached] && ![llength $leaves]} {
+  error "the clock tree has no leaf net to hang the macros on"
+}
+set dbu [[$block getTech] getDbUnitsPerMicron]
+foreach iterm $detached {
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  set best_distance 1e9
+  foreach net $leaves {
+    set distance [sink_distance $net $x $y]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  set parent [parent_net $best]
+  $iterm connect $parent
+  set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  insert_buffer -buffer_cell $clock_macro_buffer -load_pins [get_pins $pin] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name macro_clock -net_name macro_clock
+  puts [format "%s behind a buffer on %s, the parent of %s (registers %.1f um away)" $pin [$parent getName] [$best getName] $best_distance]
+}
+detailed_placement
+
+# Read the constraints again with the tree built
+# The port delays now count from the mean clock arrival at the registers.
+set ::clock_tree_built 1
+estimate_parasitics -placement
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+
+# Mean clock latency at a clock's registers, macros aside
+proc mean_latency {clock} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] is_macro]} {
+      continue
+    }
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {$early eq "" || $late eq ""} {
+      continue
+    }
+    set total [expr {$total + ($early + $late) / 2.0}]
+    incr count
+  }
+  if {!$count} {
+    error "clock $clock reaches no register"
+  }
+  expr {$total / $count}
+}
+
+# Delay the trees of related clocks to the first one's latency
+# Paths between clk and axi_clk are timed as synchronous, but the tree
+# builder balances each clock alone, and the small AXI tree would be clocked
+# hundreds of ps ahead. A chain of buffers at its root takes up the
+# difference, measured at the slow corner.
+foreach clock [lrange $clock_balanced 1 end] {
+  set port [lindex [get_property [get_clocks $clock] sources] 0]
+  set root [[$block findBTerm [get_full_name $port]] getNet]
+  set box [[$block findBTerm [get_full_name $port]] getBBox]
+  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  set target [mean_latency [lindex $clock_balanced 0]]
+  set added 0
+  while {1} {
+    set gap [expr {$target - [mean_latency $clock]}]
+    if {$gap < $clock_balance_step / 2.0 || $added >= 64} {
+      break
+    }
+    insert_buffer -buffer_cell $clock_balance_buffer -net [get_nets [$root getName]] -location $location -buffer_name ${clock}_delay -net_name ${clock}_delay
+    incr added
+  }
+  puts [format "delayed %s by %d buffers, %.1f ps from the latency of %s" $clock $added $gap [lindex $clock_balanced 0]]
+}
+detailed_placement
+report_stage 11_cts_tree
+
+# Repair setup and hold at both corners
+estimate_parasitics -placement
+repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_stage 11_cts
+save_stage 11_cts
