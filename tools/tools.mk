@@ -27,7 +27,8 @@ TOP := $(BUILD_ROOT)/mda_top
 SLICE_VIEWS := $(SLICE)/views
 
 # Stages of the layout, in order
-STAGES := 1_floorplan 2_macros 3_pins 4_tapcell 5_pdn 6_scan_swap 7_place_first 8_scan_stitch 9_global_place 10_repair
+STAGES := 1_floorplan 2_macros 3_pins 4_tapcell 5_pdn 6_scan_swap 7_place_first 8_scan_stitch 9_global_place 10_repair \
+	11_cts 12_grt 13_drt 14_fill
 STAGE_SCRIPT_1_floorplan := floorplan
 STAGE_SCRIPT_2_macros := macros
 STAGE_SCRIPT_3_pins := pins
@@ -38,9 +39,14 @@ STAGE_SCRIPT_7_place_first := ../common/place_first
 STAGE_SCRIPT_8_scan_stitch := scan_chains
 STAGE_SCRIPT_9_global_place := ../common/global_place
 STAGE_SCRIPT_10_repair := ../common/repair
+STAGE_SCRIPT_11_cts := ../common/cts
+STAGE_SCRIPT_12_grt := ../common/global_route
+STAGE_SCRIPT_13_drt := ../common/detailed_route
+STAGE_SCRIPT_14_fill := ../common/fill
 
 .PHONY: synth-slice place-slice check-slice equiv-slice early-slice views-slice picture-slice
 .PHONY: synth-top place-top check-top equiv-top early-top picture-top
+.PHONY: cts-slice grt-slice route-slice final-slice gds-slice cts-top grt-top route-top final-top gds-top views-top views
 
 # Synthesis
 define synthesize
@@ -62,13 +68,19 @@ synth-slice: $(SLICE)/synth/mda_slice.v
 synth-top: $(TOP)/synth/mda_top.v
 
 # Layout stages, one session each
+# laypnr's tree builder spends skew on timing unless -max_skew bounds it, and
+# the port registers must stay within 30 ps of the mean arrival.
+CTS_OPTIONS := -max_skew 30
+
 SLICE_ENV = MDA_LEVEL=slice MDA_DESIGN=mda_slice MDA_BUILD=$(SLICE) MDA_SDC=constraints/mda_slice.sdc \
 	MDA_NETLIST=$(SLICE)/synth/mda_slice.v MDA_PLATFORM=$(PLATFORM_DIR) MDA_VT="$(VT)" MDA_THREADS=$(THREADS) \
-	MDA_MACRO_LEFS="$(MEMORY_LEFS)" MDA_MACRO_LIBS="$(MEMORY_LIBS)"
+	MDA_CTS_OPTIONS="$(CTS_OPTIONS)" MDA_MACRO_LEFS="$(MEMORY_LEFS)" MDA_MACRO_LIBS="$(MEMORY_LIBS)"
 
 TOP_ENV = MDA_LEVEL=top MDA_DESIGN=mda_top MDA_BUILD=$(TOP) MDA_SDC=constraints/mda_top.sdc \
 	MDA_NETLIST=$(TOP)/synth/mda_top.v MDA_PLATFORM=$(PLATFORM_DIR) MDA_VT="$(VT)" MDA_THREADS=$(THREADS) \
-	MDA_MACRO_LEFS="$(SLICE_VIEWS)/mda_slice.lef" MDA_MACRO_LIBS="$(SLICE_VIEWS)/mda_slice_slow.lib"
+	MDA_CTS_OPTIONS="$(CTS_OPTIONS)" MDA_MACRO_LEFS="$(SLICE_VIEWS)/mda_slice.lef" MDA_MACRO_LIBS="$(SLICE_VIEWS)/mda_slice_slow.lib" \
+	MDA_MACRO_LIBS_SS="$(SLICE_VIEWS)/mda_slice_slow.lib" MDA_MACRO_LIBS_FF="$(SLICE_VIEWS)/mda_slice_fast.lib" \
+	MDA_MACRO_LIBS_TT="$(SLICE_VIEWS)/mda_slice_typical.lib"
 
 define stage_rule
 $(SLICE)/$(1).odb: $(SLICE)/$(2) flow/slice/$(STAGE_SCRIPT_$(1)).tcl flow/common/setup.tcl flow/slice/config.tcl constraints/mda_slice.sdc
@@ -82,10 +94,58 @@ $(TOP)/$(1).odb: $(TOP)/$(3) flow/top/$(STAGE_SCRIPT_$(1)).tcl flow/common/setup
 endef
 
 $(eval $(call stage_rule,1_floorplan,synth/mda_slice.v,synth/mda_top.v))
-$(foreach i,2 3 4 5 6 7 8 9 10,$(eval $(call stage_rule,$(word $(i),$(STAGES)),$(word $(shell expr $(i) - 1),$(STAGES)).odb,$(word $(shell expr $(i) - 1),$(STAGES)).odb)))
+$(foreach i,2 3 4 5 6 7 8 9 10 11 12 13 14,$(eval $(call stage_rule,$(word $(i),$(STAGES)),$(word $(shell expr $(i) - 1),$(STAGES)).odb,$(word $(shell expr $(i) - 1),$(STAGES)).odb)))
+
+# The top's stages behind the tree also time the slices at the fast corner.
+$(TOP)/11_cts.odb: $(SLICE_VIEWS)/mda_slice_fast.lib
 
 place-slice: $(SLICE)/10_repair.odb
 place-top: $(TOP)/10_repair.odb
+cts-slice: $(SLICE)/11_cts.odb
+cts-top: $(TOP)/11_cts.odb
+grt-slice: $(SLICE)/12_grt.odb
+grt-top: $(TOP)/12_grt.odb
+route-slice: $(SLICE)/13_drt.odb
+route-top: $(TOP)/13_drt.odb
+
+# Final layout, netlists and extracted timing
+$(SLICE)/final.odb $(SLICE)/final.def &: $(SLICE)/14_fill.odb flow/common/final.tcl flow/common/setup.tcl flow/slice/config.tcl
+	$(SLICE_ENV) $(PNR) -exit flow/common/final.tcl > $(SLICE)/logs/final.log 2>&1 || (tail -30 $(SLICE)/logs/final.log; exit 1)
+	@grep -E "^final " $(SLICE)/logs/final.log
+
+$(TOP)/final.odb $(TOP)/final.def &: $(TOP)/14_fill.odb flow/common/final.tcl flow/common/setup.tcl flow/top/config.tcl
+	$(TOP_ENV) $(PNR) -exit flow/common/final.tcl > $(TOP)/logs/final.log 2>&1 || (tail -30 $(TOP)/logs/final.log; exit 1)
+	@grep -E "^final " $(TOP)/logs/final.log
+
+final-slice: $(SLICE)/final.odb
+final-top: $(TOP)/final.odb
+
+# GDS merge in KLayout, with the platform's layer map
+# The memories have no layout of their own and stay black boxes.
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+LAYOUT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_1x_220121a.lef)
+CELL_GDS = $(foreach vt,$(VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_220121a.gds)
+EMPTY_CELLS := fake.*
+
+$(SLICE)/final.gds: $(SLICE)/final.def scripts/stream_gds.py
+	$(PYTHON) scripts/stream_gds.py --tech $(KLAYOUT_TECH) --def $(SLICE)/final.def --top mda_slice \
+	  $(addprefix --lef ,$(LAYOUT_LEFS) $(MEMORY_LEFS)) $(addprefix --gds ,$(CELL_GDS)) --allow-empty '$(EMPTY_CELLS)' \
+	  --out $@ > $(SLICE)/logs/gds.log 2>&1 || (tail -20 $(SLICE)/logs/gds.log; exit 1)
+	@tail -1 $(SLICE)/logs/gds.log
+
+$(TOP)/final.gds: $(TOP)/final.def $(SLICE)/final.gds scripts/stream_gds.py
+	$(PYTHON) scripts/stream_gds.py --tech $(KLAYOUT_TECH) --def $(TOP)/final.def --top mda_top \
+	  $(addprefix --lef ,$(LAYOUT_LEFS) $(SLICE_VIEWS)/mda_slice.lef) $(addprefix --gds ,$(SLICE)/final.gds $(CELL_GDS)) --allow-empty '$(EMPTY_CELLS)' \
+	  --out $@ > $(TOP)/logs/gds.log 2>&1 || (tail -20 $(TOP)/logs/gds.log; exit 1)
+	@tail -1 $(TOP)/logs/gds.log
+
+gds-slice: $(SLICE)/final.gds
+gds-top: $(TOP)/final.gds
+
+# Hand-off views: GDS, netlists and SPEF of both levels, and the slice's
+# abstract, timing views and constraints
+views-top: $(TOP)/final.gds $(TOP)/final.odb
+views: views-slice views-top
 
 # Checks at the end of placement: constraints, macros, supplies, then the
 # floorplan and scan targets
@@ -99,18 +159,18 @@ check-top: $(TOP)/10_repair.odb
 	@grep -E "CHECK" $(TOP)/logs/check_placed.log
 	$(PYTHON) scripts/check_floorplan.py --level top --def $(TOP)/10_repair.def --macro-lef $(SLICE_VIEWS)/mda_slice.lef
 
-# Views of the placed slice for the top, one corner a session, from the
+# Views of the routed slice for the top, one corner a session, from the
 # constraints without port drivers
-$(SLICE_VIEWS)/mda_slice_slow.lib $(SLICE_VIEWS)/mda_slice.lef &: $(SLICE)/10_repair.odb flow/slice/views.tcl
+$(SLICE_VIEWS)/mda_slice_slow.lib $(SLICE_VIEWS)/mda_slice.lef &: $(SLICE)/final.odb flow/slice/views.tcl
 	$(SLICE_ENV) MDA_CORNER=SS MDA_VIEW_SDC=1 $(PNR) -exit flow/slice/views.tcl > $(SLICE)/logs/views_slow.log 2>&1 || (tail -20 $(SLICE)/logs/views_slow.log; exit 1)
 
-$(SLICE_VIEWS)/mda_slice_fast.lib: $(SLICE)/10_repair.odb flow/slice/views.tcl
+$(SLICE_VIEWS)/mda_slice_fast.lib: $(SLICE)/final.odb flow/slice/views.tcl
 	$(SLICE_ENV) MDA_CORNER=FF MDA_VIEW_SDC=1 $(PNR) -exit flow/slice/views.tcl > $(SLICE)/logs/views_fast.log 2>&1 || (tail -20 $(SLICE)/logs/views_fast.log; exit 1)
 
-$(SLICE_VIEWS)/mda_slice_typical.lib: $(SLICE)/10_repair.odb flow/slice/views.tcl
+$(SLICE_VIEWS)/mda_slice_typical.lib: $(SLICE)/final.odb flow/slice/views.tcl
 	$(SLICE_ENV) MDA_CORNER=TT MDA_VIEW_SDC=1 $(PNR) -exit flow/slice/views.tcl > $(SLICE)/logs/views_typical.log 2>&1 || (tail -20 $(SLICE)/logs/views_typical.log; exit 1)
 
-views-slice: $(SLICE_VIEWS)/mda_slice_slow.lib $(SLICE_VIEWS)/mda_slice_typical.lib $(SLICE_VIEWS)/mda_slice_fast.lib $(SLICE_VIEWS)/mda_slice.lef
+views-slice: $(SLICE_VIEWS)/mda_slice_slow.lib $(SLICE_VIEWS)/mda_slice_typical.lib $(SLICE_VIEWS)/mda_slice_fast.lib $(SLICE_VIEWS)/mda_slice.lef $(SLICE)/final.gds
 
 # Equivalence of the placed netlist with the RTL
 # eqcheck refuses paths through links and inputs in its working folder, so it
