@@ -11,9 +11,10 @@ include model/model.mk
 include tools/xcheck.mk
 include scripts/scan.mk
 include scripts/flat.mk
+include scripts/bus.mk
 
 .PHONY: test bench bench-slice bench-top mutants coverage model-test model
-.PHONY: flow-ci early signoff views clean
+.PHONY: flow-ci early signoff clean mutants-slice mutants-top
 
 # CI suite, the README's test command
 test:
@@ -28,7 +29,12 @@ bench-slice:
 bench-top:
 	$(SIGNOFF) run signoff/mda_top.toml --only lock,design,bench --out $(SIGNOFF_OUT)/mda_top.bench
 
-mutants:
+mutants: mutants-slice mutants-top
+
+mutants-slice:
+	$(SIGNOFF) run signoff/mda_slice.toml --only mutants -j $(THREADS) --out $(SIGNOFF_OUT)/mda_slice.mutants
+
+mutants-top:
 	$(SIGNOFF) run signoff/mda_top.toml --only mutants -j $(THREADS) --out $(SIGNOFF_OUT)/mda_top.mutants
 
 coverage:
@@ -43,6 +49,14 @@ model-test:
 flow-ci: check-slice equiv-slice early-slice views-slice synth-top early-top
 
 early: early-slice early-top
+
+# Every level from the sources to GDS, the sign-off command at both levels,
+# then the project's own checks
+signoff:
+	$(MAKE) views gds-top
+	$(SIGNOFF) run signoff/mda_slice.toml -j $(THREADS) --out $(SIGNOFF_OUT)/mda_slice
+	$(SIGNOFF) run signoff/mda_top.toml -j $(THREADS) --out $(SIGNOFF_OUT)/mda_top
+	$(MAKE) check-slice check-top check-bus-plan flat-timing scan-shift-slice scan-shift-top xcheck-top
 
 clean:
 	rm -rf build/flow build/signoff

@@ -507,13 +507,15 @@ top     M1 to M7              M8 and M9
 ======  ====================  ============================================
 
 About 1,200 bus bits run north-south between the edge strips and the hub.
-They do not fit the spine's own tracks, so each stream runs over the slice
-pair nearer its edge on M7 (vertical, 64 nm pitch), half its bits over each
-slice of the pair, and turns into the hub on M6 in the band between the
-north and south pairs. The host streams (about 600 bits) use under a third of
-the M7 tracks over the two south slices, and the buffer streams do the same
-over the north pair. The bus plan records for each bus its width, stations,
-layers and any feedthrough, and the routed top is checked against it.
+The plan was to run each stream over the slice pair nearer its edge on M7,
+half its bits over each slice, since the first spine was too narrow for
+them. The spine was then widened to hold the south edge's 762 pins at two M5
+tracks each, and in the routed top the streams stay inside the spine on M3,
+M5 and M7, turning on M4 and M6. Only the nets next to a slice cross its
+outline, on M6 or M7 and at most 12 um inside it, and no bus passes through a
+slice. The Matheson-MDA bus plan gives each bus's width, stations, layers and
+wire over the slices as routed, and ``make check-bus-plan`` holds the routed
+top to it.
 
 Power
 ~~~~~

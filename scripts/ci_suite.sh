@@ -29,7 +29,9 @@ mkdir -p build/ci
 step model make model-test
 step bench-slice make bench-slice
 step bench-top make bench-top
-step mutants make mutants
+step coverage make coverage
+step mutants-slice make mutants-slice
+step mutants-top make mutants-top
 
 # layout: slice through global placement, its checks and equivalence
 step place-slice make place-slice
