@@ -18,6 +18,7 @@
     "rtl/top/mda_beat_queue.sv",
     "rtl/top/mda_csr.sv",
     "rtl/top/mda_dispatcher.sv",
+    "rtl/top/mda_join_queue.sv",
     "rtl/top/mda_merge_queue.sv",
     "rtl/top/mda_merger.sv",
     "rtl/top/mda_north_port.sv",

@@ -300,33 +300,41 @@ Such runs are therefore converted at 21.3 bytes/ns (see Results).
 Merger and credits
 ~~~~~~~~~~~~~~~~~~
 
-The merger keeps six entries per slice and direction. An entry holds word
-slots 0 and 1 of a slice beat with its word-address offsets, and a smaller
-queue holds slots 2 and 3 for the beats that can produce more than two words.
-The hub predicts those beats: a write beat produces three words only when it
-has four dwords starting at an odd dword, and a read data beat takes staged
-metadata only when it covers a sector end ((offset mod 512) + length ≥ 512).
-The upper queue has one entry per slice for writes and two for reads.
+The merger keeps a join queue per slice and direction, five entries for
+writes and six for reads. An entry holds word slots 0 and 1 of a slice beat
+with their word-address offsets, and a smaller queue of three entries holds
+slots 2 and 3. A first half with at most two words and no error is written
+into its entry at once but not yet shown to the output. If the second half
+arrives on the next edge and its words of each kind continue the first
+half's, it is joined into slots 2 and 3 and the entry is shown; otherwise
+the second half takes an entry of its own. A beat with no word, no ``last``
+and no ``error`` is not written at all.
 
-A slice beat is issued only with a credit for its merger entry, and a wide one
-also with an upper-slot credit. A credit taken at issue in cycle *t* comes back
-in the cycle of the pop, after the dispatch register (*t* + 1), S1 to S5
-(*t* + 2 to *t* + 6), the merger entry (*t* + 7) and the offer register
-(*t* + 8). The interleaved pattern issues a pair every 4 cycles, which keeps
-four credits in the loop, and two more cover the offer register's wait at the
-output arbiter, where four slices meet. The first half of an input beat is
-issued only with credits for both halves, so that the second follows at once
-and the two are joined. With five credits the workload reached 59.1
-bytes/ns.
+The hub takes a join-queue credit for each slice beat it issues, two for the
+first half of a pair, so that the second half follows at once. A credit comes
+back when its entry leaves for the output stage, or at once for a second
+half that joined or a beat that was dropped. The loop is about 8 cycles
+(issue at edge 3, arrival at 9, shown at 9 or 10, leaving at 10, then the
+counter), and at line rate each slice takes half a slice beat per cycle per
+direction, so about 4 credits are busy. The rest absorbs the wait of four
+slices for one output beat per cycle. With four write credits the workload
+fell to 58.4 bytes/ns, and with five read credits the read latency rose to
+15 cycles.
 
-The merger packs adjacent words of one command and kind from the offer
-register into 256-bit beats, and a partial run of one or two words waits one
-cycle for the second half of its input beat, so both halves leave in one
-output beat. A metadata run that ends a sector is never held, since staged
-metadata leaves with the end of its sector. A beat with ``error`` is never
-merged with another, and it leaves empty when its slice beat formed no word.
-The slice presents every accepted beat at its egress, even one that formed
-no word, so that the merger returns its credit.
+Slots 2 and 3 are reserved ahead by a wide credit. The hub predicts at capture
+which beats can produce more than two words: a write beat of four dwords
+starting at an odd dword, and a read data beat that covers a sector end
+((offset mod 512) + length ≥ 512), which may take staged metadata. A pair
+holds exactly one wide credit, taken by its second half when that is wide and
+otherwise by its first half for the join. At one pair per 4 cycles held for
+about 8 cycles, about 2 are busy, so each slice and direction has three.
+With two the workload fell below 58.5 bytes/ns.
+
+After the round-robin arbiter of each output stream, one stage register
+extracts the runs of the chosen entry (at most two, one per kind, each at its
+kind's own offset) and feeds the two-entry launch buffer at the pins. A beat
+with ``error`` is never merged with another, and it leaves empty when its
+slice beat formed no word.
 
 Latency and throughput
 ----------------------
@@ -342,8 +350,8 @@ pin capture                     1
 hub queue entry                 2
 dispatch register               3
 S1 to S5                        4 to 8
-merger entry                    9
-offer register (packing)        10
+join queue entry                9
+output stage (run extraction)   10
 pin launch                      11
 second half of an input beat    12
 ==============================  ==========
@@ -553,25 +561,26 @@ The plan estimated 22,000 cells for each slice at W = 16 and 15,000 for the
 spine. The first synthesis at the slow corner gave the counts below, with the
 macros and the slices as black boxes.
 
-==============================  ========  =======  ===========  ===============
-Level                           Cells     Flops    SLVT share   Cell area (um²)
-==============================  ========  =======  ===========  ===============
-slice, first synthesis          12,696    3,202    0%           1,861
-spine, first synthesis          86,736    43,388   0%           17,624
-slice, as now built             13,161    3,200    0%           1,841
-spine, as now built             46,514    20,882   0%           8,876
-==============================  ========  =======  ===========  ===============
+=================================  ========  =======  ===========  ===============
+Level                              Cells     Flops    SLVT share   Cell area (um²)
+=================================  ========  =======  ===========  ===============
+slice, first synthesis             12,696    3,202    0%           1,861
+spine, first synthesis             86,736    43,388   0%           17,624
+slice, as now built                13,161    3,200    0%           1,841
+spine, queues from their loops     46,514    20,882   0%           8,876
+spine, joined at the write side    38,809    20,116   0%           7,900
+=================================  ========  =======  ===========  ===============
 
 The slice came out at 60% of its estimate, so W stays at 16. A W of 20 would
 move it nearer 22,000 cells but splits a 32-byte beat 20 + 12 and gains no
 throughput, and a W of 12 splits it 12 + 12 + 8 and falls below line rate.
 The first spine held 16-entry queues of slice beats and 16-word merger
 queues, 44,100 flops in all. The queues were then sized from their loops (see
-Spine), which brought the flops to 20,900: 4,700 in the hub queues, 9,900 in
-the merger entries, 2,600 in the offer registers and 2,400 in the pin skids
-and launch buffers. The spine is still about 3% over the 45,000 cells that
-the sign-off configuration allows (1.5 times its planned 30,000), and the
-merger's per-slice run extraction is the next place to save.
+Spine), which brought the flops to 20,900 but left the spine 3% over the
+45,000 cells that the sign-off configuration allows (1.5 times its planned
+30,000). Joining the two halves at the merger's write side removed the eight
+per-slice offer registers and their run extraction, one extraction per output
+stream now serves all four slices, and the spine came to 38,809 cells.
 
 Models
 ------

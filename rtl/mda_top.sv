@@ -73,9 +73,10 @@ module mda_top
 );
 
   localparam int QUEUE_DEPTH = 2;
-  localparam int MERGE_DEPTH = 6;
-  localparam int WRITE_WIDE_DEPTH = 1;
-  localparam int READ_WIDE_DEPTH = 2;
+  localparam int WRITE_MERGE_DEPTH = 5;
+  localparam int READ_MERGE_DEPTH = 6;
+  localparam int WRITE_WIDE_DEPTH = 3;
+  localparam int READ_WIDE_DEPTH = 3;
 
   // resets
   logic core_rst_n;
@@ -83,6 +84,12 @@ module mda_top
   logic [3:0] slice_rst_n;
   logic axi_logic_rst_n;
   logic axi_ready_ok;
+
+  // Assertions wait for the pin and the synchronized reset, because the
+  // synchronizer output is unknown until two edges after the pin falls.
+  // These wires reach disable conditions only.
+  logic check_rst_n;
+  logic check_axi_rst_n;
 
   // capture to hub
   logic host_take;
@@ -118,10 +125,11 @@ module mda_top
   logic host_error_event;
 
   logic [31:0][4:0] format_table;
-  logic [3:0][1:0] credit_return;
-  logic [3:0][1:0] wide_return;
+  logic [3:0][1:0][1:0] credit_return;
+  logic [3:0][1:0][1:0] wide_return;
   logic [3:0][1:0] issue_beat;
   logic [3:0][1:0] issue_wide;
+  logic [3:0][1:0] issue_first;
 
   // slice ports
   logic [3:0] slice_in_valid;
@@ -158,9 +166,14 @@ module mda_top
     .axi_ready_ok(axi_ready_ok)
   );
 
+  assign check_rst_n = rst_n & core_rst_n;
+  assign check_axi_rst_n = rst_n & axi_rst_n & axi_logic_rst_n;
+
   mda_south_port u_south_port (
     .clk(clk),
     .rst_n(core_rst_n),
+    .check_rst_n(check_rst_n),
+    .pin_rst_n(rst_n),
     .ready_ok(core_ready_ok),
     .test_mode(test_mode),
     .host_in_valid(host_in_valid),
@@ -205,6 +218,8 @@ module mda_top
   mda_north_port u_north_port (
     .clk(clk),
     .rst_n(core_rst_n),
+    .check_rst_n(check_rst_n),
+    .pin_rst_n(rst_n),
     .ready_ok(core_ready_ok),
     .test_mode(test_mode),
     .buf_in_valid(buf_in_valid),
@@ -248,12 +263,14 @@ module mda_top
 
   mda_dispatcher #(
     .QUEUE_DEPTH(QUEUE_DEPTH),
-    .MERGE_DEPTH(MERGE_DEPTH),
+    .WRITE_MERGE_DEPTH(WRITE_MERGE_DEPTH),
+    .READ_MERGE_DEPTH(READ_MERGE_DEPTH),
     .WRITE_WIDE_DEPTH(WRITE_WIDE_DEPTH),
     .READ_WIDE_DEPTH(READ_WIDE_DEPTH)
   ) u_dispatcher (
     .clk(clk),
     .rst_n(core_rst_n),
+    .check_rst_n(check_rst_n),
     .test_mode(test_mode),
     .host_valid(host_beat_valid),
     .host_data(host_beat_data),
@@ -278,6 +295,7 @@ module mda_top
     .wide_return(wide_return),
     .issue_beat(issue_beat),
     .issue_wide(issue_wide),
+    .issue_first(issue_first),
     .slice_in_valid(slice_in_valid),
     .slice_in_data(slice_in_data),
     .slice_in_tag(slice_in_tag),
@@ -291,12 +309,14 @@ module mda_top
   );
 
   mda_merger #(
-    .MERGE_DEPTH(MERGE_DEPTH),
+    .WRITE_MERGE_DEPTH(WRITE_MERGE_DEPTH),
+    .READ_MERGE_DEPTH(READ_MERGE_DEPTH),
     .WRITE_WIDE_DEPTH(WRITE_WIDE_DEPTH),
     .READ_WIDE_DEPTH(READ_WIDE_DEPTH)
   ) u_merger (
     .clk(clk),
     .rst_n(core_rst_n),
+    .check_rst_n(check_rst_n),
     .test_mode(test_mode),
     .slice_out_valid(slice_out_valid),
     .slice_out_data(slice_out_data),
@@ -310,6 +330,7 @@ module mda_top
     .slice_out_error(slice_out_error),
     .issue_beat(issue_beat),
     .issue_wide(issue_wide),
+    .issue_first(issue_first),
     .credit_return(credit_return),
     .wide_return(wide_return),
     .beat_valid(out_beat_valid),
@@ -328,6 +349,7 @@ module mda_top
     .core_rst_n(core_rst_n),
     .axi_clk(axi_clk),
     .axi_logic_rst_n(axi_logic_rst_n),
+    .check_axi_rst_n(check_axi_rst_n),
     .axi_ready_ok(axi_ready_ok),
     .axi_awvalid(axi_awvalid),
     .axi_awready(axi_awready),

@@ -6,6 +6,7 @@ module mda_beat_queue #(
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic check_rst_n,
   input  logic test_mode,
 
   input  logic write,
@@ -81,10 +82,10 @@ module mda_beat_queue #(
   assign head_data = entry[read_pointer];
 
   // check occupancy
-  no_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(write && full));
-  no_underflow: assert property (@(posedge clk) disable iff (!rst_n) !(pop && !head_valid));
-  full_cover: cover property (@(posedge clk) disable iff (!rst_n) full);
-  flags_agree: assert property (@(posedge clk) disable iff (!rst_n)
+  no_overflow: assert property (@(posedge clk) disable iff (!check_rst_n) !(write && full));
+  no_underflow: assert property (@(posedge clk) disable iff (!check_rst_n) !(pop && !head_valid));
+  full_cover: cover property (@(posedge clk) disable iff (!check_rst_n) full);
+  flags_agree: assert property (@(posedge clk) disable iff (!check_rst_n)
     head_valid == (count != '0) && full == (count == COUNT_BITS'(DEPTH)));
 
 endmodule

@@ -5,6 +5,7 @@ module mda_csr (
   input  logic core_rst_n,
   input  logic axi_clk,
   input  logic axi_logic_rst_n,
+  input  logic check_axi_rst_n,
   input  logic axi_ready_ok,
 
   input  logic axi_awvalid,
@@ -217,14 +218,14 @@ module mda_csr (
   end
 
   // check the AXI4-Lite handshakes
-  bvalid_held: assert property (@(posedge axi_clk) disable iff (!axi_logic_rst_n)
+  bvalid_held: assert property (@(posedge axi_clk) disable iff (!check_axi_rst_n)
     !($past(axi_bvalid && !axi_bready) && !axi_bvalid));
-  bvalid_held_cover: cover property (@(posedge axi_clk) disable iff (!axi_logic_rst_n) axi_bvalid && !axi_bready);
-  rvalid_held: assert property (@(posedge axi_clk) disable iff (!axi_logic_rst_n)
+  bvalid_held_cover: cover property (@(posedge axi_clk) disable iff (!check_axi_rst_n) axi_bvalid && !axi_bready);
+  rvalid_held: assert property (@(posedge axi_clk) disable iff (!check_axi_rst_n)
     !($past(axi_rvalid && !axi_rready) && !(axi_rvalid && $past(axi_rdata) == axi_rdata)));
-  rvalid_held_cover: cover property (@(posedge axi_clk) disable iff (!axi_logic_rst_n) axi_rvalid && !axi_rready);
-  one_write_at_a_time: assert property (@(posedge axi_clk) disable iff (!axi_logic_rst_n)
+  rvalid_held_cover: cover property (@(posedge axi_clk) disable iff (!check_axi_rst_n) axi_rvalid && !axi_rready);
+  one_write_at_a_time: assert property (@(posedge axi_clk) disable iff (!check_axi_rst_n)
     !(axi_bvalid && (axi_awready || axi_wready)));
-  w_before_aw_cover: cover property (@(posedge axi_clk) disable iff (!axi_logic_rst_n) w_fire && !aw_present);
+  w_before_aw_cover: cover property (@(posedge axi_clk) disable iff (!check_axi_rst_n) w_fire && !aw_present);
 
 endmodule

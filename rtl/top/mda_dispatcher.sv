@@ -4,12 +4,14 @@ module mda_dispatcher
   import mda_pkg::*;
 #(
   parameter int QUEUE_DEPTH = 2,
-  parameter int MERGE_DEPTH = 6,
+  parameter int WRITE_MERGE_DEPTH = 5,
+  parameter int READ_MERGE_DEPTH = 6,
   parameter int WRITE_WIDE_DEPTH = 1,
   parameter int READ_WIDE_DEPTH = 2
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic check_rst_n,
   input  logic test_mode,
 
   input  logic host_valid,
@@ -34,10 +36,11 @@ module mda_dispatcher
 
   input  logic [31:0][4:0] format_table,
 
-  input  logic [3:0][1:0] credit_return,
-  input  logic [3:0][1:0] wide_return,
+  input  logic [3:0][1:0][1:0] credit_return,
+  input  logic [3:0][1:0][1:0] wide_return,
   output logic [3:0][1:0] issue_beat,
   output logic [3:0][1:0] issue_wide,
+  output logic [3:0][1:0] issue_first,
 
   output logic [3:0] slice_in_valid,
   output logic [3:0][SLICE_BITS-1:0] slice_in_data,
@@ -52,12 +55,15 @@ module mda_dispatcher
 );
 
   localparam int DWORD_OFFSET_BITS = OFFSET_BITS - 2;
-  localparam int ENTRY_BITS = 1 + 5 + 1 + 4 + DWORD_OFFSET_BITS + LOCAL_TAG_BITS + 2 * SLICE_BITS;
-  localparam int CREDIT_BITS = $clog2(MERGE_DEPTH + 1);
+  localparam int ENTRY_BITS = 3 + 1 + 5 + 1 + 4 + DWORD_OFFSET_BITS + LOCAL_TAG_BITS + 2 * SLICE_BITS;
+  localparam int CREDIT_BITS = $clog2(((WRITE_MERGE_DEPTH > READ_MERGE_DEPTH) ? WRITE_MERGE_DEPTH : READ_MERGE_DEPTH) + 1);
   localparam int WIDE_BITS = $clog2(((WRITE_WIDE_DEPTH > READ_WIDE_DEPTH) ? WRITE_WIDE_DEPTH : READ_WIDE_DEPTH) + 1);
 
   // queue entry, one whole input beat
   typedef struct packed {
+    logic pair;
+    logic first_wide;
+    logic second_wide;
     logic last;
     logic [4:0] format;
     logic kind;
@@ -72,6 +78,14 @@ module mda_dispatcher
   logic [1:0][TAG_BITS-1:0] capture_tag;
   logic [1:0] take;
   entry_t [1:0] capture_entry;
+  logic [1:0][3:0] capture_dwords;
+  logic [1:0][6:0] capture_sector_dword;
+  logic [1:0] capture_pair;
+  logic [1:0][3:0] capture_first_dwords;
+  logic [1:0][7:0] capture_first_end;
+  logic [1:0][7:0] capture_second_end;
+  logic [1:0] capture_first_wide;
+  logic [1:0] capture_second_wide;
 
   logic [3:0][1:0] queue_write;
   logic [3:0][1:0] queue_full;
@@ -83,6 +97,14 @@ module mda_dispatcher
   logic [3:0][1:0][CREDIT_BITS-1:0] credit;
   logic [3:0][1:0][WIDE_BITS-1:0] wide_credit;
   logic [3:0][1:0] wide;
+  logic [3:0][1:0] reserve;
+  logic [3:0][1:0][CREDIT_BITS-1:0] credit_next;
+  logic [3:0][1:0][WIDE_BITS-1:0] wide_next;
+  logic [3:0][1:0] credit_one;
+  logic [3:0][1:0][DWORD_OFFSET_BITS-1:0] half_offset;
+  logic [3:0][1:0][2:0] half_dwords;
+  logic [3:0][1:0] credit_two;
+  logic [3:0][1:0] wide_one;
   logic [3:0][1:0] queue_ok;
   logic [3:0][1:0] issue_half;
   logic [3:0] last_read;
@@ -97,8 +119,33 @@ module mda_dispatcher
   assign host_take = take[0];
   assign buf_take = take[1];
 
+  // A slice beat yields more than two words only when it is a write of
+  // four dwords from an odd dword, with a held dword joined at each end,
+  // or a read data beat that covers a sector end and takes staged
+  // metadata along. Both are known at the capture, and only those beats
+  // need a wide credit for the merger's third and fourth word slots. The
+  // test uses 512-byte sectors, whose ends include those of 4096-byte ones.
+  // The flags are stored with the beat to keep them off the issue path.
+  assign capture_dwords = {buf_length[LENGTH_BITS-1:2], host_length[LENGTH_BITS-1:2]};
+  assign capture_sector_dword = {buf_offset[8:2], host_offset[8:2]};
+
+  for (genvar d = 0; d < 2; d++) begin : g_capture
+    assign capture_pair[d] = capture_dwords[d] > 4'd4;
+    assign capture_first_dwords[d] = capture_pair[d] ? 4'd4 : capture_dwords[d];
+    assign capture_first_end[d] = {1'b0, capture_sector_dword[d]} + {4'd0, capture_first_dwords[d]};
+    assign capture_second_end[d] = {1'b0, capture_sector_dword[d]} + {4'd0, capture_dwords[d]};
+  end
+
+  assign capture_first_wide[0] = (capture_first_dwords[0] == 4'd4) & capture_sector_dword[0][0];
+  assign capture_second_wide[0] = (capture_dwords[0] == 4'd8) & capture_sector_dword[0][0];
+  assign capture_first_wide[1] = !buf_kind & capture_first_end[1][7];
+  assign capture_second_wide[1] = !buf_kind & capture_second_end[1][7];
+
   // build the entries with the format lookup
   assign capture_entry[0] = '{
+    pair: capture_pair[0],
+    first_wide: capture_first_wide[0],
+    second_wide: capture_second_wide[0],
     last: host_last,
     format: format_table[host_nsid],
     kind: host_kind,
@@ -109,6 +156,9 @@ module mda_dispatcher
   };
 
   assign capture_entry[1] = '{
+    pair: capture_pair[1],
+    first_wide: capture_first_wide[1],
+    second_wide: capture_second_wide[1],
     last: buf_last,
     format: format_table[buf_nsid],
     kind: buf_kind,
@@ -137,6 +187,7 @@ module mda_dispatcher
       ) u_queue (
         .clk(clk),
         .rst_n(rst_n),
+        .check_rst_n(check_rst_n),
         .test_mode(test_mode),
         .write(queue_write[s][d]),
         .write_data(capture_entry[d]),
@@ -149,38 +200,31 @@ module mda_dispatcher
       // A beat of more than 16 bytes leaves as two slice beats, and the entry
       // is freed with the second.
       assign head = queue_head[s][d];
-      assign pair = head.dwords > 4'd4;
+      assign pair = head.pair;
 
-      // A slice beat yields more than two words only when it is a write of
-      // four dwords from an odd dword, with a held dword joined at each end,
-      // or a read data beat that covers a sector end and takes staged
-      // metadata along. Both are known here, and only those beats need a
-      // wide credit for the merger's third and fourth word slots. The test
-      // uses 512-byte sectors, whose ends include those of 4096-byte ones.
       logic [3:0] beat_dwords;
-      logic [6:0] beat_sector_dword;
-      logic [7:0] beat_sector_end;
 
       assign beat_dwords = half[s][d] ? (head.dwords - 4'd4) : (pair ? 4'd4 : head.dwords);
-      assign beat_sector_dword = head.offset[6:0] + (half[s][d] ? 7'd4 : 7'd0);
-      assign beat_sector_end = {1'b0, beat_sector_dword} + {4'd0, beat_dwords};
+      assign half_offset[s][d] = head.offset + (half[s][d] ? DWORD_OFFSET_BITS'(4) : DWORD_OFFSET_BITS'(0));
+      assign half_dwords[s][d] = beat_dwords[2:0];
+      assign wide[s][d] = half[s][d] ? head.second_wide : head.first_wide;
 
-      if (d == 0) begin : g_write_wide
-        assign wide[s][d] = (beat_dwords == 4'd4) & head.offset[0];
-      end else begin : g_read_wide
-        assign wide[s][d] = !head.kind & beat_sector_end[7];
-      end
+      // The first half of a pair also reserves the third and fourth slots
+      // unless the second half takes its own, so that the merger can fill
+      // them with the second half when the two join.
+      assign reserve[s][d] = wide[s][d] | (pair & !half[s][d] & !head.second_wide);
 
       // The first half of a pair waits for credits for both halves, so the
       // second can follow on the next cycle and join it in the merger. A
       // first half sent alone would leave as an output beat of its own.
       logic enough_credit;
 
-      assign enough_credit = (pair & !half[s][d]) ? (credit[s][d] > CREDIT_BITS'(1)) : (credit[s][d] != '0);
+      assign enough_credit = (pair & !half[s][d]) ? credit_two[s][d] : credit_one[s][d];
       assign queue_ok[s][d] = queue_head_valid[s][d] & enough_credit
-                            & (!wide[s][d] | (wide_credit[s][d] != '0));
+                            & (!reserve[s][d] | wide_one[s][d]);
       assign issue_beat[s][d] = issue_half[s][d];
-      assign issue_wide[s][d] = issue_half[s][d] & wide[s][d];
+      assign issue_wide[s][d] = issue_half[s][d] & reserve[s][d];
+      assign issue_first[s][d] = issue_half[s][d] & pair & !half[s][d];
       assign queue_pop[s][d] = issue_half[s][d] & (half[s][d] | !pair);
 
       always_ff @(posedge clk) begin
@@ -191,34 +235,51 @@ module mda_dispatcher
         end
       end
 
-      // merger credits, one per merger queue entry
+      // Merger credits, one per merger queue entry. The tests on the count
+      // are registered to keep them off the issue path.
+      localparam int MERGE_DEPTH = (d == 0) ? WRITE_MERGE_DEPTH : READ_MERGE_DEPTH;
+
+      assign credit_next[s][d] = credit[s][d] - CREDIT_BITS'(issue_half[s][d]) + CREDIT_BITS'(credit_return[s][d]);
+
       always_ff @(posedge clk) begin
         if (!rst_n) begin
           credit[s][d] <= CREDIT_BITS'(MERGE_DEPTH);
+          credit_one[s][d] <= 1'b1;
+          credit_two[s][d] <= 1'b1;
         end else begin
-          credit[s][d] <= credit[s][d] - CREDIT_BITS'(issue_half[s][d]) + CREDIT_BITS'(credit_return[s][d]);
+          credit[s][d] <= credit_next[s][d];
+          credit_one[s][d] <= credit_next[s][d] != '0;
+          credit_two[s][d] <= credit_next[s][d] > CREDIT_BITS'(1);
         end
       end
 
       // wide credits, one per entry of the merger's third and fourth slots
       localparam int WIDE_DEPTH = (d == 0) ? WRITE_WIDE_DEPTH : READ_WIDE_DEPTH;
 
+      assign wide_next[s][d] = wide_credit[s][d] - WIDE_BITS'(issue_wide[s][d]) + WIDE_BITS'(wide_return[s][d]);
+
       always_ff @(posedge clk) begin
         if (!rst_n) begin
           wide_credit[s][d] <= WIDE_BITS'(WIDE_DEPTH);
+          wide_one[s][d] <= 1'b1;
         end else begin
-          wide_credit[s][d] <= wide_credit[s][d] - WIDE_BITS'(issue_wide[s][d]) + WIDE_BITS'(wide_return[s][d]);
+          wide_credit[s][d] <= wide_next[s][d];
+          wide_one[s][d] <= wide_next[s][d] != '0;
         end
       end
 
-      no_wide_overflow: assert property (@(posedge clk) disable iff (!rst_n)
-        wide_credit[s][d] <= WIDE_BITS'(WIDE_DEPTH));
-      wide_empty_cover: cover property (@(posedge clk) disable iff (!rst_n)
-        queue_head_valid[s][d] && wide[s][d] && wide_credit[s][d] == '0);
+      credit_flags_agree: assert property (@(posedge clk) disable iff (!check_rst_n)
+        credit_one[s][d] == (credit[s][d] != '0) && credit_two[s][d] == (credit[s][d] > CREDIT_BITS'(1))
+        && wide_one[s][d] == (wide_credit[s][d] != '0));
 
-      no_credit_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+      no_wide_overflow: assert property (@(posedge clk) disable iff (!check_rst_n)
+        wide_credit[s][d] <= WIDE_BITS'(WIDE_DEPTH));
+      wide_empty_cover: cover property (@(posedge clk) disable iff (!check_rst_n)
+        queue_head_valid[s][d] && reserve[s][d] && wide_credit[s][d] == '0);
+
+      no_credit_overflow: assert property (@(posedge clk) disable iff (!check_rst_n)
         credit[s][d] <= CREDIT_BITS'(MERGE_DEPTH));
-      credit_empty_cover: cover property (@(posedge clk) disable iff (!rst_n)
+      credit_empty_cover: cover property (@(posedge clk) disable iff (!check_rst_n)
         queue_head_valid[s][d] && credit[s][d] == '0);
     end
 
@@ -235,7 +296,7 @@ module mda_dispatcher
     assign issue_half[s][1] = issue[s] & pick_read[s];
     assign selected = pick_read[s] ? queue_head[s][1] : queue_head[s][0];
     assign selected_half = pick_read[s] ? half[s][1] : half[s][0];
-    assign selected_pair = selected.dwords > 4'd4;
+    assign selected_pair = selected.pair;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -271,8 +332,8 @@ module mda_dispatcher
     always_ff @(posedge dispatch_clk[s]) begin
       dispatch_data <= selected_half ? selected.data[2*SLICE_BITS-1:SLICE_BITS] : selected.data[SLICE_BITS-1:0];
       dispatch_tag <= selected.tag;
-      dispatch_offset <= selected.offset + (selected_half ? DWORD_OFFSET_BITS'(4) : DWORD_OFFSET_BITS'(0));
-      dispatch_dwords <= selected_half ? 3'(selected.dwords - 4'd4) : (selected_pair ? 3'd4 : selected.dwords[2:0]);
+      dispatch_offset <= pick_read[s] ? half_offset[s][1] : half_offset[s][0];
+      dispatch_dwords <= pick_read[s] ? half_dwords[s][1] : half_dwords[s][0];
       dispatch_kind <= selected.kind;
       dispatch_direction <= pick_read[s];
       dispatch_format <= selected.format;
@@ -289,9 +350,9 @@ module mda_dispatcher
     assign slice_in_direction[s] = dispatch_direction;
 
     // check the hold handshake with the slice
-    hold_respected: assert property (@(posedge clk) disable iff (!rst_n)
+    hold_respected: assert property (@(posedge clk) disable iff (!check_rst_n)
       !($past(slice_in_hold[s]) && slice_in_valid[s]));
-    hold_cover: cover property (@(posedge clk) disable iff (!rst_n)
+    hold_cover: cover property (@(posedge clk) disable iff (!check_rst_n)
       slice_in_hold[s] && (queue_ok[s][0] || queue_ok[s][1]));
   end
 

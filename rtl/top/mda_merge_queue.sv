@@ -6,6 +6,7 @@ module mda_merge_queue #(
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic check_rst_n,
   input  logic test_mode,
 
   input  logic write,
@@ -13,8 +14,7 @@ module mda_merge_queue #(
 
   input  logic pop,
   output logic head_valid,
-  output logic [WIDTH-1:0] head_data,
-  output logic follower
+  output logic [WIDTH-1:0] head_data
 );
 
   localparam int POINTER_BITS = (DEPTH > 1) ? $clog2(DEPTH) : 1;
@@ -24,7 +24,6 @@ module mda_merge_queue #(
   logic [POINTER_BITS-1:0] read_pointer;
   logic [COUNT_BITS-1:0] count;
   logic [COUNT_BITS-1:0] count_next;
-  logic several;
   logic [DEPTH-1:0] entry_write;
   logic [DEPTH-1:0] entry_clk;
   logic [WIDTH-1:0] entry [DEPTH];
@@ -66,7 +65,6 @@ module mda_merge_queue #(
       read_pointer <= '0;
       count <= '0;
       head_valid <= 1'b0;
-      several <= 1'b0;
     end else begin
       if (write) begin
         write_pointer <= advance(write_pointer);
@@ -76,20 +74,15 @@ module mda_merge_queue #(
       end
       count <= count_next;
       head_valid <= count_next != '0;
-      several <= count_next > COUNT_BITS'(1);
     end
   end
 
   assign head_data = entry[read_pointer];
 
-  // A beat stands behind the head, or one is arriving.
-  assign follower = several | write;
-
   // check occupancy against the credits
-  no_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(write && !pop && count == COUNT_BITS'(DEPTH)));
-  flags_agree: assert property (@(posedge clk) disable iff (!rst_n)
-    head_valid == (count != '0) && several == (count > COUNT_BITS'(1)));
-  no_underflow: assert property (@(posedge clk) disable iff (!rst_n) !(pop && !head_valid));
-  full_cover: cover property (@(posedge clk) disable iff (!rst_n) count == COUNT_BITS'(DEPTH));
+  no_overflow: assert property (@(posedge clk) disable iff (!check_rst_n) !(write && !pop && count == COUNT_BITS'(DEPTH)));
+  flags_agree: assert property (@(posedge clk) disable iff (!check_rst_n) head_valid == (count != '0));
+  no_underflow: assert property (@(posedge clk) disable iff (!check_rst_n) !(pop && !head_valid));
+  full_cover: cover property (@(posedge clk) disable iff (!check_rst_n) count == COUNT_BITS'(DEPTH));
 
 endmodule

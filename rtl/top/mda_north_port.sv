@@ -5,6 +5,8 @@ module mda_north_port
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic check_rst_n,
+  input  logic pin_rst_n,
   input  logic ready_ok,
   input  logic test_mode,
 
@@ -55,6 +57,8 @@ module mda_north_port
   mda_stream_capture u_capture (
     .clk(clk),
     .rst_n(rst_n),
+    .check_rst_n(check_rst_n),
+    .pin_rst_n(pin_rst_n),
     .ready_ok(ready_ok),
     .test_mode(test_mode),
     .take(in_take),
@@ -81,6 +85,7 @@ module mda_north_port
   mda_stream_launch u_launch (
     .clk(clk),
     .rst_n(rst_n),
+    .check_rst_n(check_rst_n),
     .test_mode(test_mode),
     .beat_valid(out_beat_valid),
     .beat_taken(out_beat_taken),

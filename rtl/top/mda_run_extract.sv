@@ -12,7 +12,6 @@ module mda_run_extract (
   output logic [255:0] words,
   output logic [2:0] count,
   output logic [20:0] address,
-  output logic [20:0] next_word,
   output logic kind,
   output logic final_run,
   output logic [3:0] consumed_next
@@ -20,15 +19,12 @@ module mda_run_extract (
 
   logic [3:0] remaining;
   logic [3:0] first;
-  logic [3:0] before_first;
   logic [3:0] member;
   logic [3:0][2:0] slot_position;
-  logic [2:0] index;
 
   assign remaining = word_valid & ~consumed;
   assign none = remaining == 4'b0000;
   assign first = remaining & ~(remaining - 4'b0001);
-  assign before_first = first - 4'b0001;
 
   // A run takes the first remaining word and every later word of its kind.
   always_comb begin
@@ -68,17 +64,8 @@ module mda_run_extract (
     end
   end
 
-  // address of the run's first word within its kind
-  always_comb begin
-    index = 3'd0;
-    for (int i = 0; i < 4; i++) begin
-      if (word_valid[i] && before_first[i] && (word_kind[i] == kind)) begin
-        index = index + 3'd1;
-      end
-    end
-  end
-
-  assign address = (kind ? meta_offset : data_offset) + 21'(index);
-  assign next_word = address + 21'(count);
+  // A run takes every word of its kind, so no word of that kind precedes it
+  // and the run starts at the kind's own offset.
+  assign address = kind ? meta_offset : data_offset;
 
 endmodule

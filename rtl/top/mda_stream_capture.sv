@@ -5,6 +5,8 @@ module mda_stream_capture
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic check_rst_n,
+  input  logic pin_rst_n,
   input  logic ready_ok,
   input  logic test_mode,
   input  logic take,
@@ -104,10 +106,10 @@ module mda_stream_capture
   assign {beat_data, beat_tag, beat_offset, beat_length, beat_kind, beat_nsid, beat_last} = head_fields;
 
   // check the port against reset and overflow
-  no_accept_in_reset: assert property (@(posedge clk) !(!rst_n && pin_valid && pin_ready));
-  no_accept_in_reset_cover: cover property (@(posedge clk) !rst_n && pin_valid);
-  no_overwrite: assert property (@(posedge clk) disable iff (!rst_n)
+  no_accept_in_reset: assert property (@(posedge clk) disable iff (!pin_rst_n) !(!rst_n && pin_valid && pin_ready));
+  no_accept_in_reset_cover: cover property (@(posedge clk) disable iff (!pin_rst_n) !rst_n && pin_valid);
+  no_overwrite: assert property (@(posedge clk) disable iff (!check_rst_n)
     !(pin_ready && capture_stays && !move));
-  spare_used_cover: cover property (@(posedge clk) disable iff (!rst_n) move && pin_valid && pin_ready);
+  spare_used_cover: cover property (@(posedge clk) disable iff (!check_rst_n) move && pin_valid && pin_ready);
 
 endmodule

@@ -5,6 +5,7 @@ module mda_stream_launch
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic check_rst_n,
   input  logic test_mode,
 
   input  logic beat_valid,
@@ -117,10 +118,10 @@ module mda_stream_launch
   end
 
   // check the output handshake
-  hold_while_stalled: assert property (@(posedge clk) disable iff (!rst_n)
+  hold_while_stalled: assert property (@(posedge clk) disable iff (!check_rst_n)
     !($past(pin_valid && !pin_ready) && !(pin_valid && $past(main_fields) == main_fields)));
-  hold_while_stalled_cover: cover property (@(posedge clk) disable iff (!rst_n) pin_valid && !pin_ready);
-  no_overrun: assert property (@(posedge clk) disable iff (!rst_n) !(beat_valid && skid_valid));
-  skid_used_cover: cover property (@(posedge clk) disable iff (!rst_n) skid_load);
+  hold_while_stalled_cover: cover property (@(posedge clk) disable iff (!check_rst_n) pin_valid && !pin_ready);
+  no_overrun: assert property (@(posedge clk) disable iff (!check_rst_n) !(beat_valid && skid_valid));
+  skid_used_cover: cover property (@(posedge clk) disable iff (!check_rst_n) skid_load);
 
 endmodule
