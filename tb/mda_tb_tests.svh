@@ -570,6 +570,48 @@
         mix_lanes(0, lanes, 1);
         drain($sformatf("bypass: hold runs of %0d commands in slice %0d", lanes, slice));
       end
+    posted_drain_before_join();
+  endtask
+
+  // posted drain before join
+  // B holds dword 1 in bank 0 at S4 on the edge at which A's dword 2 reads that bank, so
+  // the hold is posted. B's dword 0 reads bank 0 at S1 on the next edge, with the hold
+  // still posted, and the bank drains it on the edge after, when nothing reads it. The
+  // timing needs an idle slice and one empty cycle ahead of A's dword 2.
+  task automatic posted_drain_before_join();
+    logic [7:0] tag_a;
+    logic [7:0] tag_b;
+    beat_t b [$];
+    beat_t a [$];
+    span_t spans [$];
+    tag_b = new_tag(0, 0);
+    tag_a = new_tag(0, 0);
+
+    // build both commands as pieces
+    spans.delete();
+    spans.push_back('{0, 4, 12});
+    spans.push_back('{0, 0, 4});
+    spans.push_back('{0, 12, 512});
+    b = build_pieces(tag_b, 0, spans, 0);
+    spans.delete();
+    spans.push_back('{0, 12, 16});
+    spans.push_back('{0, 8, 12});
+    spans.push_back('{0, 0, 8});
+    spans.push_back('{0, 16, 512});
+    a = build_pieces(tag_a, 0, spans, 0);
+
+    // send B 1-2, A 3, a gap, A 2, B 0, then the rest of both
+    wait_cycles(20);
+    source_push(0, b.pop_front());
+    source_push(0, a.pop_front());
+    a[0].gap = 1;
+    source_push(0, a.pop_front());
+    source_push(0, b.pop_front());
+    foreach (a[i])
+      source_push(0, a[i]);
+    foreach (b[i])
+      source_push(0, b[i]);
+    drain("bypass: posted drain before join");
   endtask
 
   // Backpressure: long stalls with traffic in flight
@@ -637,6 +679,30 @@
       ready_mode[1] = READY_BURSTS;
       drain($sformatf("backpressure, staged reads on slice %0d", slice), 12000);
     end
+    staged_ends_stalled();
+  endtask
+
+  // The final beats of eight 512+8 reads on slice 3 all end a staged sector. They are
+  // sent back to back while host_out is stalled, so the merger fills with beats that
+  // each carry a third word.
+  task automatic staged_ends_stalled();
+    beat_t ends [$];
+    for (int l = 0; l < 8; l++) begin
+      lane[l].delete();
+      lane[l] = build_read(new_tag(1, 3), 5, format_of(5), 2, 2);
+      ends.push_back(lane[l].pop_back());
+    end
+    ready_mode[1] = READY_ALWAYS;
+    mix_lanes(1, 8, 4);
+    while (source_size(1) > 0)
+      wait_cycles(1);
+    wait_cycles(40);
+    ready_mode[1] = READY_NEVER;
+    foreach (ends[i])
+      source_push(1, ends[i]);
+    wait_cycles(100);
+    ready_mode[1] = READY_ALWAYS;
+    drain("backpressure, staged sector ends stalled on slice 3", 4000);
   endtask
 
   // Two writes back to back, each address ahead of its data by several cycles. The
