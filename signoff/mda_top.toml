@@ -43,3 +43,15 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after the first global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["host_in_offset[0]", "host_in_offset[1]", "host_in_length[0]", "host_in_length[1]", "buf_in_offset[0]", "buf_in_offset[1]", "buf_in_length[0]", "buf_in_length[1]", "axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]", "axi_wdata[3]", "axi_wdata[6]", "axi_wdata[7]", "axi_wdata[8]", "axi_wdata[9]", "axi_wdata[10]", "axi_wdata[11]", "axi_wdata[12]", "axi_wdata[13]", "axi_wdata[14]", "axi_wdata[15]", "axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]", "axi_wstrb[1]", "axi_wstrb[2]", "axi_wstrb[3]"]
+reason = "streams move whole dwords and AXI4-Lite addresses are word aligned, so bits 1:0 are zero; the registers use only write data bits 5:4 and 2:0 under strobe 0"
+
+# each reset passes a two-stage synchronizer in its own domain
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_rst_n"]
+modes = ["func"]
+reason = "outside pins; each reset is sampled by a two-stage synchronizer in its own clock domain"

@@ -14,11 +14,16 @@ module mda_reset_sync (
   // sample the raw reset as data, on assertion and release
   always_ff @(posedge clk) begin
     stage1 <= rst_n_raw;
-    stage2 <= stage1;
   end
 
-  // test mode takes the pin directly
-  assign rst_n_early = test_mode ? rst_n_raw : stage1;
-  assign rst_n_sync = test_mode ? rst_n_raw : stage2;
+  // Test mode bypasses the first stage at the second one's input. A bypass
+  // behind the flops let synthesis fold the pin into the reset logic, so the
+  // raw reset reached registers other than this chain.
+  always_ff @(posedge clk) begin
+    stage2 <= test_mode ? rst_n_raw : stage1;
+  end
+
+  assign rst_n_early = stage1;
+  assign rst_n_sync = stage2;
 
 endmodule
