@@ -1064,6 +1064,9 @@
     axi_release_edge = 0;
     core_assert_edge = INFINITE;
     axi_assert_edge = INFINITE;
+    // The design's own assertions judge state that only a reset defines, so
+    // they are off until both resets have acted.
+    $assertoff;
     // random traffic of legal shape into whatever state the design starts in
     for (int i = 0; i < 40; i++)
       for (int d = 0; d < 2; d++) begin
@@ -1100,6 +1103,7 @@
         release_axi();
       end
     join
+    $asserton;
     axi_idle();
     ready_mode[0] = READY_ALWAYS;
     ready_mode[1] = READY_ALWAYS;
