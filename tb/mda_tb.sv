@@ -1207,6 +1207,26 @@ module mda_tb;
     $finish;
   end
 
+  // Assertions after the first reset
+  // The design's own assertions judge state that only a reset defines, so
+  // they stay off until the core reset has been held for 3 cycles and
+  // released for 4, which a netlist from a random start needs too.
+  initial begin
+    int low_cycles;
+    $assertoff;
+    low_cycles = 0;
+    while (low_cycles < 3 || rst_n !== 1'b1) begin
+      @(negedge clk);
+      if (rst_n === 1'b0)
+        low_cycles++;
+      else if (low_cycles < 3)
+        low_cycles = 0;
+    end
+    repeat (4)
+      @(negedge clk);
+    $asserton;
+  end
+
   // Main
   initial begin
     failures = 0;
