@@ -221,3 +221,18 @@ Later findings
      - Only the synchronizers read the pins; the test-mode bypass is inside
        the synchronizer wrapper.
      - sign-off crossings check
+   * - L5
+     - The ready registers take the reset synchronizers' first stage, so that
+       ready falls one edge before the logic behind it enters reset; a
+       synchronizer's first stage may feed only its second.
+     - Open. The logic is to be reset from a register behind the two-stage
+       chain, with the ready taken from the second stage, and the reset
+       timing of the specification and the bench moves one edge later.
+     - sign-off crossings check (open)
+   * - L6
+     - Timed flat, the port budgets count from a mean clock arrival that
+       includes the slices' registers, and one host input path to the south
+       launch strip misses hold by 2.5 ps.
+     - Open. More hold margin on the host ports, or a hold buffer on that
+       input by ECO.
+     - flat timing (``make flat-timing``, open)

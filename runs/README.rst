@@ -1,0 +1,296 @@
+Matheson-MDA runs
+=================
+
+Each row is a run that decided something. Slack is at the slow corner (SS)
+for setup and the fast corner (FF) for hold, in the ``func`` mode, with
+5% derates and 30 ps of setup uncertainty. Placed figures use placement
+wires and ideal clocks. A record of each run follows the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Record
+   * - r01
+     - slice
+     - placement repair
+     - +48.6
+     - 0
+     - +10.8 (ideal)
+     - 0 (probe)
+     - not run
+     - 12,696 synthesized
+     - `r01 and r02: first synthesis and placement`_
+   * - r02
+     - top
+     - placement repair
+     - +48.3
+     - 0
+     - +17.8 (ideal)
+     - 0 (probe)
+     - not run
+     - 86,736 synthesized
+     - `r01 and r02: first synthesis and placement`_
+   * - r03
+     - top
+     - synthesis
+     - −165 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 46,514 synthesized
+     - `r03: spine sized from its loops`_
+   * - r04
+     - slice
+     - GDS, sign-off
+     - +55.6
+     - 0
+     - +12.8
+     - 0
+     - 0
+     - 16,961 placed
+     - `r04: routed slice and its first whole sign-off`_
+   * - r05
+     - top
+     - GDS, sign-off timing and layout
+     - +48.1
+     - 0
+     - +4.7
+     - 0
+     - 0 (router)
+     - 88,136 placed
+     - `r05: routed top`_
+   * - r06
+     - top
+     - mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `r06: mutants`_
+
+   * - r07
+     - top
+     - synthesis, bench
+     - −97 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 38,805 synthesized
+     - `r07: halves joined at the merger's write side`_
+   * - r08
+     - slice
+     - GDS, whole sign-off
+     - +55.6
+     - 0
+     - +12.8
+     - 0
+     - 0
+     - 13,156 synthesized
+     - `r08: slice signed off`_
+   * - r09
+     - top
+     - GDS, whole sign-off
+     - +48.8
+     - 0
+     - +3.3
+     - 0
+     - 0
+     - 38,805 synthesized
+     - `r09: top whole sign-off`_
+   * - r10
+     - flat
+     - flat timing, both levels
+     - +11.5
+     - 0
+     - −2.5
+     - n/a
+     - n/a
+     - 145,811 flat
+     - `r10: flat timing`_
+   * - r11
+     - top
+     - GDS, sign-off of the changed checks
+     - +14.1 (flow)
+     - 0
+     - +2.0 (flow)
+     - 0
+     - 0
+     - 38,920 synthesized
+     - `r11: reset synchronizer bypass moved`_
+
+r01 and r02: first synthesis and placement
+------------------------------------------
+
+The first synthesis of the slice gave 12,696 cells and 3,202 flops at W = 16,
+against the plan's 22,000. The spine gave 86,736 cells and 43,388 flops with
+16-entry queues of slice beats and 16-word merger queues, nearly three times
+the top's planned 30,000. Both levels placed with positive slack. At the top,
+the host outputs first failed by 88 ps (TNS −666 ps) with the pins spread
+over the whole south edge; the pins were moved across the spine's width
+(83 to 193 um), which met timing. The scan swap dropped the edge-strip
+membership of 1,794 capture and launch registers, which a new check caught
+and the swap now keeps.
+
+=====================  ============  ==============
+Figure                 Slice         Top
+=====================  ============  ==============
+outline (um)           73.9 × 151.2  276.0 × 326.2
+utilization            47.8%         77.1% of die
+WNS func SS (ps)       +48.6         +48.3
+worst path             divider       merger queue
+                       adder chain   to offer reg.
+=====================  ============  ==============
+
+r03: spine sized from its loops
+-------------------------------
+
+Cause: the hub queues were sized for a 256-byte run of one command (16 slice
+beats a queue), and merger queues held four word slots per entry. Fix: a
+two-entry skid at each input pin so the queues need no room for beats in
+flight, hub queues of two input beats, merger entries of two word slots with
+a predicted upper-slot queue, credits returned at the pop and a pair rule.
+
+=======================  ========  =========
+Figure                   Before    After
+=======================  ========  =========
+spine cells              88,602    46,514
+spine flops              44,130    20,882
+bytes_per_ns (≥ 62.7)    63.36     62.94
+bytes_per_ns_256         62.17     21.31
+latency_cycles (≤ 13)    13        13
+=======================  ========  =========
+
+The spine is still 3% above the 45,000 cells that the size check allows, and
+runs of 256 bytes of one command convert at a third of line rate. Both are
+open.
+
+r04: routed slice and its first whole sign-off
+----------------------------------------------
+
+The slice was taken through the clock tree, routing (M1 to M5), fill and
+streaming. The first layout sign-off failed ``clocks``: 151 ps of clock slew
+at TT (limit 60) on 28 pins and 69 ps of port skew, all on one leaf net on
+which two banks' clock pins hung. Each macro clock pin now has its own buffer
+on the leaf's parent net, and clock gates are kept out of the variants whose
+enable setup was 106 ps. After that every timing, layout and deck check
+passed: setup +55.6 ps, hold +12.8 ps, clock skew 26 ps, clock slew 33 ps,
+IR drop 0.465% (limit 0.5%), power 28.4 mW, no router violations, DRC and
+LVS clean.
+
+The first whole sign-off of the slice then failed these checks, each since
+answered:
+
+- structure: ``in_offset[1:0]`` and ``in_length[1:0]`` unread. They are zero
+  by the dword contract and are now listed with that reason.
+- bench, coverage: the spine's RTL was being changed during the run.
+- gatesim: the spine's assertions fired before reset had acted, with the
+  slice as a netlist from a random start.
+- mutants: 14 of 30 and 13 of 20, because the slice bench ran only the
+  workload. It now runs all twelve runs.
+- record: no ``runs/signoff.csv`` row yet.
+
+r05: routed top
+---------------
+
+The top was routed on the slice's routed views with no router violations. Its
+first IR-drop sign-off read 10.9% on VDD against 2.5% once each slice drew its
+own 28.4 mW. The M8 and M9 straps were tightened from 43.2 um to 10.8 um and
+the slices got M6 straps of their own from the top grid, which gave 2.30%.
+Timing and layout checks passed: setup +48.1 ps at SS, hold +4.7 ps at FF,
+clock latency 376 ps, skew 31 ps, power 136.9 mW.
+
+r06: mutants
+------------
+
+The first mutants run at the top caught 23 of 30 over all modules (bar 26)
+and 18 of 20 in control logic (bar 14). New bench cases from the
+specification (read beats across staged sector ends, extended-LBA pieces at
+high offsets, stray beats of a faulted tag, a second AXI write address while
+the first waits, bank conflicts on every slice) caught the survivors of that
+draw. The draw on the shrunk spine then caught 25 of 30, with the survivors
+in the hub's upper-slot prediction and a merger flag queue's clock gate.
+
+r07: halves joined at the merger's write side
+---------------------------------------------
+
+Cause: most of the spine's remaining logic was the merger's run extraction
+and join multiplexers, repeated for each slice and direction, and r03 left
+it 3% over the size limit. Fix: the first half of an input beat is written
+into its join-queue entry at once and the second half joins it on the next
+edge, and one run extraction per output stream after the arbiter replaces
+the eight offer registers.
+
+=======================  ========  =========
+Figure                   Before    After
+=======================  ========  =========
+spine cells              46,514    38,805
+spine flops              20,882    20,116
+bytes_per_ns (≥ 62.7)    62.94     63.34
+latency_cycles (≤ 13)    13        13
+=======================  ========  =========
+
+r08: slice signed off
+---------------------
+
+The whole sign-off of the slice gave SIGNOFF PASS, with 27 checks passed and
+the rest not applicable (run on commit shown in the report excerpt
+``runs/reports/r08_mda_slice_signoff.txt``). Its two earlier whole runs had
+failed the gate-level simulation: the spine's assertions, simulated as RTL
+around the slice's netlist, judged state from a random start before the
+reset had acted. The spine's assertions are now off until the core reset has
+acted, and the bench turns the design's assertions on only after its first
+reset. Mutants: 26 or more of 30 and 14 or more of 20 caught.
+
+r09: top whole sign-off
+-----------------------
+
+On the layout of commit 486e457 the top passed 25 checks: timing (setup
++48.8 ps, hold +3.3 ps), clocks, electrical, routing, DRC, LVS, grid, power,
+IR drop (2.30%), equivalence, coverage, mutants (28 of 30, 17 of 20), size
+(38,805 of 45,000 cells) and goals. It failed four:
+
+- structure: 42 unread inputs (dword-aligned offset and length bits,
+  word-aligned AXI4-Lite address bits, unused write-data bits), now listed.
+- crossings: the raw ``rst_n`` reached 675 registers, because synthesis
+  folded the synchronizer's test-mode bypass into their reset logic.
+- gatesim: the slices' input assertion fired before the spine's gate-level
+  reset had propagated from a random start.
+- levels: the slice's GDS had been streamed again after its own run.
+
+r10: flat timing
+----------------
+
+``make flat-timing`` linked the top with the four slices as modules and read
+each slice's parasitics with its own path. Setup meets in both modes (+11.5
+ps in func at SS). Hold at FF in func misses by 2.5 ps on one path, from
+``host_out_ready`` to the south launch register. Flat, the port budget
+counts from a mean clock arrival of 201 ps that includes the slices'
+registers, against the top's own registers alone in its sign-off, which
+gives that path 2.0 ps. The fix is more hold margin on the host ports or a
+hold buffer on that input by ECO; it is listed as open.
+
+r11: reset synchronizer bypass moved
+------------------------------------
+
+The synchronizer's test-mode bypass now selects the second stage's input, so
+the pin reaches only the synchronizer flops, and the 675 crossings of r09
+are gone. The crossings check still fails on one rule: the first stage of
+each synchronizer also drives the ready registers, so that ready falls one
+edge before the logic behind it enters reset, as the interface specification
+requires. A three-flop chain with the ready taken from the second stage
+moved every reset event one edge later and failed the bench's reset timing,
+so it was not kept. The structure check passes with the unread inputs
+listed.

@@ -1,0 +1,48 @@
+name,figure,value
+mda_slice,bench_bytes_per_ns,63.34
+mda_slice,bench_bytes_per_ns_256,21.31
+mda_slice,bench_bytes_per_ns_256_end_ns,4935
+mda_slice,bench_bytes_per_ns_256_start_ns,3435
+mda_slice,bench_bytes_per_ns_end_ns,2390
+mda_slice,bench_bytes_per_ns_start_ns,390
+mda_slice,bench_cycles,9614
+mda_slice,bench_latency_cycles,13
+mda_slice,bench_latency_misaligned_cycles,13
+mda_slice,bench_latency_misaligned_spread_cycles,0
+mda_slice,bench_latency_spread_cycles,0
+mda_slice,cell_area_um2,2482.73
+mda_slice,core_area_um2,11169.4
+mda_slice,die_area_um2,11169.4
+mda_slice,excepted_endpoints,0
+mda_slice,exceptions,2
+mda_slice,hold_slack_ns,0.01281
+mda_slice,period_ns,1
+mda_slice,power_mw,28.428
+mda_slice,setup_slack_ns,0.055561
+mda_slice,synth_cells,13156
+mda_slice,timed_endpoints,14204
+mda_slice,wire_length_um,126079
+mda_top,bench_bytes_per_ns,63.34
+mda_top,bench_bytes_per_ns_256,21.31
+mda_top,bench_bytes_per_ns_256_end_ns,4935
+mda_top,bench_bytes_per_ns_256_start_ns,3435
+mda_top,bench_bytes_per_ns_end_ns,2390
+mda_top,bench_bytes_per_ns_start_ns,390
+mda_top,bench_cycles,9614
+mda_top,bench_latency_cycles,13
+mda_top,bench_latency_misaligned_cycles,13
+mda_top,bench_latency_misaligned_spread_cycles,0
+mda_top,bench_latency_spread_cycles,0
+mda_top,cell_area_um2,12972.8
+mda_top,core_area_um2,72705
+mda_top,die_area_um2,72705
+mda_top,excepted_endpoints,2750
+mda_top,exceptions,6
+mda_top,hold_slack_ns,0.003347
+mda_top,max_delays_ns,13
+mda_top,period_ns,1
+mda_top,power_mw,22.5022
+mda_top,setup_slack_ns,0.048783
+mda_top,synth_cells,38805
+mda_top,timed_endpoints,83528
+mda_top,wire_length_um,852435
