@@ -53,7 +53,7 @@ Reset          Minimum     Derivation
                            and 2 cycles of margin.
 =============  ==========  =====================================================================
 
-After a release, the first transfer is accepted no earlier than the fourth
+After a release, the first transfer is accepted no earlier than the fifth
 edge of the reset's clock after the release is sampled; a master that presents
 a transfer in the first cycle after release simply sees ready low until then.
 

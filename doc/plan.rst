@@ -401,13 +401,25 @@ it high again.
 =====================  ==========  =====================================================
 Event                  Edge        What happens
 =====================  ==========  =====================================================
-``*_in_ready`` low     after E1    cleared from the first synchronizer stage
-spine cleared          E2 on       the synchronized reset, one edge after ready
-slices cleared         E3 on       ``rst_n`` of each slice is one register later
-spine running          R2          first edge with the synchronized reset high
-slices running         R3
-``*_in_ready`` high    after R3    first transfer accepted at R4
+``*_in_ready`` low     after E2    cleared from the synchronizer's second stage
+spine cleared          E3 on       the spine's reset is one register behind the
+                                   synchronizer, one edge after ready
+slices cleared         E4 on       ``rst_n`` of each slice is one register later
+spine running          R3          first edge with the spine's reset high
+slices running         R4
+``*_in_ready`` high    after R4    first transfer accepted at R5
 =====================  ==========  =====================================================
+
+The synchronizer's first stage feeds its second stage and nothing else, so
+that no register but the second stage samples a value that may still be
+settling. The ready registers take the second stage's output, and the logic a
+register behind it. The AXI4-Lite slave's domain does the same with
+``axi_rst_n``: its ready registers fall on the axi_clk edge after the one that
+the second stage falls on (A2, with A0 the first ``axi_clk`` edge that samples
+``axi_rst_n`` low), its handshake state is cleared from A3, and its first
+transfer after a release is accepted at AR5. On a core reset the AXI ready
+registers fall on the first ``axi_clk`` edge after E1 and rise only once the
+spine's reset, sampled in the ``axi_clk`` domain, is high again.
 
 =====================  ==============================================================
 Reset                  Behaviour

@@ -246,25 +246,29 @@ module mda_tb;
   int axi_release_edge;
   bit monitor_on;
 
+  // Edges counted from the first edge that samples the reset low (assert) or
+  // high (release), as in the specification's reset timing: ready low after
+  // E2, the spine cleared from E3, the slices from E4, the first transfer at
+  // R5.
   function automatic bit core_blocked(int edge_index);
-    return edge_index >= core_assert_edge + 2 && edge_index <= core_release_edge + 3;
+    return edge_index >= core_assert_edge + 3 && edge_index <= core_release_edge + 4;
   endfunction
 
   function automatic bit core_outputs_blocked(int edge_index);
-    return edge_index >= core_assert_edge + 3 && edge_index <= core_release_edge + 3;
+    return edge_index >= core_assert_edge + 4 && edge_index <= core_release_edge + 4;
   endfunction
 
   // outputs are known once a reset has cleared them
   function automatic bit core_settled(int edge_index);
-    return edge_index >= core_assert_edge + 3;
+    return edge_index >= core_assert_edge + 4;
   endfunction
 
   function automatic bit axi_settled(int axi_edge, int clk_edge);
-    return axi_edge >= axi_assert_edge + 3 && core_settled(clk_edge);
+    return axi_edge >= axi_assert_edge + 4 && core_settled(clk_edge);
   endfunction
 
   function automatic bit axi_blocked(int axi_edge, int clk_edge);
-    return (axi_edge >= axi_assert_edge + 2 && axi_edge <= axi_release_edge + 3)
+    return (axi_edge >= axi_assert_edge + 3 && axi_edge <= axi_release_edge + 4)
            || (clk_edge >= core_assert_edge + 4 && clk_edge <= core_release_edge + 1);
   endfunction
 
@@ -703,7 +707,7 @@ module mda_tb;
     // AXI responses while the slave is in reset
     if (monitor_on && axi_clk == 1'b0) begin
       if ((axi_bvalid === 1'b1 || axi_rvalid === 1'b1)
-          && axi_cycle + 1 >= axi_assert_edge + 3 && axi_cycle + 1 <= axi_release_edge + 3)
+          && axi_cycle + 1 >= axi_assert_edge + 4 && axi_cycle + 1 <= axi_release_edge + 4)
         fail("AXI response valid while the AXI reset is asserted");
       if (axi_settled(axi_cycle + 1, next_edge) && axi_bvalid !== 1'b0 && axi_bvalid !== 1'b1)
         fail("axi_bvalid is unknown");

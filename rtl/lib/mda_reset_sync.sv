@@ -4,7 +4,6 @@ module mda_reset_sync (
   input  logic clk,
   input  logic rst_n_raw,
   input  logic test_mode,
-  output logic rst_n_early,
   output logic rst_n_sync
 );
 
@@ -23,7 +22,6 @@ module mda_reset_sync (
     stage2 <= test_mode ? rst_n_raw : stage1;
   end
 
-  assign rst_n_early = stage1;
   assign rst_n_sync = stage2;
 
 endmodule

@@ -14,12 +14,12 @@ module mda_reset_ctrl (
   output logic axi_ready_ok
 );
 
-  logic core_early;
   logic core_sync;
+  logic core_logic;
   logic core_late;
   logic [3:0] slice_rst_q;
-  logic axi_early;
   logic axi_sync;
+  logic axi_logic;
   logic axi_late;
   logic core_axi_late;
 
@@ -28,7 +28,6 @@ module mda_reset_ctrl (
     .clk(clk),
     .rst_n_raw(rst_n),
     .test_mode(test_mode),
-    .rst_n_early(core_early),
     .rst_n_sync(core_sync)
   );
 
@@ -36,39 +35,49 @@ module mda_reset_ctrl (
     .clk(axi_clk),
     .rst_n_raw(axi_rst_n),
     .test_mode(test_mode),
-    .rst_n_early(axi_early),
     .rst_n_sync(axi_sync)
   );
 
-  // Only the synchronizer outputs are used from here on, in test mode too,
-  // so that the reset pins reach nothing but the synchronizer chains.
+  // Only the synchronizers' last stages are used from here on, in test mode
+  // too: the first stage feeds the second and nothing else, and the reset
+  // pins reach nothing but the synchronizer chains.
 
-  // delay the release of the core ready registers by one edge
+  // The ready registers are cleared from the synchronized reset, and the
+  // logic behind them one register later, so that ready falls one edge
+  // before the logic enters reset.
   always_ff @(posedge clk) begin
-    core_late <= core_sync;
+    core_logic <= core_sync;
   end
 
-  assign core_rst_n = core_sync;
-  assign core_ready_ok = core_early & core_late;
+  assign core_rst_n = core_logic;
 
-  // register the slice resets, one flop per slice
+  // register the slice resets, one flop per slice, one edge behind the spine
   always_ff @(posedge clk) begin
-    slice_rst_q <= {4{core_sync}};
+    slice_rst_q <= {4{core_logic}};
   end
 
   assign slice_rst_n = slice_rst_q;
 
-  // hold the AXI slave in reset by either reset
-  assign axi_logic_rst_n = axi_sync & core_sync;
-
-  always_ff @(posedge axi_clk) begin
-    axi_late <= axi_sync;
-    core_axi_late <= core_sync;
+  // The ready registers rise one edge after the slices leave reset.
+  always_ff @(posedge clk) begin
+    core_late <= core_logic;
   end
 
-  // The first core stage falls on the edge that samples rst_n low, and the
-  // next axi_clk edge, at most two clk edges later, clears the AXI ready
-  // registers before the first transfer that must be refused.
-  assign axi_ready_ok = axi_early & axi_late & core_early & core_axi_late;
+  assign core_ready_ok = core_sync & core_late;
+
+  // the AXI4-Lite slave's logic, one register behind its synchronizer
+  always_ff @(posedge axi_clk) begin
+    axi_logic <= axi_sync;
+    axi_late <= axi_logic;
+    core_axi_late <= core_logic;
+  end
+
+  // hold the AXI slave in reset by either reset
+  assign axi_logic_rst_n = axi_logic & core_logic;
+
+  // The AXI ready registers fall on the first axi_clk edge after the core
+  // synchronizer's last stage falls, at most two clk edges later, and rise
+  // once both the slave and the core logic have left reset.
+  assign axi_ready_ok = axi_sync & axi_late & core_sync & core_axi_late;
 
 endmodule
