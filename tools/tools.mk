@@ -15,8 +15,11 @@ PYTHON ?= python3
 OPENROAD ?= openroad
 
 # The memories' own models stay out: synthesis takes them from Liberty.
+# The slice takes only the library units that it instantiates, so that a
+# change to the spine's reset synchronizer leaves the slice's layout standing.
 RTL_COMMON := rtl/mda_pkg.sv $(sort $(wildcard rtl/lib/*.sv))
-RTL_SLICE := $(RTL_COMMON) $(sort $(wildcard rtl/slice/*.sv)) rtl/mda_slice.sv
+RTL_SLICE_LIB := rtl/mda_pkg.sv rtl/lib/mda_clock_gate.sv rtl/lib/mda_rf_64x64.sv rtl/lib/mda_ram_256x64.sv
+RTL_SLICE := $(RTL_SLICE_LIB) $(sort $(wildcard rtl/slice/*.sv)) rtl/mda_slice.sv
 RTL_TOP := $(RTL_COMMON) $(sort $(wildcard rtl/top/*.sv)) rtl/mda_slice.sv rtl/mda_top.sv
 
 MEMORY_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
