@@ -52,10 +52,13 @@ early: early-slice early-top
 
 # Every level from the sources to GDS, the sign-off command at both levels,
 # then the project's own checks
+# SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv in
+# place of comparing them with it.
+SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) views gds-top
-	$(SIGNOFF) run signoff/mda_slice.toml -j $(THREADS) --out $(SIGNOFF_OUT)/mda_slice
-	$(SIGNOFF) run signoff/mda_top.toml -j $(THREADS) --out $(SIGNOFF_OUT)/mda_top
+	$(SIGNOFF) run signoff/mda_slice.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/mda_slice
+	$(SIGNOFF) run signoff/mda_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/mda_top
 	$(MAKE) check-slice check-top check-bus-plan flat-timing scan-shift-slice scan-shift-top xcheck-top
 
 clean:

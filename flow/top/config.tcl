@@ -16,10 +16,11 @@ set clock_balance_buffer BUFx4_ASAP7_75t_L
 set clock_balance_step 15
 
 # Repair behind the tree, at the slow and the fast corner
-# Hold keeps 5 ps in hand: the spine's scan chains hold most of its hold
-# ends, and a wider margin pads each of them.
+# Hold keeps 12 ps in hand. The spine's scan chains hold most of its hold
+# ends, and detailed routing took up to 7 ps from the hold slack that global
+# routing left on chains between gated branches, so 5 ps ended at -0.3 ps.
 set setup_margin 20
-set hold_margin 5
+set hold_margin 12
 
 # Global routing
 set routing_adjustment 0.25
