@@ -43,6 +43,9 @@ set tree_options {}
 if {[info exists ::env(MDA_CTS_OPTIONS)]} {
   set tree_options $::env(MDA_CTS_OPTIONS)
 }
+if {[info exists clock_tree_options]} {
+  lappend tree_options {*}$clock_tree_options
+}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$tree_options
 
 # Find the leaf nets of the register tree

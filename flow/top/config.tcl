@@ -15,6 +15,11 @@ set clock_balanced {clk axi_clk}
 set clock_balance_buffer BUFx4_ASAP7_75t_L
 set clock_balance_step 15
 
+# The port strips are long and thin, so leaf clusters are bounded in size and
+# diameter. Unbounded, one leaf ran 60 um along the south strip and its clock
+# slew reached 64 ps at the typical corner, over the limit of 60.
+set clock_tree_options {-sink_clustering_enable -sink_clustering_max_diameter 30 -sink_clustering_size 20}
+
 # Repair behind the tree, at the slow and the fast corner
 # Hold keeps 12 ps in hand. The spine's scan chains hold most of its hold
 # ends, and detailed routing took up to 7 ps from the hold slack that global
