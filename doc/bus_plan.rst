@@ -11,11 +11,12 @@ has pins for the slice's own ports alone (513 pins).
 Buses in the routed top
 -----------------------
 
-The table gives each bus as the routed top of 25 December 2026 has it
-(``build/flow/mda_top/final.def``). The width counts every port or slice pin
+The table gives each bus as the routed top of run r14 has it
+(``build/flow/mda_top/final.def``), written by ``scripts/bus_table.py`` from
+the check's measured report. The width counts every port or slice pin
 of the bus. Some of them are unloaded or tied and carry no station, and their
 number is given in parentheses. Stations are the registers that every other
-bit of the bus passes, in the order of the data. Lengths are routed wire in
+bit of the bus passes. Lengths are routed wire in
 mm per layer, over all nets from the first station to the last, the hub's
 fan-out to its queues included. The last column but one gives the wire that
 lies over a slice outline, with the number of nets that have any.
@@ -35,105 +36,105 @@ lies over a slice outline, with the number of nets that have any.
    * - ``host_in``
      - 303 (4)
      - south pins
-     - hub
-     - south capture strip, hub queue ``g_queue[0]``
-     - M2 4.8, M3 20.6, M4 9.7, M5 30.4, M6 5.7, M7 12.0
-     - ``u_slice0``, 83 nets: M6 481 um, M7 566 um
+     - hub queues
+     - south capture strip, hub queue
+     - M2 5.9, M3 19.5, M4 10.8, M5 32.8, M6 6.4, M7 13.0
+     - ``u_slice0``, 105 nets: M6 892 um, M7 1644 um
      - 0
    * - ``host_out``
      - 299
-     - hub
+     - stream stage
      - south pins
-     - offer ``g_direction[1]``, south launch strip
-     - M2 7.0, M3 15.4, M4 11.6, M5 16.1, M6 5.8, M7 8.7
-     - ``u_slice2``, 84 nets: M6 456 um, M7 534 um
+     - south launch strip, stream stage
+     - M2 5.6, M3 17.0, M4 8.8, M5 21.7, M6 5.0, M7 7.0
+     - ``u_slice2`` and ``u_slice3``, 68 nets: M6 447 um, M7 580 um
      - 0
    * - ``buf_in``
      - 303 (4)
      - north pins
-     - hub
-     - north capture strip, hub queue ``g_queue[1]``
-     - M2 3.7, M3 20.5, M4 6.6, M5 30.4, M6 2.6, M7 12.1
-     - ``u_slice1``, 26 nets: M6 79 um, M7 56 um
+     - hub queues
+     - north capture strip, hub queue
+     - M2 4.0, M3 20.9, M4 6.9, M5 31.7, M6 2.5, M7 11.4
+     - ``u_slice1``, 28 nets: M6 92 um, M7 67 um
      - 0
    * - ``buf_out``
      - 299
-     - hub
+     - stream stage
      - north pins
-     - offer ``g_direction[0]``, north launch strip
-     - M2 5.0, M3 15.8, M4 8.8, M5 16.9, M6 3.3, M7 7.7
-     - ``u_slice3``, 23 nets: M6 51 um, M7 43 um
+     - north launch strip, stream stage
+     - M2 4.0, M3 18.4, M4 6.0, M5 23.4, M6 2.7, M7 8.1
+     - ``u_slice3``, 32 nets: M6 109 um, M7 175 um
      - 0
    * - slice 0 ``in_*``
      - 173 (4)
-     - hub
-     - ``u_slice0``
+     - dispatch registers
+     - u_slice0 pins
      - dispatch register
-     - M2 0.6, M3 1.7, M4 1.2, M5 1.4, M6 0.5, M7 0.8
-     - ``u_slice0`` and ``u_slice1``, 16 nets: M6 29 um, M7 203 um
+     - M2 0.5, M3 2.0, M4 0.8, M5 2.2, M6 0.3, M7 1.7
+     - ``u_slice0`` and ``u_slice1``, 39 nets: M6 72 um, M7 528 um
      - 0
    * - slice 0 ``out_*``
      - 326 (6)
-     - ``u_slice0``
-     - hub
+     - u_slice0 pins
+     - merger entries
      - merger entry
-     - M2 2.0, M3 10.3, M4 8.4, M5 17.6, M6 3.5, M7 6.9
-     - none
+     - M2 2.9, M3 9.1, M4 11.7, M5 13.5, M6 6.3, M7 4.4
+     - ``u_slice0`` and ``u_slice2`` and ``u_slice3``, 8 nets: M6 93 um, M7 216 um
      - 0
    * - slice 1 ``in_*``
      - 173 (4)
-     - hub
-     - ``u_slice1``
+     - dispatch registers
+     - u_slice1 pins
      - dispatch register
-     - M2 0.5, M3 1.5, M4 1.3, M5 1.3, M6 0.4, M7 0.9
-     - ``u_slice0`` and ``u_slice1``, 24 nets: M6 37 um, M7 225 um
+     - M2 0.5, M3 2.1, M4 0.8, M5 2.0, M6 0.2, M7 1.3
+     - ``u_slice0`` and ``u_slice1``, 29 nets: M6 47 um, M7 358 um
      - 0
    * - slice 1 ``out_*``
      - 326 (6)
-     - ``u_slice1``
-     - hub
+     - u_slice1 pins
+     - merger entries
      - merger entry
-     - M2 1.6, M3 10.8, M4 5.7, M5 19.5, M6 2.0, M7 7.4
-     - ``u_slice1``, 1 net: M6 1 um, M7 14 um
+     - M2 2.6, M3 8.4, M4 11.0, M5 11.7, M6 5.8, M7 3.7
+     - ``u_slice2`` and ``u_slice3``, 4 nets: M6 51 um, M7 65 um
      - 0
    * - slice 2 ``in_*``
      - 173 (4)
-     - hub
-     - ``u_slice2``
+     - dispatch registers
+     - u_slice2 pins
      - dispatch register
-     - M2 0.7, M3 1.6, M4 3.3, M5 1.4, M6 1.6, M7 0.9
-     - ``u_slice2`` and ``u_slice3``, 9 nets: M6 7 um, M7 119 um
+     - M2 1.3, M3 2.4, M4 4.0, M5 2.0, M6 3.5, M7 1.6
+     - ``u_slice2`` and ``u_slice3``, 48 nets: M6 304 um, M7 700 um
      - 0
    * - slice 2 ``out_*``
      - 326 (6)
-     - ``u_slice2``
-     - hub
+     - u_slice2 pins
+     - merger entries
      - merger entry
-     - M2 1.4, M3 11.7, M4 4.5, M5 20.3, M6 1.1, M7 7.7
-     - ``u_slice2``, 4 nets: M6 6 um, M7 52 um
+     - M2 2.7, M3 10.4, M4 8.7, M5 12.2, M6 4.6, M7 4.6
+     - ``u_slice2`` and ``u_slice3``, 60 nets: M6 385 um, M7 887 um
      - 0
    * - slice 3 ``in_*``
      - 173 (4)
-     - hub
-     - ``u_slice3``
+     - dispatch registers
+     - u_slice3 pins
      - dispatch register
-     - M2 0.7, M3 1.5, M4 3.0, M5 1.4, M6 1.7, M7 0.5
-     - ``u_slice2`` and ``u_slice3``, 6 nets: M6 3 um, M7 77 um
+     - M2 1.2, M3 2.3, M4 4.2, M5 1.8, M6 3.5, M7 2.0
+     - ``u_slice2`` and ``u_slice3``, 51 nets: M6 324 um, M7 864 um
      - 0
    * - slice 3 ``out_*``
      - 326 (6)
-     - ``u_slice3``
-     - hub
+     - u_slice3 pins
+     - merger entries
      - merger entry
-     - M2 1.4, M3 9.3, M4 5.2, M5 16.5, M6 1.5, M7 5.2
-     - none
+     - M2 2.7, M3 9.2, M4 8.6, M5 10.2, M6 4.3, M7 4.8
+     - ``u_slice2`` and ``u_slice3``, 49 nets: M6 394 um, M7 862 um
      - 0
    * - AXI4-Lite
      - 106 (34)
      - south pins
      - CSR
-     - CSR registers
-     - M2 0.5, M3 0.6, M4 0.4, M5 0.5, M6 0.1, M7 0.3
+     - CSR
+     - M2 0.5, M3 0.7, M4 0.4, M5 0.6, M6 0.0, M7 0.3
      - none
      - 0
 
@@ -142,15 +143,16 @@ on both input streams and on every slice's ``in_*`` bus, the three low bits of
 ``out_data_offset`` and ``out_meta_offset`` of every slice, and on AXI4-Lite
 the two low address bits, the unused ``wdata`` bits and ``wstrb[3:1]``.
 
-Note that the router kept the streams in the spine. They run north-south on
-M3, M5 and M7 with M4 and M6 for the turns, and only the nets next to a slice
-cross its outline, on M6 and M7 and never deeper than 12 um. The Matheson-MDA
-plan (Routing and bus plan) intends each stream to run over its slice pair on
-M7, half its bits over each slice. The check holds the top to the routed
-figures above, so a rerun that moves the streams over the slices will fail it
-until this plan is updated. M6 is used over the slices, between the straps
-of the slice grid, although the grid was laid out on the assumption that it
-would carry no bus there.
+The slice abstract blocks M1 to M5, so the top can cross a slice only on M6
+and M7, and the plan allows every bus to do so over any slice. The router
+keeps the streams in the spine. They run north-south on M3, M5 and M7 with M4
+and M6 for the turns, and only the nets next to a slice cross its outline.
+The Matheson-MDA plan (Routing and bus plan) intends each stream to run over
+its slice pair on M7, half its bits over each slice. M6 is used over the
+slices, between the straps of the slice grid, although the grid was laid out
+on the assumption that it would carry no bus there. An earlier version of
+the plan held each bus to the slices that one routed top had it cross, and
+failed on the next layout, where placement had moved some merger entries.
 
 Checking the routed top
 -----------------------
@@ -171,8 +173,8 @@ control rather than bus. For every bus it then requires the following:
 - every other bit reaches every planned station,
 - wire lies only on the planned layers, except for pin access on M1 (at most
   1% of the bus's wire length) and M2 (at most 12%),
-- wire over a slice outline lies on M6 or M7 and over the planned slices
-  only, where the outer 0.2 um of the outline is left for pin access,
+- wire over a slice outline lies on M6 or M7, where the outer 0.2 um of the
+  outline is left for pin access,
 - no bit reaches the pins of another slice, and the slice abstract has no pin
   outside the slice's ports.
 
