@@ -38,7 +38,10 @@ its rising edges on every other rising edge of ``clk``. The constraints time
 the two as one synchronous pair, so there is no synchronizer between them and
 the phase relation must hold at the pins. ``rst_n`` and ``axi_rst_n`` may be
 driven from any source; each passes a two-stage synchronizer in its own
-domain. Hold each low for at least 4 cycles of its clock.
+domain. Hold each low for at least 4 cycles of its clock. The ready outputs
+fall on the second edge after the one that first samples the reset low, and
+after a release the first transfer is accepted on the fifth edge after the one
+that samples it high.
 
 Pins and floorplan
 ------------------
