@@ -222,17 +222,28 @@ Later findings
        the synchronizer wrapper.
      - sign-off crossings check
    * - L5
-     - The ready registers take the reset synchronizers' first stage, so that
-       ready falls one edge before the logic behind it enters reset; a
+     - The ready registers took the reset synchronizers' first stage, so that
+       ready fell one edge before the logic behind it entered reset, but a
        synchronizer's first stage may feed only its second.
-     - Open. The logic is to be reset from a register behind the two-stage
-       chain, with the ready taken from the second stage, and the reset
-       timing of the specification and the bench moves one edge later.
-     - sign-off crossings check (open)
+     - The ready registers take the second stage, and the logic is reset from
+       a register behind it. Every reset event is one edge later, and the
+       first transfer after a release is taken at R5.
+     - sign-off crossings check, bench run resets
    * - L6
      - Timed flat, the port budgets count from a mean clock arrival that
        includes the slices' registers, and one host input path to the south
-       launch strip misses hold by 2.5 ps.
-     - Open. More hold margin on the host ports, or a hold buffer on that
-       input by ECO.
-     - flat timing (``make flat-timing``, open)
+       launch strip missed hold by 2.5 ps.
+     - The layout flow repairs port hold against budgets 15 ps earlier than
+       the sign-off modes', and keeps 12 ps of hold margin in the top.
+     - flat timing (``make flat-timing``)
+   * - L7
+     - One clock leaf ran 60 um along the south port strip, and its slew was
+       64 ps at the typical corner against the limit of 60.
+     - The top's leaf clusters hold at most 20 sinks within 30 um.
+     - sign-off clocks check
+   * - L8
+     - The bus plan held each bus to the slices that one routed top crossed,
+       so a new placement failed it without any fault in the routing.
+     - Every bus may cross any slice on M6 and M7, which the slice abstract
+       leaves free, and on no other layer.
+     - bus plan check (``make check-bus-plan``)
