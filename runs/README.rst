@@ -130,6 +130,36 @@ wires and ideal clocks. A record of each run follows the table.
      - 0
      - 38,920 synthesized
      - `r11: reset synchronizer bypass moved`_
+   * - r12
+     - top
+     - GDS, sign-off timing and crossings; flat timing
+     - +13.4 (flow)
+     - 0
+     - −0.2 (flat)
+     - 0
+     - 0 (router)
+     - 38,746 synthesized
+     - `r12: reset logic behind the synchronizers`_
+   * - r13
+     - top
+     - GDS, sign-off timing; flat timing
+     - +35.5 (flat)
+     - 0
+     - +5.3 (flat)
+     - 0
+     - 0 (router)
+     - 38,746 synthesized
+     - `r13: hold margin`_
+   * - r14
+     - top
+     - GDS, sign-off timing, crossings and clocks; flat timing
+     - +14.5 (flat)
+     - 0
+     - +5.7 (flat)
+     - 0
+     - 0 (router)
+     - 38,746 synthesized
+     - `r14: bounded clock leaves`_
 
 r01 and r02: first synthesis and placement
 ------------------------------------------
@@ -294,3 +324,61 @@ requires. A three-flop chain with the ready taken from the second stage
 moved every reset event one edge later and failed the bench's reset timing,
 so it was not kept. The structure check passes with the unread inputs
 listed.
+
+r12: reset logic behind the synchronizers
+-----------------------------------------
+
+Each synchronizer's first stage now feeds its second stage and nothing else.
+The ready registers take the second stage and the logic is reset from a
+register behind it, so every reset event moves one edge later (ready low
+after E2, spine cleared from E3, slices from E4, first transfer at R5), and
+the specification and the bench's reset windows moved with it. The bench
+passed all 12 runs, the crossings check passed, and the four-state check
+found no unknown control output. The same run repaired the top's port hold
+against budgets 15 ps earlier than the sign-off's. Flat timing then passed at
+the host port (r10's miss) but failed by 0.2 ps on a scan path between two
+gated branches of the merger:
+
+::
+
+    flat func FF hold: WNS -0.2 TNS -0.2 ps, 1 violating endpoints
+      -0.2  clk>clk  top  u_merger.g_slice[1].g_direction[1].u_upper.g_entry[1].stored[40]$_DFF_P_/QN
+                          -> u_merger.g_slice[3].g_direction[1].u_upper.g_entry[0].stored[125]$_DFF_P_/SI
+
+The top's own flow ended at −0.3 ps on the same path, and sign-off's
+extraction gave it +0.8 ps. Detailed routing had taken 7 ps from the hold
+slack that global routing left.
+
+r13: hold margin
+----------------
+
+The top's repairs now keep 12 ps of hold margin in place of 5. Flat timing
+passed in both modes (setup +35.5 ps, hold +5.3 ps), but the clocks check
+failed: 64 ps of clock slew at TT on 46 pins against the limit of 60, on one
+leaf net that ran 60 um along the south port strip with 44 sinks. The same
+leaf had given 55 ps in r11; the new placement lengthened it.
+
+r14: bounded clock leaves
+-------------------------
+
+The top's tree builder now clusters at most 20 sinks within 30 um. The worst
+clock pin slew at TT fell from 64 to 39 ps, and every check of the timing
+group, structure and crossings passed. Flat timing passed in both modes.
+
+=======================  ========  ========  ========
+Figure                   r12       r13       r14
+=======================  ========  ========  ========
+flow setup, SS (ps)      +13.4     +35.6     +17.3
+flow hold, FF (ps)       −0.3      +5.4      +5.8
+flat setup, SS (ps)      +33.5     +35.5     +14.5
+flat hold, FF (ps)       −0.2      +5.3      +5.7
+clock slew, TT (ps)      64.8      63.8      39.4
+hold buffers, tree+GRT   n/a       19,217    n/a
+=======================  ========  ========  ========
+
+The bus plan check failed on r14 because its plan held each bus to the
+slices that the routed top of r09 crossed, and named the offer registers
+that r07 removed. The plan now lets every bus cross any slice on M6 and M7,
+the only layers that the slice abstract leaves free, and names the stream
+stage, and all 14 buses pass.
+
