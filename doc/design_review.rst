@@ -247,3 +247,47 @@ Later findings
      - Every bus may cross any slice on M6 and M7, which the slice abstract
        leaves free, and on no other layer.
      - bus plan check (``make check-bus-plan``)
+
+Surviving mutants
+-----------------
+
+The sign-off's mutant draw on the RTL of the reset change left six survivors.
+Two checks were added to the testbench for them, and each was seen to fail
+with its mutant applied by hand:
+
+- Every input beat of more than 16 bytes that is made of whole words and
+  forms them alone leaves in one output beat per kind, since the hub issues
+  its two halves back to back and the merger joins them. Beats in a slice
+  that took an edge-store write within 16 beats are left out, because posted
+  writes can hold a beat back at S1 and part a pair. This catches mutant 100
+  (slice 1 no longer joins the halves of a metadata read beat) and mutant 99
+  (the dispatcher lets a beat of the other direction between the halves).
+- After a 300-cycle stall with every slice's merger queues full, each output
+  stream's round-robin arbiter takes the slices in turn (run backpressure).
+  This catches mutant 90 (the host_out arbiter picks the last valid slice).
+
+The other three change nothing at the ports on traffic that the
+specification allows, and no test can catch them:
+
+=========  ======================================================================
+Mutant     Why it is equivalent
+=========  ======================================================================
+1          ``meta_follows`` stuck at 1 in the merger of slice 2. Two halves of
+           one input beat always carry contiguous words of each kind, so the
+           term is 1 in the design too, except for a beat that runs past
+           2^24, which the interface specification excludes.
+4          The reset value of the tracker's ``s5_valid`` stuck at 1. It only
+           steers the S2 forwarding select, which matters only with
+           ``s2_valid`` set, and both are cleared by the same reset on the
+           same edges.
+22         Bit 3 of ``arrive_has_meta`` stuck at 0 in the merger of slice 3.
+           With word slot 3 valid the beat cannot join anyway, so
+           ``joinable`` is unchanged.
+=========  ======================================================================
+
+The bench does not fail on throughput itself: the workload figure (63.34
+bytes/ns) is judged by the sign-off's goal, so a mutant that only slows the
+design is caught only where it also changes the beats' grouping or order.
+The plan describes the second half of a beat as following the first at
+once, but a slice with posted edge-store writes can part a pair, as the
+bypass run's bank-conflict case shows; the interface allows it.

@@ -75,7 +75,9 @@ Signal                     Width  Dir    Description
                                          ignored.
 ``host_in_tag``            8      in     Command tag.
 ``host_in_offset``         24     in     Byte offset of byte 0 in the command's host
-                                         address space, a multiple of 4.
+                                         address space, a multiple of 4. A beat never
+                                         runs past the space: offset + length is at
+                                         most 2^24.
 ``host_in_length``         6      in     Bytes in the beat, 4 to 32, a multiple of 4.
 ``host_in_kind``           1      in     0 data, 1 metadata (separate-buffer format only;
                                          0 in extended-LBA format).

@@ -279,6 +279,9 @@ module mda_tb;
   int bytes_in [2];
   int beats_out [2];
   bit latency_on;
+  int whole_beats;
+  bit turns_on [2];
+  int turn_slices [2][$];
   bit trace_on;
   int latency_worst [2][4];
   int latency_format [2][64];
@@ -302,13 +305,41 @@ module mda_tb;
     return 1;
   endfunction
 
+  // Input beats are numbered per slice, and the latest one that writes the edge store
+  // is kept: a write beat with a boundary inside a word or a dword waiting, or a
+  // metadata line that is staged. Posted writes can then hold beats back at S1, which
+  // may part the two halves of a pair, so a pair is not held to leaving whole when its
+  // slice took such a beat from STORE_NEAR beats ahead of it on.
+  localparam int STORE_NEAR = 16;
+  int slice_beats [4];
+  int store_beat [4];
+
+  function automatic void note_slice_beat(int key, beat_t beat, bit waited);
+    command_record record;
+    int slice;
+    bit writes_store;
+    record = commands[key];
+    slice = int'(beat.tag[1:0]);
+    record.slice_order[record.beats_in - 1] = slice_beats[slice];
+    if (record.direction == 0)
+      writes_store = beat.offset % 8 != 0 || beat.length % 8 != 0 || waited
+                     || record.writer.waiting.num() > 0;
+    else
+      writes_store = record.format[1] && beat.kind && meta_bytes(record.format) != 64;
+    if (writes_store)
+      store_beat[slice] = slice_beats[slice];
+    slice_beats[slice]++;
+  endfunction
+
   // input beat taken at an edge
   function automatic void accept_beat(int direction, beat_t beat, int edge_index);
     int key;
     int other;
+    bit waited;
     command_record record;
     key = command_key(direction, beat.tag);
     other = command_key(1 - direction, beat.tag);
+    waited = commands.exists(key) && commands[key].writer.waiting.num() > 0;
     bytes_in[direction] += beat.length;
     if (trace_on)
       $display("  trace %0d %s tag 0x%02h offset %0d length %0d kind %0d nsid %0d last %0d",
@@ -334,6 +365,7 @@ module mda_tb;
       commands[key] = record;
       commands[key].input_beat(beat.offset, beat.length, beat.kind, beat.data, beat.last,
                                edge_index);
+      note_slice_beat(key, beat, waited);
       return;
     end
 
@@ -348,6 +380,7 @@ module mda_tb;
     end
     commands[key].input_beat(beat.offset, beat.length, beat.kind, beat.data, beat.last,
                              edge_index);
+    note_slice_beat(key, beat, waited);
   endfunction
 
   // output beat taken at an edge
@@ -367,6 +400,8 @@ module mda_tb;
                       direction ? "host_out" : "buf_out", tag, offset, length, kind, last, error);
     checks++;
     beats_out[direction]++;
+    if (turns_on[direction])
+      turn_slices[direction].push_back(int'(tag[1:0]));
     if (trace_on)
       $display("  trace %0d %s", edge_index, where);
     if (error)
@@ -439,6 +474,22 @@ module mda_tb;
         if (latency > latency_format[direction][record.format])
           latency_format[direction][record.format] = latency;
       end
+    end
+
+    // a beat whose halves join leaves whole, one output beat per kind
+    if (!record.aborted) begin
+      int carried [longint];
+      foreach (keys[i])
+        if (record.expect_order.exists(keys[i]))
+          carried[longint'(record.expect_order[keys[i]]) * 2 + kind]++;
+      foreach (carried[index])
+        if (record.whole_words.exists(index)
+            && store_beat[tag[1:0]] < record.slice_order[int'(index / 2)] - STORE_NEAR) begin
+          whole_beats++;
+          if (carried[index] != record.whole_words[index])
+            fail($sformatf("%s: %0d of the %0d words of input beat %0d, which should leave whole",
+                           where, carried[index], record.whole_words[index], index / 2));
+        end
     end
 
     // staged metadata leaves with the end of its sector's data
@@ -724,7 +775,8 @@ module mda_tb;
   // wait until both sources are empty and every command has retired
   task automatic finish_run();
     $display("FIGURE cycles %0d", cycle);
-    $display("mda_tb: %0d output beats checked, %0d failures", checks, failures);
+    $display("mda_tb: %0d output beats checked, %0d of them for whole input beats, %0d failures",
+             checks, whole_beats, failures);
     if (failures == 0)
       $display("BENCH PASS");
     else
@@ -1238,10 +1290,16 @@ module mda_tb;
     command_count = 0;
     monitor_on = 0;
     latency_on = 0;
+    whole_beats = 0;
+    for (int s = 0; s < 4; s++) begin
+      slice_beats[s] = 0;
+      store_beat[s] = -INFINITE;
+    end
     latency_words = 0;
     latency_notes = 0;
     axi_slot_time = -1.0;
     for (int d = 0; d < 2; d++) begin
+      turns_on[d] = 0;
       error_beats_seen[d] = 0;
       bytes_in[d] = 0;
       beats_out[d] = 0;

@@ -310,6 +310,8 @@ package mda_tb_model;
     longint expect_with [longint];
     bit seen [longint];
     bit discard_beats [int];
+    int whole_words [longint];
+    int slice_order [int];
     int expected;
     int received;
     int out_beats;
@@ -373,6 +375,10 @@ package mda_tb_model;
         end
         if (unclear)
           ambiguous = 1;
+        if (!discard && !unclear && !(last && error_last)
+            && leaves_whole(offset, length, kind, words))
+          foreach (words[i])
+            whole_words[longint'(index) * 2 + words[i].kind]++;
         foreach (words[i]) begin
           key = word_key(words[i].kind, words[i].address);
           if (expect_data.exists(key))
@@ -387,6 +393,23 @@ package mda_tb_model;
       end
       if (last)
         last_in = 1;
+    endfunction
+
+    // The hub issues a beat of more than 16 bytes as two halves, the second right
+    // behind the first, and the merger joins them, so that each kind of the beat
+    // leaves in one output beat. Only a beat of whole words that forms them alone
+    // (nothing joined or staged) is held to this. A read data beat across a 512-byte
+    // boundary is left out, because its second half takes a wide credit of its own
+    // and may wait for it.
+    function automatic bit leaves_whole(int offset, int length, int kind, word_t words[$]);
+      if (length <= 16 || offset % 8 != 0 || length % 8 != 0 || words.size() != length / 8)
+        return 0;
+      foreach (words[i])
+        if (words[i].staged)
+          return 0;
+      if (direction == 1 && kind == 0 && offset % 512 + length >= 512)
+        return 0;
+      return 1;
     endfunction
 
     // opened by a faulting beat that never sent, or was itself, its last

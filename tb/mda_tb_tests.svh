@@ -680,6 +680,54 @@
       drain($sformatf("backpressure, staged reads on slice %0d", slice), 12000);
     end
     staged_ends_stalled();
+    turns_after_stall();
+  endtask
+
+  localparam int TURN_BEATS = 24;
+
+  // Every slice fills its merger queues behind stalled outputs. Each entry is one
+  // aligned 32-byte beat of one kind, so after the release the round-robin arbiter
+  // of each output stream takes the slices in turn, one beat each.
+  task automatic turns_after_stall();
+    ready_mode[0] = READY_NEVER;
+    ready_mode[1] = READY_NEVER;
+    for (int d = 0; d < 2; d++) begin
+      for (int s = 0; s < 4; s++) begin
+        lane[s].delete();
+        if (d == 0)
+          lane[s] = build_write(new_tag(0, s), 0, format_of(0), 4, 0);
+        else
+          lane[s] = build_read(new_tag(1, s), 0, format_of(0), 4, 0);
+      end
+      mix_lanes(d, 4, 1);
+    end
+    wait_cycles(300);
+    for (int d = 0; d < 2; d++) begin
+      turn_slices[d].delete();
+      turns_on[d] = 1;
+      ready_mode[d] = READY_ALWAYS;
+    end
+    wait_cycles(40);
+
+    // The stage and the launch buffer were filled while the slices were still
+    // loading, so the first three beats are skipped.
+    for (int d = 0; d < 2; d++) begin
+      string stream;
+      turns_on[d] = 0;
+      stream = d ? "host_out" : "buf_out";
+      $display("  %s slices after the stall: %p", stream, turn_slices[d]);
+      if (turn_slices[d].size() < 3 + TURN_BEATS)
+        fail($sformatf("%s: %0d beats after the stall, %0d expected", stream,
+                       turn_slices[d].size(), 3 + TURN_BEATS));
+      else
+        for (int i = 4; i < 3 + TURN_BEATS; i++)
+          if (turn_slices[d][i] != (turn_slices[d][i - 1] + 1) % 4) begin
+            fail($sformatf("%s: beat %0d after the stall is from slice %0d, after slice %0d",
+                           stream, i, turn_slices[d][i], turn_slices[d][i - 1]));
+            break;
+          end
+    end
+    drain("backpressure, turns after a stall");
   endtask
 
   // The final beats of eight 512+8 reads on slice 3 all end a staged sector. They are
