@@ -285,6 +285,36 @@ Mutant     Why it is equivalent
            ``joinable`` is unchanged.
 =========  ======================================================================
 
+The slice's own draw left six survivors, none of which a check at the ports
+can catch on traffic that the specification allows. A case was added to the
+errors run all the same, two read commands that break the metadata order on
+their final beat, which no earlier case did.
+
+=========  ======================================================================
+Mutant     Why no port check catches it
+=========  ======================================================================
+4          ``starts_sector`` stuck at 1 in the read conversion. The metadata
+           count is then checked on every read data beat, not only on a beat
+           that starts a sector, and since data arrives in order every sector
+           is entered by a beat that is checked anyway.
+5          Bit 2 of the corrected remainder for 4096+16 stuck at 0 in the
+           divider. The correction is used only when the estimate overshoots,
+           and the estimate is exact for every offset below 2^24.
+7          ``skid_nonempty`` stuck at 0 in ``in_hold``. The hub can then issue
+           while the slice's input skid still holds a beat, but the skid does
+           not overflow, and only the timing and the grouping of words into
+           beats change. The term looks more conservative than needed and
+           costs cycles (about 50 in the bypass run).
+18         The order error left out of the offset addend. Only the offset of
+           the empty error beat changes, and the interface gives that offset
+           no meaning.
+97         The line-crossing term also set for a one-word metadata beat in
+           lane 3, which only a line sent in several beats can give. The
+           interface sends each line in one beat.
+100        The reset value of ``in_hold`` inverted. It differs only while the
+           slice is in reset, when the hub's queues are empty.
+=========  ======================================================================
+
 The bench does not fail on throughput itself: the workload figure (63.34
 bytes/ns) is judged by the sign-off's goal, so a mutant that only slows the
 design is caught only where it also changes the beats' grouping or order.

@@ -179,8 +179,9 @@ Read commands (buffer to host)
 
 The buffer manager sends the data of a read command in order and in whole
 words. In extended-LBA format with M > 0 it sends the metadata as 32-byte
-lines (the last one shorter if the command ends inside it), each line right
-after the data beat that ends the first sector whose metadata the line holds.
+lines (the last one shorter if the command ends inside it), each line in one
+beat and right after the data beat that ends the first sector whose metadata
+the line holds.
 With M = 64 a sector's metadata is two lines, both sent right after the
 sector's data. The aligner returns the interleaved host stream in host order:
 each sector's data, then its metadata. Metadata staged from a line leaves in
@@ -201,7 +202,8 @@ different commands may interleave in any order. A ``*_out`` beat carries
 adjacent words of one command and one kind. ``last`` is set on exactly one
 beat of each command, the final one, which may be an empty beat (length 0)
 with ``error``. A beat with ``error`` is never merged with another, and it is
-empty when the input that caused it formed no word.
+empty when the input that caused it formed no word. The offset and kind of an
+empty beat carry no meaning.
 
 Errors
 ~~~~~~

@@ -1261,6 +1261,19 @@
     send(1, beats);
     drain("errors: broken order");
 
+    // break the order on the final beat: sector 1 starts before its line, line 0 comes twice
+    beats.delete();
+    beats = build_read(new_tag(1, 2), 5, format_of(5), 1, 0);
+    beats[beats.size() - 1].kind = 0;
+    beats[beats.size() - 1].offset = 512;
+    beats[beats.size() - 1].length = 16;
+    send(1, beats);
+    beats.delete();
+    beats = build_read(new_tag(1, 3), 13, format_of(13), 1, 0);
+    beats[beats.size() - 1].offset = 0;
+    send(1, beats);
+    drain("errors: order broken by the final beat");
+
     $display("errors: counters");
     read_register(12'h010, error_beats_seen[0]);
     read_register(12'h014, error_beats_seen[1]);
