@@ -160,6 +160,36 @@ wires and ideal clocks. A record of each run follows the table.
      - 0 (router)
      - 38,746 synthesized
      - `r14: bounded clock leaves`_
+   * - r15
+     - both
+     - ``make signoff`` from a clean checkout, stopped in the top's scan shift
+     - +13.8
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 38,742 synthesized
+     - `r15: first whole make signoff`_
+   * - r16
+     - both
+     - ``make signoff`` from a clean checkout
+     - +13.8
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 38,742 synthesized
+     - `r16 and r17: make signoff on the frozen RTL`_
+   * - r17
+     - both
+     - ``make signoff`` from a clean checkout
+     - +13.8
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 38,742 synthesized
+     - `r16 and r17: make signoff on the frozen RTL`_
 
 r01 and r02: first synthesis and placement
 ------------------------------------------
@@ -381,4 +411,61 @@ slices that the routed top of r09 crossed, and named the offer registers
 that r07 removed. The plan now lets every bus cross any slice on M6 and M7,
 the only layers that the slice abstract leaves free, and names the stream
 stage, and all 14 buses pass.
+
+r15: first whole make signoff
+-----------------------------
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` ran from a clean checkout
+of commit 63ebae1 with an empty HOME. It rebuilt both levels from the RTL;
+the slice's synthesized netlist and routed DEF were byte for byte those of
+the working tree, and the top's layout was r14's. Both sign-off runs gave
+SIGNOFF PASS (slice 27 checks passed, top 29), and the placed, floorplan, bus
+plan and flat timing checks and the slice's scan shift passed. The run was
+stopped in the top's scan shift, after 50 minutes, to take the testbench
+checks of the next commit; the whole of it was repeated as r16.
+
+======================  ===========  ===========
+Figure                  Slice        Top
+======================  ===========  ===========
+setup slack, SS (ps)    +55.6        +13.8
+hold slack, FF (ps)     +12.8        +6.7
+power (mW)              28.4         136.9
+synthesized cells       13,156       38,742
+mutants, all / control  pass         27/30, 17/20
+======================  ===========  ===========
+
+The top's mutant draw left the six survivors that the next commit's bench
+checks were written for.
+
+r16 and r17: make signoff on the frozen RTL
+-------------------------------------------
+
+Both runs were ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` from a
+clean checkout with an empty HOME, r16 on commit 17a7706 (the top's new
+bench checks) and r17 on commit b80abba (the slice's new error case). Each
+rebuilt both levels to GDS, gave SIGNOFF PASS for ``mda_slice`` (27 checks
+passed) and for ``mda_top`` (29 checks passed, nothing pending), and passed
+the placed and floorplan checks of both levels, the bus plan check, flat
+timing in both modes and the scan shift through every chain. The sign-off's
+figures of r16 equal r15's, so the layout reproduces from the sources; r17's
+are in ``runs/signoff.csv``, and excerpts of both levels' reports and of flat
+timing are in ``runs/reports/``.
+
+=============================  ===========  ===========
+Figure                         Slice        Top
+=============================  ===========  ===========
+setup slack, SS func (ps)      +55.6        +13.8
+hold slack, FF func (ps)       +12.8        +6.7
+flat setup / hold (ps)         n/a          +14.5 / +5.7
+clock latency, SS (ps)         182          423
+clock skew (ps)                26           44
+clock slew, TT (ps)            33.3         39.7
+IR drop, worst rail            0.465%       2.30%
+power (mW)                     28.4         136.9
+utilization                    49.9%        80.1%
+mutants, all / control         26/30, 18/20 27/30, 20/20
+=============================  ===========  ===========
+
+The mutants that survive are listed with the reason why no port check can
+catch them in the Matheson-MDA design review (Surviving mutants).
 

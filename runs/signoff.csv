@@ -33,16 +33,16 @@ mda_top,bench_latency_cycles,13
 mda_top,bench_latency_misaligned_cycles,13
 mda_top,bench_latency_misaligned_spread_cycles,0
 mda_top,bench_latency_spread_cycles,0
-mda_top,cell_area_um2,12972.8
+mda_top,cell_area_um2,13455.9
 mda_top,core_area_um2,72705
 mda_top,die_area_um2,72705
-mda_top,excepted_endpoints,2750
+mda_top,excepted_endpoints,20
 mda_top,exceptions,6
-mda_top,hold_slack_ns,0.003347
+mda_top,hold_slack_ns,0.006729
 mda_top,max_delays_ns,13
 mda_top,period_ns,1
-mda_top,power_mw,22.5022
-mda_top,setup_slack_ns,0.048783
-mda_top,synth_cells,38805
-mda_top,timed_endpoints,83528
-mda_top,wire_length_um,852435
+mda_top,power_mw,136.927
+mda_top,setup_slack_ns,0.013767
+mda_top,synth_cells,38742
+mda_top,timed_endpoints,83532
+mda_top,wire_length_um,868357
