@@ -78,9 +78,9 @@ a record of each, `runs/signoff.csv` the sign-off's figures and
 The sign-off notes these limits of its checks, and they stand as written:
 
 - DRC runs on a random draw of windows: 36 of the slice's 128 and 152 of the
-  top's 759. Further draws on the same layouts (`--only drc --seed 2` at the
-  top, seeds 2 and 3 at the slice) also passed, so more of each die was seen,
-  but not all of it. Markers in rules that stock blocks also break are not
+  top's 759. Further draws on the same layouts (`--only drc` with seeds 2 and
+  3 at the top, 2 to 5 at the slice) also passed, so more of each die was
+  seen, but not all of it. Markers in rules that stock blocks also break are not
   judged.
 - The kit has no LVS deck. The GDS's metal and vias were traced to the cells'
   pins, no device was extracted, and the top traced the slices only to their
