@@ -1,7 +1,7 @@
 # Matheson-MDA slice: limits from the specification
 kind = "block"
 kit = "asap7"
-cells = 44000
+cells = 26000
 
 [limits]
 ir_drop_pct = 0.5
@@ -25,3 +25,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+[[goal]]
+figure = "die_area_um2"
+min = 11000
+max = 11700

@@ -1,7 +1,7 @@
 # Matheson-MDA top: limits from the specification
 kind = "block"
 kit = "asap7"
-cells = 30000
+cells = 80000
 
 [limits]
 ir_drop_pct = 2.5
@@ -54,6 +54,10 @@ load_ff = 5.0
 
 [[goal]]
 figure = "bench_bytes_per_ns"
+min = 62.7
+
+[[goal]]
+figure = "bench_bytes_per_ns_256"
 min = 62.7
 
 [[goal]]
