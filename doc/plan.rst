@@ -223,6 +223,12 @@ While ``in_hold`` is high in cycle *t* the hub drives no ``in_valid`` in cycle
 model shows that no posted write is lost, the skid never overflows and a beat
 is held back at most four cycles.
 
+The hold waits until the ingress skid is empty, which is more than the
+posted-write buffers need (about 50 cycles over the bypass run). It costs
+nothing on the workloads. Over the 1,500 measured cycles of the 256-byte
+workload, ``in_hold`` was never high in any slice, so the slice is left as it was
+signed off.
+
 Egress
 ~~~~~~
 
@@ -282,20 +288,80 @@ slice and direction, and issues it to the slice as two slice beats (bytes 0 to
 Queues
 ~~~~~~
 
-Each of the eight queues (slice by direction) holds two 32-byte input beats.
+Each of the eight queues (slice by direction) holds eight 32-byte input
+beats. Two entries cover the loops of beat-interleaved traffic, and six hold
+a 256-byte run while the slice shares its cycles with the other direction.
+
 Under the interleaved contract a slice gets one beat per direction every 4
 cycles. A beat that the hub sees in cycle *c* is written at *c* + 1, and its
 halves issue in *c* + 1 and *c* + 2, or up to two cycles later when the other
 direction's pair holds the slice. Its entry is then free by edge *c* + 5, when
 the next beat of the same queue arrives. A second entry is needed exactly when
-the other direction delays the pair, and two always suffice. With one entry
-the workload reached 59.8 bytes/ns.
+the other direction delays the pair. With one entry the workload reached 59.8
+bytes/ns.
 
-A 256-byte run of one command is 8 input beats (16 slice beats) in 8 cycles,
-while its slice drains one slice beat per cycle, shared with the other
-direction. Absorbing it would take 12 slice beats (6 entries) per queue,
-about 14,000 flops more, which the planned size of the top does not allow.
-Such runs are therefore converted at 21.3 bytes/ns (see Results).
+A PCIe payload belongs to one command, so a 256-byte payload is 8 input beats
+(16 slice beats) for one slice in 8 cycles. With both directions busy the
+slice alternates between the two directions' pairs and drains about half a
+slice beat per cycle from each queue. When the run's last beat arrives, 16 −
+8 × 0.5 = 12 slice beats (6 entries) are still queued. The slice drains them
+at the same rate during the 24 cycles in which the other three slices take
+their runs, so the queue empties just as its next run begins. Six entries
+therefore hold the run with nothing to spare. The two entries of the loops
+come on top, because the run's first beat still meets a pair of the other
+direction and an entry stays taken until its second half issues. That gives
+eight.
+
+The workload with 256-byte runs, rotating over the four slices in both
+directions at once, gave these rates by queue depth.
+
+=====  ==========================  ===========================
+Depth  256-byte runs (bytes/ns)    Beat-interleaved (bytes/ns)
+=====  ==========================  ===========================
+2      21.31                       63.34
+6      61.95                       63.81
+7      62.81                       63.86
+8      63.10                       63.92
+10     63.45                       63.92
+=====  ==========================  ===========================
+
+Seven entries reach 62.7 by 0.1 bytes/ns, which leaves nothing for a
+different mix of formats, so eight are used.
+
+Queue storage
+~~~~~~~~~~~~~
+
+Two organisations were built through synthesis and layout: a FIFO of eight
+entries for each queue, and one pool per direction shared by the four slices,
+in which each slice keeps its entries in arrival order in a list of entry
+numbers. The pool needs fewer entries, because at most one slice of a
+direction is in the middle of its run. With the run pattern above, the slices
+whose runs ended 0, 8, 16 and 24 cycles earlier hold 6, 4, 2 and 0 entries,
+12 in all. A pool of 18 entries a direction reached the goal. The pool's
+price is in its read side. Every slice must read every entry of both pools,
+so the multiplexers grow with four slices times the pool depth, and every
+entry is wired to all four dispatch registers across the hub.
+
+=========================  =======  ==========  ======  ==============  ===============  ==================
+Organisation               Entries  256-byte    Cells   Registers       Layout, setup    Routing over
+                                    (bytes/ns)                          and hold (ps)    capacity (die)
+=========================  =======  ==========  ======  ==============  ===============  ==================
+FIFO, 8 a queue            64       63.10       60,447  34,422          +20.5, −1.6      1.1%
+pool, 18 a direction       36       63.02       67,476  26,816          −26.4, −24.0     4.2%
+=========================  =======  ==========  ======  ==============  ===============  ==================
+
+Cells and registers are those of the whole top after synthesis, with the
+slices as black boxes. Both layouts used the spine outline that the
+floorplan derives from the cell area (see Floorplan), 94.2 um wide for the
+FIFOs and 89.0 um for the pool. The pool saves 7,600 flops and 2% of the
+die, but it misses timing at its outline, and its congestion lies at the
+hub, where the four dispatch registers gather their entries. The FIFOs are
+used.
+
+An empty queue keeps the timing of the two-entry queue. A beat is written at
+the edge after its capture, the queue's head flag is set on the same edge,
+and the beat issues on the next, so latency and the spread between slices do
+not change.
 
 Merger and credits
 ~~~~~~~~~~~~~~~~~~
@@ -320,6 +386,15 @@ direction, so about 4 credits are busy. The rest absorbs the wait of four
 slices for one output beat per cycle. With four write credits the workload
 fell to 58.4 bytes/ns, and with five read credits the read latency rose to
 15 cycles.
+
+Long runs do not need deeper join queues. A slice issues at most one slice
+beat per cycle in one direction, so its joined pairs take at most one entry
+every two cycles, and about 4 credits are busy even when the slice serves a
+run alone. The output stream takes one entry per cycle, and the input stream
+of that direction brings at most one beat per cycle, so the slices that are
+busy with runs at the same time cannot together fill the join queues faster
+than the output empties them. With join queues of 7 and 8 entries in place of
+5 and 6, the 256-byte workload gave 63.08 bytes/ns against 63.10.
 
 Slots 2 and 3 are reserved ahead by a wide credit. The hub predicts at capture
 which beats can produce more than two words: a write beat of four dwords
@@ -367,9 +442,9 @@ happens when boundaries inside words follow one another in one slice.
 Each slice converts 16 bytes per cycle, so the four give 4 × 16 B × 1 GHz =
 64 bytes/ns, which is both directions of the link at 256 Gb/s each. The
 workload run must reach 98% of that, 0.98 × 64 = 62.7 bytes/ns, with the
-interleaved pattern of the traffic contract. A run with 256-byte runs per
-command is measured and recorded. One command alone is limited to 16
-bytes/ns.
+interleaved pattern of the traffic contract, and with 256-byte runs of one
+command rotating over the slices in both directions (see Queues). One command
+alone is limited to 16 bytes/ns.
 
 Clocks, resets and modes
 ------------------------

@@ -72,7 +72,7 @@ module mda_top
   output logic [SCAN_CHAINS-1:0] scan_out
 );
 
-  localparam int QUEUE_DEPTH = 2;
+  localparam int QUEUE_DEPTH = 8;
   localparam int WRITE_MERGE_DEPTH = 5;
   localparam int READ_MERGE_DEPTH = 6;
   localparam int WRITE_WIDE_DEPTH = 3;
