@@ -28,6 +28,7 @@ MEMORY_LIBS := $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeregfile_64x64.lib
 SLICE := $(BUILD_ROOT)/mda_slice
 TOP := $(BUILD_ROOT)/mda_top
 SLICE_VIEWS := $(SLICE)/views
+TOP_VIEWS := $(TOP)/views
 
 # Stages of the layout, in order
 STAGES := 1_floorplan 2_macros 3_pins 4_tapcell 5_pdn 6_scan_swap 7_place_first 8_scan_stitch 9_global_place 10_repair \
@@ -145,9 +146,8 @@ $(TOP)/final.gds: $(TOP)/final.def $(SLICE)/final.gds scripts/stream_gds.py
 gds-slice: $(SLICE)/final.gds
 gds-top: $(TOP)/final.gds
 
-# Hand-off views: GDS, netlists and SPEF of both levels, and the slice's
-# abstract, timing views and constraints
-views-top: $(TOP)/final.gds $(TOP)/final.odb
+# Hand-off views of both levels: GDS, abstract, timing views at three
+# corners, netlist, SPEF and the constraints of each sign-off mode
 views: views-slice views-top
 
 # Checks at the end of placement: constraints, macros, supplies, then the
@@ -173,7 +173,32 @@ $(SLICE_VIEWS)/mda_slice_fast.lib: $(SLICE)/final.odb flow/slice/views.tcl
 $(SLICE_VIEWS)/mda_slice_typical.lib: $(SLICE)/final.odb flow/slice/views.tcl
 	$(SLICE_ENV) MDA_CORNER=TT MDA_VIEW_SDC=1 $(PNR) -exit flow/slice/views.tcl > $(SLICE)/logs/views_typical.log 2>&1 || (tail -20 $(SLICE)/logs/views_typical.log; exit 1)
 
-views-slice: $(SLICE_VIEWS)/mda_slice_slow.lib $(SLICE_VIEWS)/mda_slice_typical.lib $(SLICE_VIEWS)/mda_slice_fast.lib $(SLICE_VIEWS)/mda_slice.lef $(SLICE)/final.gds
+# Views of the routed top for the chip, the same way
+$(TOP_VIEWS)/mda_top_slow.lib $(TOP_VIEWS)/mda_top.lef $(TOP_VIEWS)/mda_top.v &: $(TOP)/final.odb flow/top/views.tcl
+	$(TOP_ENV) MDA_CORNER=SS MDA_VIEW_SDC=1 $(PNR) -exit flow/top/views.tcl > $(TOP)/logs/views_slow.log 2>&1 || (tail -20 $(TOP)/logs/views_slow.log; exit 1)
+
+$(TOP_VIEWS)/mda_top_fast.lib: $(TOP)/final.odb flow/top/views.tcl $(SLICE_VIEWS)/mda_slice_fast.lib
+	$(TOP_ENV) MDA_CORNER=FF MDA_VIEW_SDC=1 $(PNR) -exit flow/top/views.tcl > $(TOP)/logs/views_fast.log 2>&1 || (tail -20 $(TOP)/logs/views_fast.log; exit 1)
+
+$(TOP_VIEWS)/mda_top_typical.lib: $(TOP)/final.odb flow/top/views.tcl $(SLICE_VIEWS)/mda_slice_typical.lib
+	$(TOP_ENV) MDA_CORNER=TT MDA_VIEW_SDC=1 $(PNR) -exit flow/top/views.tcl > $(TOP)/logs/views_typical.log 2>&1 || (tail -20 $(TOP)/logs/views_typical.log; exit 1)
+
+# Constraints of each sign-off mode, as resolved on the routed layout
+MODES := func shift
+SLICE_MODE_SDCS := $(foreach mode,$(MODES),$(SLICE_VIEWS)/mda_slice_$(mode).sdc)
+TOP_MODE_SDCS := $(foreach mode,$(MODES),$(TOP_VIEWS)/mda_top_$(mode).sdc)
+
+$(SLICE_MODE_SDCS): $(SLICE_VIEWS)/mda_slice_%.sdc: $(SLICE)/final.odb flow/common/mode_sdc.tcl constraints/mda_slice.sdc
+	$(SLICE_ENV) SIGNOFF_MODE=$* $(PNR) -exit flow/common/mode_sdc.tcl > $(SLICE)/logs/views_$*.log 2>&1 || (tail -20 $(SLICE)/logs/views_$*.log; exit 1)
+
+$(TOP_MODE_SDCS): $(TOP_VIEWS)/mda_top_%.sdc: $(TOP)/final.odb flow/common/mode_sdc.tcl constraints/mda_top.sdc
+	$(TOP_ENV) SIGNOFF_MODE=$* $(PNR) -exit flow/common/mode_sdc.tcl > $(TOP)/logs/views_$*.log 2>&1 || (tail -20 $(TOP)/logs/views_$*.log; exit 1)
+
+# The GDS and SPEF stay in the level's build folder.
+views-slice: $(SLICE_VIEWS)/mda_slice_slow.lib $(SLICE_VIEWS)/mda_slice_typical.lib $(SLICE_VIEWS)/mda_slice_fast.lib $(SLICE_VIEWS)/mda_slice.lef \
+	$(SLICE_MODE_SDCS) $(SLICE)/final.gds $(SLICE)/final.odb
+views-top: $(TOP_VIEWS)/mda_top_slow.lib $(TOP_VIEWS)/mda_top_typical.lib $(TOP_VIEWS)/mda_top_fast.lib $(TOP_VIEWS)/mda_top.lef \
+	$(TOP_MODE_SDCS) $(TOP)/final.gds $(TOP)/final.odb
 
 # Equivalence of the placed netlist with the RTL
 # eqcheck refuses paths through links and inputs in its working folder, so it
