@@ -4,8 +4,10 @@ set ::clock_tree_built 1
 source flow/common/setup.tcl
 load_stage final
 
-# Time the extracted routes
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# Time the routes as the final stage extracted them
+# Extraction in this session would leave the timer on its placement
+# estimates, so the final SPEF is read in its place.
+read_spef $build/final.spef
 
 # Write the timing view of this session's corner
 # The constraints are read without port drivers and with the scan controls
