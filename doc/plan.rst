@@ -641,6 +641,23 @@ slice split is the same for inputs and outputs, because every slice input
 comes from a hub register and every slice output goes to one. SLVT cells are
 at most 28% at each level.
 
+The slice budget is the cycle split evenly at the slice pins. Each slice path
+runs from a register on one side of the pins to a register on the other, and
+the hub's registers stand beside the pin corners of all four slices, so each
+half holds a register, its wire to the pin corner and a few buffers, and
+neither needs more than the other. Half the period outside leaves
+1000 − 500 − 30 = 470 ps inside. The shift mode splits its 10 ns the same
+way, 5,000 ps outside. The slice's scan ports take that split too, although
+the top wires them straight to its own scan pins, because the tester's
+2,000 ps at the top and the route across the spine fit in it. The delays count
+from the mean clock arrival at the slice's registers, so the split holds only
+while the top clocks the hub registers at that time. The top's clock tree
+therefore balances the spine against the insertion delay that the slice's
+timing views give at their clock pins, and the port registers of both levels
+must stay within 5% of the period of their mean arrival. Because every copy
+has its pins at the corner next to the hub, the distances are the same in R0,
+MX, MY and R180, and one set of budgets holds for all four.
+
 Sizes
 ~~~~~
 

@@ -112,7 +112,7 @@ sign-off. Other targets:
 | `make bench` | testbench at both levels |
 | `make place-slice`, `make place-top` | synthesis to placement repair |
 | `make gds-slice`, `make gds-top` | clock tree, routing, fill and GDS |
-| `make views` | hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC) |
+| `make views` | hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode) |
 | `make flat-timing` | flat timing of the top with its four slices, SS and FF, both modes |
 | `make check-slice`, `make check-top`, `make check-bus-plan` | floorplan, SLVT, channel, scan and bus plan targets |
 | `make scan-shift-slice`, `make scan-shift-top`, `make xcheck-top` | scan shift through every chain, four-state simulation after reset |
