@@ -38,8 +38,25 @@ for {set k 0} {$k < 16} {incr k} {
   }
 }
 
-# Order the spine flops in 10.8 um bands and cut the chains
-set chains [concat [split_chains [serpentine $core_flops 10.8] 7] [split_chains [serpentine $axi_flops 10.8] 1]]
+# Order flops by their clock net, then along bands
+# Neighbours in a chain then share a clock gate and its leaf buffers. Flops of
+# different per-entry gates differ by up to 60 ps at the fast corner once the
+# tree is built, and ordering by place alone took about 37,000 hold buffers
+# on scan inputs. Each gate's group follows the bands by its first flop.
+proc gate_order {insts band} {
+  set groups [dict create]
+  foreach inst [serpentine $insts $band] {
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set ordered {}
+  dict for {clock_net members} $groups {
+    lappend ordered {*}$members
+  }
+  return $ordered
+}
+
+# Order the spine flops and cut the chains
+set chains [concat [split_chains [gate_order $core_flops 10.8] 7] [split_chains [gate_order $axi_flops 10.8] 1]]
 set names {}
 foreach chain $chains k {16 17 18 19 20 21 22 23} {
   stitch_chain "scan_in\[$k\]" "scan_out\[$k\]" $chain
