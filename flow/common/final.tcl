@@ -3,7 +3,10 @@
 set corners {SS FF}
 set ::clock_tree_built 1
 source flow/common/setup.tcl
-load_stage 14_fill
+if {![info exists final_stage]} {
+  set final_stage 14_fill
+}
+load_stage $final_stage
 
 set reports $build/reports
 file mkdir $reports
@@ -24,7 +27,9 @@ write_verilog -remove_cells $physical_masters $build/$design.routed.v
 # Time the extracted routes at both corners
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/final.spef
-read_spef $build/final.spef
+foreach corner_name $corners {
+  read_spef -corner $corner_name $build/final.spef
+}
 report_stage final
 report_cell_usage
 puts "saved final layout"

@@ -30,10 +30,21 @@ set hold_margin 12
 # Global routing
 set routing_adjustment 0.25
 
+# Timing ECO on the routed layout
+# The ECO repairs what extraction shows below these slacks, at both corners.
+# In run r17 sign-off read 3.5 ps less setup slack than the flow's final
+# report and 0.9 ps more hold, and flat timing read up to 6 ps less hold
+# inside a slice than the slice alone.
+set eco_setup_target 10
+set eco_hold_target 3
+
 # Fill
 # Each threshold flavour brings its own fillers, which match the implant of
 # the cells beside them.
 set filler_cells {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}
+
+# Final layout
+set final_stage 15_eco
 
 # Checks
 # The slices stand as R0, MX, MY and R180.
