@@ -50,7 +50,7 @@ STAGE_SCRIPT_14_fill := ../common/fill
 
 .PHONY: synth-slice place-slice check-slice equiv-slice early-slice views-slice picture-slice
 .PHONY: synth-top place-top check-top equiv-top early-top picture-top
-.PHONY: cts-slice grt-slice route-slice final-slice gds-slice cts-top grt-top route-top final-top gds-top views-top views
+.PHONY: cts-slice grt-slice route-slice final-slice gds-slice cts-top grt-top route-top eco-top final-top gds-top views-top views
 
 # Synthesis
 define synthesize
@@ -117,7 +117,16 @@ $(SLICE)/final.odb $(SLICE)/final.def &: $(SLICE)/14_fill.odb flow/common/final.
 	$(SLICE_ENV) $(PNR) -exit flow/common/final.tcl > $(SLICE)/logs/final.log 2>&1 || (tail -30 $(SLICE)/logs/final.log; exit 1)
 	@grep -E "^final " $(SLICE)/logs/final.log
 
-$(TOP)/final.odb $(TOP)/final.def &: $(TOP)/14_fill.odb flow/common/final.tcl flow/common/setup.tcl flow/top/config.tcl
+# The top's timing ECO on its routed layout
+$(TOP)/15_eco.odb: $(TOP)/14_fill.odb flow/common/eco.tcl flow/common/setup.tcl flow/top/config.tcl constraints/mda_top.sdc
+	@mkdir -p $(TOP)/logs
+	@echo "top: 15_eco"
+	$(TOP_ENV) $(PNR) -exit flow/common/eco.tcl > $(TOP)/logs/15_eco.log 2>&1 || (tail -30 $(TOP)/logs/15_eco.log; exit 1)
+	@grep -E "^(routed layout|eco:)" $(TOP)/logs/15_eco.log
+
+eco-top: $(TOP)/15_eco.odb
+
+$(TOP)/final.odb $(TOP)/final.def &: $(TOP)/15_eco.odb flow/common/final.tcl flow/common/setup.tcl flow/top/config.tcl
 	$(TOP_ENV) $(PNR) -exit flow/common/final.tcl > $(TOP)/logs/final.log 2>&1 || (tail -30 $(TOP)/logs/final.log; exit 1)
 	@grep -E "^final " $(TOP)/logs/final.log
 
