@@ -342,21 +342,25 @@ price is in its read side. Every slice must read every entry of both pools,
 so the multiplexers grow with four slices times the pool depth, and every
 entry is wired to all four dispatch registers across the hub.
 
-=========================  =======  ==========  ======  ==============  ===============  ==================
-Organisation               Entries  256-byte    Cells   Registers       Layout, setup    Routing over
-                                    (bytes/ns)                          and hold (ps)    capacity (die)
-=========================  =======  ==========  ======  ==============  ===============  ==================
-FIFO, 8 a queue            64       63.10       60,447  34,422          +20.5, −1.6      1.1%
-pool, 18 a direction       36       63.02       67,476  26,816          −26.4, −24.0     4.2%
-=========================  =======  ==========  ======  ==============  ===============  ==================
+========================  =======  ==========  ======  =========  ===========  ===============  ============
+Organisation              Entries  256-byte    Cells   Registers  Spine width  Setup and hold   Routing over
+                                   (bytes/ns)                     (um)         after layout     capacity
+                                                                               (ps)             (die)
+========================  =======  ==========  ======  =========  ===========  ===============  ============
+FIFO, 8 a queue           64       63.10       60,447  34,422     94.2         +20.5, −1.6      1.1%
+pool, 18 a direction      36       63.02       67,476  26,816     89.0         −26.4, −24.0     4.2%
+pool, 18 a direction      36       63.02       67,476  26,816     94.2         −8.3, +1.4       3.5%
+========================  =======  ==========  ======  =========  ===========  ===============  ============
 
 Cells and registers are those of the whole top after synthesis, with the
-slices as black boxes. Both layouts used the spine outline that the
-floorplan derives from the cell area (see Floorplan), 94.2 um wide for the
-FIFOs and 89.0 um for the pool. The pool saves 7,600 flops and 2% of the
-die, but it misses timing at its outline, and its congestion lies at the
-hub, where the four dispatch registers gather their entries. The FIFOs are
-used.
+slices as black boxes. The setup and hold figures are the flow's extracted
+report at SS and FF. The floorplan derives the spine's width from the cell
+area (see Spine outline), which gave the pool 89.0 um. At that width it
+missed timing by 26 ps, and at the FIFOs' 94.2 um it still missed setup by
+8 ps, with three times the congested area, all of it at the hub, where the
+four dispatch registers gather their entries. The pool's cells take 4% less
+area than the FIFOs', but on the same die the FIFOs close and the pool does
+not, so the FIFOs are used.
 
 An empty queue keeps the timing of the two-entry queue. A beat is written at
 the edge after its capture, the queue's head flag is set on the same edge,
