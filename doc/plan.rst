@@ -391,21 +391,27 @@ slices for one output beat per cycle. With four write credits the workload
 fell to 58.4 bytes/ns, and with five read credits the read latency rose to
 15 cycles.
 
-Long runs do not need deeper join queues. A slice issues at most one slice
-beat per cycle in one direction, so its joined pairs take at most one entry
-every two cycles, and about 4 credits are busy even when the slice serves a
-run alone. The output stream takes one entry per cycle, and the input stream
-of that direction brings at most one beat per cycle, so the slices that are
-busy with runs at the same time cannot together fill the join queues faster
-than the output empties them. With join queues of 7 and 8 entries in place of
-5 and 6, the 256-byte workload gave 63.08 bytes/ns against 63.10.
+Long runs do not need deeper join queues. Credits are taken a slice beat at a
+time, so a slice that serves one direction alone at a slice beat per cycle
+keeps about 7 credits busy (a first half's for about 8 cycles, a joined
+second half's for about 6), more than the 5 and 6 that it has, and the queue
+then waits for credits. Over the rotation, though, a run needs only half a
+slice beat per cycle from its slice in each direction, and the output stream
+takes one entry per cycle, so the slices that are busy with runs at once
+cannot together fill the join queues faster than the output empties them.
+With one output stalled, the other direction still ran at 31.6 bytes/ns,
+its line rate. With join queues of 7 and 8 entries in place of 5 and 6, the
+256-byte workload gave 63.08 bytes/ns against 63.10.
 
 Slots 2 and 3 are reserved ahead by a wide credit. The hub predicts at capture
 which beats can produce more than two words: a write beat of four dwords
 starting at an odd dword, and a read data beat that covers a sector end
 ((offset mod 512) + length ≥ 512), which may take staged metadata. A pair
 holds exactly one wide credit, taken by its second half when that is wide and
-otherwise by its first half for the join. At one pair per 4 cycles held for
+otherwise by its first half for the join. The first half of a write pair is never
+wide, because the partner of its last dword comes in the second half, and a
+read pair covers at most one sector end, so only the half that covers it is
+wide. At one pair per 4 cycles held for
 about 8 cycles, about 2 are busy, so each slice and direction has three.
 With two the workload fell below 58.5 bytes/ns.
 
@@ -595,6 +601,29 @@ used only if the first synthesis gives more than about 4,000 um² of cells.
 The slice pins (about 500 signals) fill about 50 um of the spine-facing edge
 at every second M4 track.
 
+Spine outline
+~~~~~~~~~~~~~
+
+The spine's width follows from its cells. The floorplan measures the
+synthesized cell area, adds 0.073 um² for each flop that becomes a scan flop
+and 8% for repair, and spreads the result over the spine, the strips and the
+channel at 55% of their rows. The width is at least what the south edge's
+pins need at two M5 tracks each. The slices keep their outline, pins and
+orientation, the channel between the slices of each pair stays 4.344 um, the
+south strip is 8.64 um tall and the north strip takes the rest of the height.
+
+=========================  =============  ===========  ==============
+Spine                      Outline (um)   Spine (um)   North strip
+=========================  =============  ===========  ==============
+two-entry queues (r17)     222.9 × 326.2  75.2         10.78 um
+eight-entry queues         241.9 × 326.2  94.2         10.78 um
+=========================  =============  ===========  ==============
+
+The spine's scan chains are ordered by clock net before place, so that
+neighbours in a chain share a clock gate and its leaf buffers. Ordered by
+place alone, flops of different queue entries stood side by side, and their
+skew at the fast corner needed hold buffers on 37,000 scan inputs.
+
 Routing and bus plan
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -677,6 +706,7 @@ spine, first synthesis             86,736    43,388   0%           17,624
 slice, as now built                13,161    3,200    0%           1,841
 spine, queues from their loops     46,514    20,882   0%           8,876
 spine, joined at the write side    38,809    20,116   0%           7,900
+spine, eight-entry hub queues      60,447    34,422   0%           13,110
 =================================  ========  =======  ===========  ===============
 
 The slice came out at 60% of its estimate, so W stays at 16. A W of 20 would
@@ -689,6 +719,13 @@ Spine), which brought the flops to 20,900 but left the spine 3% over the
 30,000). Joining the two halves at the merger's write side removed the eight
 per-slice offer registers and their run extraction, one extraction per output
 stream now serves all four slices, and the spine came to 38,809 cells.
+
+The RTL was reopened when the workload of 256-byte runs converted at 21.31
+bytes/ns with the two-entry queues (run r17). The eight-entry queues (see
+Queues) add 14,300 flops, and the spine came to 60,447 cells. The planned
+sizes are 26,000 cells for the slice and 80,000 for the top, about twice
+each level's own count before the change, and the sign-off allows 1.5 times
+them.
 
 Models
 ------

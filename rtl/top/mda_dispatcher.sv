@@ -126,6 +126,10 @@ module mda_dispatcher
   // need a wide credit for the merger's third and fourth word slots. The
   // test uses 512-byte sectors, whose ends include those of 4096-byte ones.
   // The flags are stored with the beat to keep them off the issue path.
+  // The first half of a write pair ends on a dword whose partner comes in
+  // the second half, so it never joins at its end. A read pair covers at
+  // most one sector end, in one half. Each pair therefore needs at most
+  // one wide credit, and its halves never wait apart for a second one.
   assign capture_dwords = {buf_length[LENGTH_BITS-1:2], host_length[LENGTH_BITS-1:2]};
   assign capture_sector_dword = {buf_offset[8:2], host_offset[8:2]};
 
@@ -136,10 +140,10 @@ module mda_dispatcher
     assign capture_second_end[d] = {1'b0, capture_sector_dword[d]} + {4'd0, capture_dwords[d]};
   end
 
-  assign capture_first_wide[0] = (capture_first_dwords[0] == 4'd4) & capture_sector_dword[0][0];
+  assign capture_first_wide[0] = !capture_pair[0] & (capture_dwords[0] == 4'd4) & capture_sector_dword[0][0];
   assign capture_second_wide[0] = (capture_dwords[0] == 4'd8) & capture_sector_dword[0][0];
   assign capture_first_wide[1] = !buf_kind & capture_first_end[1][7];
-  assign capture_second_wide[1] = !buf_kind & capture_second_end[1][7];
+  assign capture_second_wide[1] = !buf_kind & capture_second_end[1][7] & !capture_first_end[1][7];
 
   // build the entries with the format lookup
   assign capture_entry[0] = '{
