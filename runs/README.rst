@@ -190,6 +190,46 @@ wires and ideal clocks. A record of each run follows the table.
      - 0
      - 38,742 synthesized
      - `r16 and r17: make signoff on the frozen RTL`_
+   * - r18
+     - top
+     - bench, queue depths
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `r18: hub queues for 256-byte runs`_
+   * - r19
+     - top
+     - GDS, three layouts
+     - +20.5 (flow)
+     - 0
+     - −1.6 (flow)
+     - 1.1%
+     - 0
+     - 60,447 synthesized
+     - `r19: FIFO queues against a shared pool`_
+   * - r20
+     - top
+     - GDS
+     - +45.1 (flow)
+     - 0
+     - +10.2 (flow)
+     - 0.1%
+     - 0
+     - 60,447 synthesized
+     - `r20: scan chains ordered by clock net`_
+   * - r21
+     - top
+     - timing ECO, raised targets
+     - +47.9 (flow)
+     - 0
+     - +10.4 (flow)
+     - n/a
+     - 0
+     - 1,865 hold buffers added
+     - `r21: the timing ECO stage exercised`_
 
 r01 and r02: first synthesis and placement
 ------------------------------------------
@@ -469,3 +509,97 @@ mutants, all / control         26/30, 18/20 27/30, 20/20
 The mutants that survive are listed with the reason why no port check can
 catch them in the Matheson-MDA design review (Surviving mutants).
 
+r18: hub queues for 256-byte runs
+---------------------------------
+
+Run r17 signed off both levels, but its workload of 256-byte runs of one
+command, rotating over the four slices with both directions busy, converted
+at 21.31 bytes/ns, a third of line rate. A PCIe payload belongs to one
+command, so this is the traffic that the link produces, and the RTL was
+reopened. The bench's workload run was repeated with the hub's queue depth
+changed, on the RTL of commit 2a58133, in the simulator with seed 1.
+
+=====  ==========================  ===========================
+Depth  256-byte runs (bytes/ns)    Beat-interleaved (bytes/ns)
+=====  ==========================  ===========================
+2      21.31                       63.34
+6      61.95                       63.81
+7      62.81                       63.86
+8      63.10                       63.92
+10     63.45                       63.92
+=====  ==========================  ===========================
+
+Join queues of 7 and 8 entries in place of 5 and 6 changed the 256-byte
+figure by less than 0.1 bytes/ns at depths 6 to 8, so the merger keeps up. A
+probe of ``in_hold`` over the 1,500 measured cycles of the 256-byte run at
+depth 8 found it low throughout in every slice, so the slice's hold costs
+nothing there and the slice was not changed. The shared pool of the next
+record gave 56.19, 61.18, 62.83, 63.02, 63.19, 63.57 and 63.96 bytes/ns at
+12, 14, 16, 18, 20, 24 and 32 entries a direction. Eight entries a queue
+were chosen, and the plan derives them (Queues).
+
+r19: FIFO queues against a shared pool
+--------------------------------------
+
+Both organisations of the queues were synthesized and laid out to GDS by the
+flow of commit ca94486, with four threads: eight FIFOs of eight entries, and
+one pool of 18 entries a direction with each slice's entries in arrival
+order. The pool was laid out twice, at the spine width that the floorplan
+derives from its cells and at the FIFOs' width.
+
+=========================  ===========  ===========  ===========
+Figure                     FIFOs        Pool         Pool
+=========================  ===========  ===========  ===========
+cells, synthesized         60,447       67,476       67,476
+registers                  34,422       26,816       26,816
+spine cell area (um²)      13,110       12,797       12,797
+spine width (um)           94.2         89.0         94.2
+flow setup, SS (ps)        +20.5        −26.4        −8.3
+flow hold, FF (ps)         −1.6         −24.0        +1.4
+over routing capacity      1.1%         4.2%         3.5%
+=========================  ===========  ===========  ===========
+
+The pool's congestion lies at the hub, where each slice's dispatch register
+reads every entry of both pools. On the same die the FIFOs close and the pool
+does not, so the FIFOs were kept.
+
+The FIFO layout had 71,161 repair buffers, 39,429 of them for hold, and
+37,234 of those ended on the scan inputs of flops. With ideal clocks the
+median hold slack of a scan input was +24 ps at FF, so the buffers were paid
+for skew: the chains were ordered by place alone, and neighbours in a chain
+often sat behind different per-entry clock gates.
+
+r20: scan chains ordered by clock net
+-------------------------------------
+
+The spine's chains are now ordered by the net that clocks each flop before
+place, and each clock gate's group follows the bands by its first flop
+(commit de61578). The flow on the FIFO RTL gave:
+
+===============================  ========  ========
+Figure                           r19       r20
+===============================  ========  ========
+hold buffers                     39,429    4,136
+cells placed, fill aside         141,807   107,779
+over routing capacity            1.1%      0.1%
+flow setup, SS (ps)              +20.5     +45.1
+flow hold, FF (ps)               −1.6      +10.2
+===============================  ========  ========
+
+The chain count and the even split of the spine's flops over chains 16 to
+22 are unchanged. The scan shift simulation traces the chains from the
+netlist, so it needs no change.
+
+r21: the timing ECO stage exercised
+-----------------------------------
+
+The top's flow has a timing ECO stage on the routed layout (commit
+cd9e2d7). It extracts the routes, reads the SPEF once for each corner, and
+repairs only where an end misses its target. On r20 every end met the
+targets of 10 ps setup and 3 ps hold, so the stage kept the routed layout.
+To see the repair path work, the stage was run once on a scratch copy of
+r20 with targets of 50 ps setup and 15 ps hold. It resized 73 cells, added
+1,865 hold buffers, placed only the new and resized cells, rerouted 3,849
+nets and filled again, and detailed routing left no violation. The final
+report then read +47.9 ps setup at SS and +10.4 ps hold at FF, since some
+ends could not be brought to 15 ps (RSZ-0064).
