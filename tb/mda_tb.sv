@@ -8,6 +8,7 @@ module mda_tb;
   localparam int CHAINS = 24;
   localparam int INFINITE = 32'h3fff_ffff;
   localparam int LATENCY_BOUND = 13;
+  localparam real RATE_FLOOR = 62.7;
   localparam logic [31:0] ID_VALUE = 32'h4D44_4101;
 
   // beat as the bench sends it
@@ -277,8 +278,10 @@ module mda_tb;
   int command_count;
   int error_beats_seen [2];
   int bytes_in [2];
+  int bytes_out [2];
   int beats_out [2];
   bit latency_on;
+  int timed_from_beat;
   int whole_beats;
   bit turns_on [2];
   int turn_slices [2][$];
@@ -400,6 +403,7 @@ module mda_tb;
                       direction ? "host_out" : "buf_out", tag, offset, length, kind, last, error);
     checks++;
     beats_out[direction]++;
+    bytes_out[direction] += length;
     if (turns_on[direction])
       turn_slices[direction].push_back(int'(tag[1:0]));
     if (trace_on)
@@ -459,7 +463,7 @@ module mda_tb;
         order_high = record.expect_order[word];
       if (record.discard_beats.exists(record.expect_order[word]))
         error_word = 1;
-      if (latency_on && !record.aborted) begin
+      if (latency_on && !record.aborted && record.expect_order[word] >= timed_from_beat) begin
         int latency;
         latency = edge_index - record.expect_stamp[word];
         latency_words++;
@@ -1290,6 +1294,7 @@ module mda_tb;
     command_count = 0;
     monitor_on = 0;
     latency_on = 0;
+    timed_from_beat = 0;
     whole_beats = 0;
     for (int s = 0; s < 4; s++) begin
       slice_beats[s] = 0;
@@ -1302,6 +1307,7 @@ module mda_tb;
       turns_on[d] = 0;
       error_beats_seen[d] = 0;
       bytes_in[d] = 0;
+      bytes_out[d] = 0;
       beats_out[d] = 0;
       ready_mode[d] = READY_ALWAYS;
       ready_percent[d] = 100;

@@ -29,20 +29,18 @@
       spans.push_back('{kind, cuts[order[i]], cuts[order[i] + 1]});
   endfunction
 
+  // extended 512+64, 512+0, 4096+64, separate 512+8, 512+0, 4096+0, extended 512+8,
+  // separate 512+64
+  int workload_nsids [8] = '{13, 1, 15, 4, 0, 2, 5, 12};
+
   // Workload: eight lanes per direction, each a stream of commands on slice lane % 4
   function automatic void fill_workload(int direction, int total, int run);
     logic [5:0] formats [8];
     int sectors [8];
     int pushed;
     logic [7:0] tag;
-    formats[0] = format_code(1, 512, 64);
-    formats[1] = format_code(1, 512, 0);
-    formats[2] = format_code(1, 4096, 64);
-    formats[3] = format_code(0, 512, 8);
-    formats[4] = format_code(0, 512, 0);
-    formats[5] = format_code(0, 4096, 0);
-    formats[6] = format_code(1, 512, 8);
-    formats[7] = format_code(0, 512, 64);
+    foreach (formats[l])
+      formats[l] = format_of(workload_nsids[l]);
     sectors = '{4, 4, 1, 8, 4, 1, 4, 4};
     for (int l = 0; l < 8; l++)
       lane[l].delete();
@@ -68,31 +66,43 @@
     mix_lanes(direction, 8, run);
   endfunction
 
-  task automatic measure(string figure, int run, int window);
+  // input rate over a window
+  task automatic measure_window(string label, int run, int window, int warmup, bit figures,
+                                output real rate);
     int start_bytes;
-    int end_bytes;
     int write_bytes;
     int read_bytes;
     int start_cycle;
-    real rate;
-    fill_workload(0, window + 500, run);
-    fill_workload(1, window + 500, run);
-    wait_cycles(200);
+    fill_workload(0, window + warmup + 300, run);
+    fill_workload(1, window + warmup + 300, run);
+    wait_cycles(warmup);
     start_cycle = cycle;
     start_bytes = bytes_in[0] + bytes_in[1];
     write_bytes = bytes_in[0];
     read_bytes = bytes_in[1];
-    $display("FIGURE %s_start_ns %0d", figure, int'($realtime));
+    if (figures)
+      $display("FIGURE %s_start_ns %0d", label, int'($realtime));
     wait_cycles(window);
-    end_bytes = bytes_in[0] + bytes_in[1];
-    $display("FIGURE %s_end_ns %0d", figure, int'($realtime));
+    if (figures)
+      $display("FIGURE %s_end_ns %0d", label, int'($realtime));
     if (source_size(0) == 0 || source_size(1) == 0)
-      fail($sformatf("%s: a stream ran dry inside the window", figure));
-    rate = real'(end_bytes - start_bytes) / (real'(cycle - start_cycle) * period_ns);
-    $display("  %s: %0d bytes in %0d cycles, host_in %0d, buf_in %0d", figure,
-             end_bytes - start_bytes, cycle - start_cycle, bytes_in[0] - write_bytes,
-             bytes_in[1] - read_bytes);
+      fail($sformatf("%s: a stream ran dry inside the window", label));
+    rate = real'(bytes_in[0] + bytes_in[1] - start_bytes) / (real'(cycle - start_cycle) * period_ns);
+    $display("  %s: %0d bytes in %0d cycles, host_in %0d, buf_in %0d", label,
+             bytes_in[0] + bytes_in[1] - start_bytes, cycle - start_cycle,
+             bytes_in[0] - write_bytes, bytes_in[1] - read_bytes);
+  endtask
+
+  task automatic check_rate(string label, real rate, real floor);
+    if (rate < floor)
+      fail($sformatf("%s: %0.2f bytes/ns, below %0.2f", label, rate, floor));
+  endtask
+
+  task automatic measure(string figure, int run, int window);
+    real rate;
+    measure_window(figure, run, window, 200, 1, rate);
     $display("FIGURE %s %0.2f", figure, rate);
+    check_rate(figure, rate, RATE_FLOOR);
     drain(figure, 10000);
   endtask
 
@@ -151,9 +161,58 @@
     end
     latency_on = 0;
     report_latency("latency_misaligned");
+    latency_after_runs();
   endtask
 
-  task automatic report_latency(string figure);
+  // A 256-byte run of one command, then its next beat into the queue that the run has
+  // just emptied. The beat is sent 1 to 4 cycles after the run's last words have left,
+  // so no beat of its own is still ahead of it, and it is timed alone.
+  localparam int RUN_BEATS = 8;
+
+  task automatic latency_after_runs();
+    beat_t beats [$];
+    logic [7:0] tag;
+    int key;
+    int guard;
+    for (int d = 0; d < 2; d++)
+      for (int s = 0; s < 4; s++)
+        latency_worst[d][s] = -1;
+    latency_on = 1;
+    timed_from_beat = RUN_BEATS;
+    for (int gap = 0; gap < 4; gap++)
+      for (int d = 0; d < 2; d++)
+        for (int s = 0; s < 4; s++) begin
+          beats.delete();
+          tag = new_tag(d, s);
+          key = command_key(d, tag);
+          if (d == 0)
+            beats = build_write(tag, 0, format_of(0), 1, 0);
+          else
+            beats = build_read(tag, 0, format_of(0), 1, 0);
+          for (int i = 0; i < RUN_BEATS; i++)
+            source_push(d, beats.pop_front());
+
+          // wait for the run's words at the output
+          guard = 0;
+          while (!(commands.exists(key) && commands[key].received >= RUN_BEATS * 4) && guard < 500) begin
+            wait_cycles(1);
+            guard++;
+          end
+          if (guard >= 500)
+            fail($sformatf("latency after a run: the run of tag 0x%02h never left", tag));
+          beats[0].gap = gap;
+          for (int i = 1; i < beats.size(); i++)
+            beats[i].gap = 3;
+          send(d, beats);
+          drain($sformatf("latency after a run, direction %0d slice %0d, %0d idle cycles", d, s,
+                          gap), 2000);
+        end
+    latency_on = 0;
+    timed_from_beat = 0;
+    report_latency("latency_after_run", 0);
+  endtask
+
+  task automatic report_latency(string figure, bit figures = 1);
     int worst;
     int spread;
     int high;
@@ -186,8 +245,12 @@
       for (int f = 0; f < 64; f++)
         latency_format[d][f] = -1;
     $display("  %0d words timed", latency_words);
-    $display("FIGURE %s_cycles %0d", figure, worst);
-    $display("FIGURE %s_spread_cycles %0d", figure, spread);
+    if (figures) begin
+      $display("FIGURE %s_cycles %0d", figure, worst);
+      $display("FIGURE %s_spread_cycles %0d", figure, spread);
+    end else begin
+      $display("  %s: %0d cycles, spread %0d", figure, worst, spread);
+    end
     if (worst > LATENCY_BOUND)
       fail($sformatf("%s: %0d cycles exceeds %0d", figure, worst, LATENCY_BOUND));
     if (spread != 0)
@@ -681,6 +744,58 @@
     end
     staged_ends_stalled();
     turns_after_stall();
+    stall_one_direction(1);
+    stall_one_direction(0);
+  endtask
+
+  // One output is held off until its direction's queues and credits are full, while
+  // the other direction brings 256-byte runs. The flowing direction then has every
+  // slice to itself, and a run of 16 slice beats drains from its queue within the
+  // 32 cycles before its slice's next run, so only the stream limits it. It must keep
+  // half the workload floor, the same 98% of its 32 bytes/ns, in and out.
+  localparam int STALL_FILL = 200;
+  localparam int STALL_WINDOW = 400;
+
+  task automatic stall_one_direction(int stalled);
+    int flowing;
+    int held_bytes;
+    int in_bytes;
+    int out_bytes;
+    int start_cycle;
+    real in_rate;
+    real out_rate;
+    string label;
+    flowing = 1 - stalled;
+    if (stalled)
+      label = "backpressure: host_out stalled, writes in runs";
+    else
+      label = "backpressure: buf_out stalled, reads in runs";
+    $display("%s", label);
+    ready_mode[stalled] = READY_NEVER;
+    fill_workload(stalled, 160, 8);
+    fill_workload(flowing, STALL_FILL + STALL_WINDOW + 200, 8);
+    wait_cycles(STALL_FILL);
+
+    // measure while the stalled side is full
+    held_bytes = bytes_in[stalled];
+    in_bytes = bytes_in[flowing];
+    out_bytes = bytes_out[flowing];
+    start_cycle = cycle;
+    wait_cycles(STALL_WINDOW);
+    in_rate = real'(bytes_in[flowing] - in_bytes) / (real'(cycle - start_cycle) * period_ns);
+    out_rate = real'(bytes_out[flowing] - out_bytes) / (real'(cycle - start_cycle) * period_ns);
+    $display("  flowing side %0.2f bytes/ns in, %0.2f out, stalled side took %0d bytes",
+             in_rate, out_rate, bytes_in[stalled] - held_bytes);
+    if (bytes_in[stalled] != held_bytes || source_size(stalled) == 0)
+      fail($sformatf("%s: the stalled side took %0d bytes and has %0d beats left, so it never filled",
+                     label, bytes_in[stalled] - held_bytes, source_size(stalled)));
+    if (source_size(flowing) == 0)
+      fail($sformatf("%s: the flowing stream ran dry", label));
+    check_rate($sformatf("%s, input", label), in_rate, RATE_FLOOR / 2.0);
+    check_rate($sformatf("%s, output", label), out_rate, RATE_FLOOR / 2.0);
+
+    ready_mode[stalled] = READY_ALWAYS;
+    drain(label, 12000);
   endtask
 
   localparam int TURN_BEATS = 24;
@@ -1050,6 +1165,55 @@
     program_formats();
   endtask
 
+  // only the namespaces that the workload uses
+  task automatic program_workload_formats();
+    foreach (workload_nsids[i])
+      set_format(workload_nsids[i], format_of(workload_nsids[i]));
+  endtask
+
+  // A core reset inside 256-byte runs in both directions, at line rate and then with
+  // both outputs stalled so that every queue and credit is taken. The tags open at the
+  // reset are opened again, and the input rate from the first runs after the release
+  // must meet the workload floor, which a leaked credit or a stale queue count would not.
+  localparam int AFTER_RESET_WINDOW = 800;
+
+  task automatic resets_in_runs();
+    int saved_local [2][4];
+    real rate;
+    string label;
+    for (int stalled = 0; stalled < 2; stalled++) begin
+      if (stalled)
+        label = "resets: core reset with queues and credits full";
+      else
+        label = "resets: core reset in 256-byte runs at line rate";
+      $display("%s", label);
+      saved_local = next_local;
+      fill_workload(0, 300, 8);
+      fill_workload(1, 300, 8);
+      wait_cycles(120);
+      if (stalled) begin
+        ready_mode[0] = READY_NEVER;
+        ready_mode[1] = READY_NEVER;
+        wait_cycles(120);
+      end
+      $display("  reset at cycle %0d, %0d and %0d beats unsent", cycle, source_size(0),
+               source_size(1));
+      reset_core_for(4);
+      ready_mode[0] = READY_ALWAYS;
+      ready_mode[1] = READY_ALWAYS;
+      axi_idle();
+      next_local = saved_local;
+
+      // runs again, on the same tags
+      program_workload_formats();
+      measure_window(label, 8, AFTER_RESET_WINDOW, 0, 0, rate);
+      $display("  first runs after the release: %0.2f bytes/ns", rate);
+      check_rate(label, rate, RATE_FLOOR);
+      drain(label, 10000);
+    end
+    program_formats();
+  endtask
+
   // a reset at each cycle of an AXI4-Lite write and read
   task automatic resets_in_transfers();
     logic [31:0] value;
@@ -1161,6 +1325,7 @@
     program_formats();
 
     resets_in_traffic();
+    resets_in_runs();
     $display("resets: at each cycle of an AXI4-Lite transfer");
     resets_in_transfers();
 
