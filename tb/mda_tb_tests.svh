@@ -210,6 +210,37 @@
     latency_on = 0;
     timed_from_beat = 0;
     report_latency("latency_after_run", 0);
+    latency_at_queue_empty();
+  endtask
+
+  // A slice issues one slice beat a cycle, so the last half of an 8-beat run issues
+  // 17 edges after the run's first capture. A beat taken 8 to 11 cycles after the
+  // run's last beat is written at or after that edge, into an empty queue.
+  task automatic latency_at_queue_empty();
+    beat_t beats [$];
+    for (int d = 0; d < 2; d++)
+      for (int s = 0; s < 4; s++)
+        latency_worst[d][s] = -1;
+    latency_on = 1;
+    timed_from_beat = RUN_BEATS;
+    for (int gap = 8; gap < 12; gap++)
+      for (int d = 0; d < 2; d++)
+        for (int s = 0; s < 4; s++) begin
+          beats.delete();
+          if (d == 0)
+            beats = build_write(new_tag(0, s), 0, format_of(0), 1, 0);
+          else
+            beats = build_read(new_tag(1, s), 0, format_of(0), 1, 0);
+          beats[RUN_BEATS].gap = gap;
+          for (int i = RUN_BEATS + 1; i < beats.size(); i++)
+            beats[i].gap = 3;
+          send(d, beats);
+          drain($sformatf("latency at an emptied queue, direction %0d slice %0d, %0d idle cycles",
+                          d, s, gap), 2000);
+        end
+    latency_on = 0;
+    timed_from_beat = 0;
+    report_latency("latency_at_queue_empty", 0);
   endtask
 
   task automatic report_latency(string figure, bit figures = 1);
