@@ -370,10 +370,9 @@ not change.
 Merger and credits
 ~~~~~~~~~~~~~~~~~~
 
-The merger keeps a join queue per slice and direction, five entries for
-writes and six for reads. An entry holds word slots 0 and 1 of a slice beat
-with their word-address offsets, and a smaller queue of three entries holds
-slots 2 and 3. A first half with at most two words and no error is written
+The merger keeps a join queue of nine entries per slice and direction. An
+entry holds word slots 0 and 1 of a slice beat with their word-address
+offsets, and a smaller queue of six entries holds slots 2 and 3. A first half with at most two words and no error is written
 into its entry at once but not yet shown to the output. If the second half
 arrives on the next edge and its words of each kind continue the first
 half's, it is joined into slots 2 and 3 and the entry is shown; otherwise
@@ -391,17 +390,21 @@ slices for one output beat per cycle. With four write credits the workload
 fell to 58.4 bytes/ns, and with five read credits the read latency rose to
 15 cycles.
 
-Long runs do not need deeper join queues. Credits are taken a slice beat at a
-time, so a slice that serves one direction alone at a slice beat per cycle
-keeps about 7 credits busy (a first half's for about 8 cycles, a joined
-second half's for about 6), more than the 5 and 6 that it has, and the queue
-then waits for credits. Over the rotation, though, a run needs only half a
-slice beat per cycle from its slice in each direction, and the output stream
-takes one entry per cycle, so the slices that are busy with runs at once
-cannot together fill the join queues faster than the output empties them.
-With one output stalled, the other direction still ran at 31.6 bytes/ns,
-its line rate. With join queues of 7 and 8 entries in place of 5 and 6, the
-256-byte workload gave 63.08 bytes/ns against 63.10.
+A run of one command has its slice to itself when the other direction is
+idle or stalled, and then issues a slice beat per cycle. Credits are taken a
+slice beat at a time, so such a run keeps about 7 credits busy (a first
+half's for about 8 cycles, a joined second half's for about 6). With the 5
+and 6 credits that the interleaved traffic needs, a lone 256-byte run
+drained at about half the slice rate (8 bytes/ns for writes, 10.7 for
+reads), and a beat sent to that slice 8 to 11 cycles after the run took 28
+cycles instead of 12. Each slice and direction therefore has nine credits.
+
+The slices that are busy with runs at the same time cannot fill the join
+queues faster than the output empties them, because the output stream takes
+one entry per cycle and the input stream of the same direction brings at
+most one beat per cycle. The workload of 256-byte runs is the same with
+deeper join queues (63.08 bytes/ns with 7 and 8 entries against 63.10 with
+5 and 6).
 
 Slots 2 and 3 are reserved ahead by a wide credit. The hub predicts at capture
 which beats can produce more than two words: a write beat of four dwords
@@ -411,9 +414,29 @@ holds exactly one wide credit, taken by its second half when that is wide and
 otherwise by its first half for the join. The first half of a write pair is never
 wide, because the partner of its last dword comes in the second half, and a
 read pair covers at most one sector end, so only the half that covers it is
-wide. At one pair per 4 cycles held for
-about 8 cycles, about 2 are busy, so each slice and direction has three.
-With two the workload fell below 58.5 bytes/ns.
+wide. Under interleaved traffic a pair comes every 4 cycles and holds its
+credit for about 8, so about 2 are busy, and with two credits the workload
+fell below 58.5 bytes/ns. A lone run issues a pair every 2 cycles, so about
+4 to 5 are busy, and each slice and direction has six.
+
+The credit counts were chosen with the bench. A beat that follows a lone
+run into its emptied queue must meet the latency bound, and with one output
+stalled the other direction must keep its line rate.
+
+==============================  ============================  =========================================
+Join and wide credits           Beat after a lone run         Other direction, one output stalled
+(write/read, write/read)        (cycles)                      (bytes/ns over 2,000 cycles, writes/reads)
+==============================  ============================  =========================================
+5/6, 3/3                        28                            31.34 / 31.76
+8/8, 3/3                        19                            31.68 / 30.38
+8/8, 5/5                        14                            not run
+9/9, 5/5                        12                            31.78 / 30.64
+9/9, 6/6                        12                            31.81 / 31.90
+==============================  ============================  =========================================
+
+With too few wide credits for the join credits, read pairs that cover a
+sector end wait for a wide credit and the reads lose 4% of their rate, so
+nine join credits go with six wide ones.
 
 After the round-robin arbiter of each output stream, one stage register
 extracts the runs of the chosen entry (at most two, one per kind, each at its

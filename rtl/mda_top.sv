@@ -73,10 +73,10 @@ module mda_top
 );
 
   localparam int QUEUE_DEPTH = 8;
-  localparam int WRITE_MERGE_DEPTH = 5;
-  localparam int READ_MERGE_DEPTH = 6;
-  localparam int WRITE_WIDE_DEPTH = 3;
-  localparam int READ_WIDE_DEPTH = 3;
+  localparam int WRITE_MERGE_DEPTH = 9;
+  localparam int READ_MERGE_DEPTH = 9;
+  localparam int WRITE_WIDE_DEPTH = 6;
+  localparam int READ_WIDE_DEPTH = 6;
 
   // resets
   logic core_rst_n;
