@@ -171,12 +171,12 @@ Second review
        the model's drain-before-join trace is not yet a bench case
    * - S3
      - Line rate with 256-byte runs of one command, as PCIe payloads come.
-     - Open. Absorbing a run needs 12 slice beats a queue, about 14,000
-       flops more than the top's planned size allows. The queues hold two
-       input beats, sized for the interleaved contract, and 256-byte runs
-       convert at 21.3 bytes/ns.
-     - bench run workload (``FIGURE bytes_per_ns`` and
-       ``FIGURE bytes_per_ns_256``)
+     - Fixed. The hub's queues hold eight input beats, six for a run while
+       the slice shares its cycles with the other direction and two for the
+       loops (see R15 and the review of the queue change). Runs of 256 bytes
+       convert at 63.10 bytes/ns.
+     - bench run workload (``FIGURE bytes_per_ns_256``, sign-off goal at
+       least 62.7), run r22
    * - S4
      - A command whose namespace entry is invalid when it opens.
      - Every beat is accepted and discarded up to ``last``, which is answered
@@ -247,6 +247,82 @@ Later findings
      - Every bus may cross any slice on M6 and M7, which the slice abstract
        leaves free, and on no other layer.
      - bus plan check (``make check-bus-plan``)
+   * - R15
+     - A PCIe payload belongs to one command, so a 256-byte payload sends
+       eight consecutive beats to one slice. With two-entry hub queues the
+       workload of 256-byte runs, both directions busy, converted at 21.31
+       bytes/ns (run r17) while sign-off passed on the interleaved workload.
+     - The hub's queues hold eight beats, derived in the plan (Queues), and
+       both workloads are held to 62.7 bytes/ns. The planned sizes became
+       26,000 cells for the slice and 80,000 for the top.
+     - bench run workload (``FIGURE bytes_per_ns_256``), runs r18 to r20
+       and r22
+
+Review of the queue change
+--------------------------
+
+The deeper queues were reviewed as the plan was, by a reviewer who had no
+part in the change and had the requirements, the plan and the change. The
+reviewer worked the cases below by hand and in the simulator, and reported
+only faults that could be shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 36 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - Q1
+     - serious
+     - A 256-byte write run that starts at an odd dword flags both halves of
+       every pair as wide. The first half took a wide credit while checking
+       for one, the second half waited for a second, and a read slice beat
+       issued between them, so the pair parted in the merger. Such writes
+       alone ran at 16.08 bytes/ns, and mixed with 256-byte reads at 48.00.
+     - The first half of a write pair is never wide, because the partner of
+       its last dword comes in the second half, and only the read half that
+       covers a sector end is wide. Each pair takes one wide credit. The same
+       runs give 31.57 and 63.07 bytes/ns.
+     - bench run odd_runs (``FIGURE odd_bytes_per_ns``)
+   * - Q2
+     - serious
+     - The FIFO layout of the first comparison missed hold by 1.6 ps at FF.
+     - The spine's scan chains are ordered by clock net, which removed 35,000
+       hold buffers and left +7.6 ps in the flow. A timing ECO stage repairs
+       any end that extraction shows below its target.
+     - sign-off timing and flat timing, runs r20 and r22
+   * - Q3
+     - minor
+     - The plan counted about 4 busy credits for a slice that serves a run
+       alone, but credits are taken a slice beat at a time, so about 7 are
+       busy against 5 and 6. With one output stalled, the credits ran out in
+       every slice, though the other direction kept its line rate.
+     - The plan states the count and why the rate still holds.
+     - bench run stalls
+   * - Q4
+     - minor
+     - The plan's sizes still gave the spine as 38,809 cells against an
+       allowance of 45,000.
+     - The sizes give the eight-entry spine, 60,447 cells, and the new
+       planned sizes.
+     - sign-off size check
+   * - Q5
+     - minor
+     - The depth sweep, both syntheses and both layouts had no run record.
+     - Runs r18 to r21 record them.
+     - runs r18 to r21
+
+The cases that found no fault were a queue full while the other direction
+stalls (no deadlock, loss or reordering, and every credit back afterwards),
+``rst_n`` in the middle of 256-byte runs with full queues (queues, half flags
+and credits clear, and the minimum reset length still holds), credits after a
+reset (the merger is in reset from E3 to R2 and the slices from E4 to R3, so
+no credit returns late), the latency through an empty queue (13 cycles,
+spread 0), the queue's full flag and its ready loop, the arithmetic of the
+depth and of the pool, and the 4.344 um channel against the 10 um limit.
 
 Surviving mutants
 -----------------
