@@ -66,14 +66,42 @@
     mix_lanes(direction, 8, run);
   endfunction
 
+  // Write runs at an odd dword: 512+0 commands sent as a 4-byte piece and then 32-byte
+  // beats, so that both halves of every later beat hold four dwords from an odd dword.
+  function automatic void fill_odd_writes(int total, int run);
+    logic [5:0] format;
+    span_t spans [$];
+    int pushed;
+    format = format_code(0, 512, 0);
+    spans.push_back('{0, 0, 4});
+    spans.push_back('{0, 4, 4 * 512});
+    for (int l = 0; l < 8; l++)
+      lane[l].delete();
+    pushed = 0;
+    while (pushed < total) begin
+      for (int l = 0; l < 8; l++) begin
+        if (lane[l].size() == 0)
+          lane[l] = build_pieces(new_tag(0, l % 4), nsid_of(format), spans, 32);
+        for (int k = 0; k < run && lane[l].size() > 0; k++) begin
+          source_push(0, lane[l].pop_front());
+          pushed++;
+        end
+      end
+    end
+    mix_lanes(0, 8, run);
+  endfunction
+
   // input rate over a window
   task automatic measure_window(string label, int run, int window, int warmup, bit figures,
-                                output real rate);
+                                output real rate, input bit odd_writes = 0);
     int start_bytes;
     int write_bytes;
     int read_bytes;
     int start_cycle;
-    fill_workload(0, window + warmup + 300, run);
+    if (odd_writes)
+      fill_odd_writes(window + warmup + 300, run);
+    else
+      fill_workload(0, window + warmup + 300, run);
     fill_workload(1, window + warmup + 300, run);
     wait_cycles(warmup);
     start_cycle = cycle;
@@ -107,12 +135,20 @@
   endtask
 
   task automatic test_workload();
+    real rate;
     power_on();
     program_formats();
     $display("workload: beat-interleaved commands, eight per direction");
     measure("bytes_per_ns", 1, 2000);
     $display("workload: 256-byte runs per command");
     measure("bytes_per_ns_256", 8, 1500);
+
+    // Print this rate as a progress line, to keep the sign-off record's figures as they are.
+    $display("workload: 256-byte write runs at an odd dword, 256-byte read runs");
+    measure_window("odd_dword_256", 8, 1200, 200, 0, rate, 1);
+    $display("  odd_dword_256: %0.2f bytes/ns", rate);
+    check_rate("odd_dword_256", rate, RATE_FLOOR);
+    drain("odd_dword_256", 10000);
   endtask
 
   // Latency: one command per slice and direction at a time
