@@ -55,11 +55,16 @@ early: early-slice early-top
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv in
 # place of comparing them with it.
 SIGNOFF_FLAGS ?=
+# Every level is judged and every check runs even after a failure, and the
+# target fails at the end if any of them failed.
 signoff:
 	$(MAKE) views gds-top
-	$(SIGNOFF) run signoff/mda_slice.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/mda_slice
-	$(SIGNOFF) run signoff/mda_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/mda_top
-	$(MAKE) check-slice check-top check-bus-plan flat-timing scan-shift-slice scan-shift-top xcheck-top
+	status=0; \
+	$(SIGNOFF) run signoff/mda_slice.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/mda_slice || status=1; \
+	$(SIGNOFF) run signoff/mda_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/mda_top || status=1; \
+	$(MAKE) -k check-slice check-top check-bus-plan flat-timing scan-shift-slice scan-shift-top xcheck-top || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff: a level or a check failed"; fi; \
+	exit $$status
 
 clean:
 	rm -rf build/flow build/signoff
