@@ -246,6 +246,8 @@ module mda_tb;
   int axi_assert_edge;
   int axi_release_edge;
   bit monitor_on;
+  // first edge the stream monitor checks
+  int monitor_edge;
 
   // Edges counted from the first edge that samples the reset low (assert) or
   // high (release), as in the specification's reset timing: ready low after
@@ -255,13 +257,19 @@ module mda_tb;
     return edge_index >= core_assert_edge + 3 && edge_index <= core_release_edge + 4;
   endfunction
 
+  // The spine's registers clear at E3, so E4 is the first edge that samples
+  // cleared outputs. A beat presented at E3 was launched before the reset acted.
+  function automatic int core_cleared_edge();
+    return core_assert_edge + 4;
+  endfunction
+
   function automatic bit core_outputs_blocked(int edge_index);
-    return edge_index >= core_assert_edge + 4 && edge_index <= core_release_edge + 4;
+    return edge_index >= core_cleared_edge() && edge_index <= core_release_edge + 4;
   endfunction
 
   // outputs are known once a reset has cleared them
   function automatic bit core_settled(int edge_index);
-    return edge_index >= core_assert_edge + 4;
+    return edge_index >= core_cleared_edge();
   endfunction
 
   function automatic bit axi_settled(int axi_edge, int clk_edge);
@@ -696,8 +704,10 @@ module mda_tb;
     bit ready;
     bit valid_in;
     bit valid_out;
+    bit watch;
     beat_t beat;
     next_edge = cycle + 1;
+    watch = monitor_on && next_edge >= monitor_edge;
 
     // sources
     for (int direction = 0; direction < 2; direction++) begin
@@ -722,15 +732,15 @@ module mda_tb;
         drive_source(direction, 0, beat);
       end
       ready = direction ? buf_in_ready : host_in_ready;
-      if (monitor_on && core_settled(next_edge) && ready !== 1'b0 && ready !== 1'b1)
+      if (watch && core_settled(next_edge) && ready !== 1'b0 && ready !== 1'b1)
         fail($sformatf("%s is unknown", direction ? "buf_in_ready" : "host_in_ready"));
-      if (monitor_on && ready === 1'b1 && valid_in && core_blocked(next_edge))
+      if (watch && ready === 1'b1 && valid_in && core_blocked(next_edge))
         fail($sformatf("%s handshake at edge %0d during core reset (asserted %0d, released %0d)",
                        direction ? "buf_in" : "host_in", next_edge, core_assert_edge,
                        core_release_edge));
       if (source_valid[direction] && ready === 1'b1) begin
         source_taken[direction] = 1;
-        if (monitor_on)
+        if (watch)
           accept_beat(direction, source_front(direction), next_edge);
       end
     end
@@ -743,12 +753,12 @@ module mda_tb;
       else
         host_out_ready = ready;
       valid_out = direction ? host_out_valid : buf_out_valid;
-      if (monitor_on && core_settled(next_edge) && valid_out !== 1'b0 && valid_out !== 1'b1)
+      if (watch && core_settled(next_edge) && valid_out !== 1'b0 && valid_out !== 1'b1)
         fail($sformatf("%s_valid is unknown", direction ? "host_out" : "buf_out"));
-      if (monitor_on && valid_out === 1'b1 && core_outputs_blocked(next_edge))
+      if (watch && valid_out === 1'b1 && core_outputs_blocked(next_edge))
         fail($sformatf("%s_valid high at edge %0d during core reset",
                        direction ? "host_out" : "buf_out", next_edge));
-      if (monitor_on && valid_out === 1'b1 && ready) begin
+      if (watch && valid_out === 1'b1 && ready) begin
         if (direction == 0)
           check_output(0, buf_out_data, buf_out_tag, int'(buf_out_offset), int'(buf_out_length),
                        int'(buf_out_kind), buf_out_last, buf_out_error, next_edge);
@@ -760,7 +770,7 @@ module mda_tb;
     end
 
     // AXI responses while the slave is in reset
-    if (monitor_on && axi_clk == 1'b0) begin
+    if (watch && axi_clk == 1'b0) begin
       if ((axi_bvalid === 1'b1 || axi_rvalid === 1'b1)
           && axi_cycle + 1 >= axi_assert_edge + 4 && axi_cycle + 1 <= axi_release_edge + 4)
         fail("AXI response valid while the AXI reset is asserted");
@@ -1293,6 +1303,7 @@ module mda_tb;
     checks = 0;
     command_count = 0;
     monitor_on = 0;
+    monitor_edge = 0;
     latency_on = 0;
     timed_from_beat = 0;
     whole_beats = 0;

@@ -1370,9 +1370,11 @@
     fork
       begin
         assert_core();
+        // outputs before E4 still carry the random start state
+        monitor_edge = core_cleared_edge();
+        monitor_on = 1;
         repeat (3)
           @(negedge clk);
-        monitor_on = 1;
         release_core();
       end
       begin
