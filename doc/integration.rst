@@ -201,21 +201,22 @@ forces every clock gate open and bypasses the reset synchronizers.
 Chains                Registers                             Clock        Flops
 ====================  ====================================  ===========  ==========
 0 to 15               slice *s* holds 4\ *s* to 4\ *s* + 3  ``clk``      800 each
-16 and 19             spine                                 ``clk``      2,864 each
-17, 18 and 20 to 22   spine                                 ``clk``      2,865 each
+16 to 18, 20 and 21   spine                                 ``clk``      6,077 each
+19 and 22             spine                                 ``clk``      6,078 each
 23                    spine, AXI4-Lite slave                ``axi_clk``  65
 ====================  ====================================  ===========  ==========
 
-The longest chain takes 2,865 shift cycles, 28.65 us at 100 MHz. The scan
+The longest chain takes 6,078 shift cycles, 60.78 us at 100 MHz. The scan
 flops have only an inverted output, and the chains have no other inverter, so
 each flop inverts once. The bit at ``scan_out`` is the bit shifted in as many
 cycles earlier as the chain has flops, inverted when that count is odd
-(chains 17, 18, 20, 21, 22 and 23). The flop at position *k* from
+(chains 16, 17, 18, 20, 21 and 23). The flop at position *k* from
 ``scan_in`` holds the shifted-in bit inverted *k* − 1 times. ``make
 scan-shift-top`` traces each chain of the stitched netlist and shifts a
 pattern through it with these lengths and polarities. The lengths follow from
 the register counts. Which spine registers each chain holds follows the
-placement, because the chains are stitched by location.
+placement, because the spine's flops are ordered by the clock net that
+drives them and then by location.
 
 Power
 -----

@@ -360,7 +360,9 @@ missed timing by 26 ps, and at the FIFOs' 94.2 um it still missed setup by
 8 ps, with three times the congested area, all of it at the hub, where the
 four dispatch registers gather their entries. The pool's cells take 4% less
 area than the FIFOs', but on the same die the FIFOs close and the pool does
-not, so the FIFOs are used.
+not, so the FIFOs are used. The comparison was made before the merger's
+credits were raised (see Merger and credits), which leaves the queues as
+they are.
 
 An empty queue keeps the timing of the two-entry queue. A beat is written at
 the edge after its capture, the queue's head flag is set on the same edge,
