@@ -11,7 +11,7 @@ has pins for the slice's own ports alone (513 pins).
 Buses in the routed top
 -----------------------
 
-The table gives each bus as the routed top of run r22 has it
+The table gives each bus as the routed top of run r23 has it
 (``build/flow/mda_top/final.def``), written by ``scripts/bus_table.py`` from
 the check's measured report. The width counts every port or slice pin
 of the bus. Some of them are unloaded or tied and carry no station, and their
@@ -38,103 +38,103 @@ lies over a slice outline, with the number of nets that have any.
      - south pins
      - hub queues
      - south capture strip, hub queue
-     - M2 6.1, M3 25.7, M4 16.7, M5 40.0, M6 9.5, M7 23.1
-     - ``u_slice0`` and ``u_slice1``, 16 nets: M6 52 um, M7 43 um
+     - M2 5.9, M3 21.3, M4 17.4, M5 46.9, M6 8.9, M7 23.4
+     - ``u_slice1``, 5 nets: M6 50 um, M7 17 um
      - 0
    * - ``host_out``
      - 299
      - stream stage
      - south pins
      - south launch strip, stream stage
-     - M2 4.4, M3 9.0, M4 6.7, M5 9.3, M6 3.9, M7 4.0
-     - ``u_slice2``, 38 nets: M6 130 um, M7 110 um
+     - M2 4.1, M3 8.8, M4 8.7, M5 11.0, M6 4.4, M7 2.5
+     - ``u_slice2``, 8 nets: M6 15 um, M7 8 um
      - 0
    * - ``buf_in``
      - 303 (4)
      - north pins
      - hub queues
      - north capture strip, hub queue
-     - M2 5.8, M3 21.4, M4 14.6, M5 29.5, M6 5.0, M7 12.7
-     - none
+     - M2 6.4, M3 19.4, M4 18.1, M5 29.4, M6 4.9, M7 7.5
+     - ``u_slice1``, 5 nets: M6 40 um, M7 23 um
      - 0
    * - ``buf_out``
      - 299
      - stream stage
      - north pins
      - north launch strip, stream stage
-     - M2 4.1, M3 21.9, M4 6.3, M5 30.4, M6 3.1, M7 16.2
-     - ``u_slice3``, 17 nets: M6 35 um, M7 66 um
+     - M2 3.7, M3 15.2, M4 6.5, M5 30.0, M6 2.5, M7 10.8
+     - none
      - 0
    * - slice 0 ``in_*``
      - 173 (4)
      - dispatch registers
      - u_slice0 pins
      - dispatch register
-     - M2 0.7, M3 5.2, M4 1.7, M5 6.5, M6 1.5, M7 3.9
-     - ``u_slice0`` and ``u_slice1``, 26 nets: M6 74 um, M7 508 um
+     - M2 0.7, M3 4.3, M4 1.6, M5 6.4, M6 0.6, M7 3.2
+     - ``u_slice0`` and ``u_slice1``, 38 nets: M6 92 um, M7 564 um
      - 0
    * - slice 0 ``out_*``
      - 326 (6)
      - u_slice0 pins
      - merger entries
      - merger entry
-     - M2 3.0, M3 8.2, M4 12.3, M5 11.5, M6 8.8, M7 5.9
-     - ``u_slice0``, 1 net: M6 2 um, M7 14 um
+     - M2 4.4, M3 11.5, M4 19.5, M5 20.1, M6 10.8, M7 6.6
+     - none
      - 0
    * - slice 1 ``in_*``
      - 173 (4)
      - dispatch registers
      - u_slice1 pins
      - dispatch register
-     - M2 0.7, M3 3.6, M4 1.3, M5 4.8, M6 0.8, M7 2.7
-     - ``u_slice0`` and ``u_slice1``, 38 nets: M6 101 um, M7 621 um
+     - M2 0.8, M3 3.2, M4 2.9, M5 5.5, M6 1.3, M7 2.2
+     - ``u_slice0`` and ``u_slice1``, 34 nets: M6 77 um, M7 458 um
      - 0
    * - slice 1 ``out_*``
      - 326 (6)
      - u_slice1 pins
      - merger entries
      - merger entry
-     - M2 3.4, M3 13.8, M4 13.2, M5 20.2, M6 8.5, M7 9.2
-     - none
+     - M2 4.3, M3 12.9, M4 20.7, M5 30.2, M6 9.9, M7 9.1
+     - ``u_slice3``, 2 nets: M6 13 um, M7 8 um
      - 0
    * - slice 2 ``in_*``
      - 173 (4)
      - dispatch registers
      - u_slice2 pins
      - dispatch register
-     - M2 1.3, M3 4.4, M4 3.4, M5 5.6, M6 3.0, M7 4.6
-     - ``u_slice2`` and ``u_slice3``, 43 nets: M6 96 um, M7 625 um
+     - M2 1.3, M3 3.6, M4 5.8, M5 6.2, M6 3.2, M7 3.4
+     - ``u_slice2`` and ``u_slice3``, 47 nets: M6 163 um, M7 703 um
      - 0
    * - slice 2 ``out_*``
      - 326 (6)
      - u_slice2 pins
      - merger entries
      - merger entry
-     - M2 2.8, M3 7.9, M4 7.8, M5 10.8, M6 4.9, M7 6.5
-     - ``u_slice2`` and ``u_slice3``, 90 nets: M6 447 um, M7 1071 um
+     - M2 3.4, M3 11.1, M4 14.3, M5 20.1, M6 6.2, M7 5.7
+     - ``u_slice2`` and ``u_slice3``, 7 nets: M6 20 um, M7 72 um
      - 0
    * - slice 3 ``in_*``
      - 173 (4)
      - dispatch registers
      - u_slice3 pins
      - dispatch register
-     - M2 1.1, M3 3.3, M4 3.6, M5 4.6, M6 3.3, M7 3.3
-     - ``u_slice2`` and ``u_slice3``, 34 nets: M6 105 um, M7 577 um
+     - M2 1.3, M3 4.1, M4 5.1, M5 5.8, M6 3.4, M7 3.0
+     - ``u_slice2`` and ``u_slice3``, 56 nets: M6 153 um, M7 893 um
      - 0
    * - slice 3 ``out_*``
      - 326 (6)
      - u_slice3 pins
      - merger entries
      - merger entry
-     - M2 2.3, M3 12.9, M4 7.7, M5 19.2, M6 4.6, M7 11.4
-     - ``u_slice3``, 20 nets: M6 63 um, M7 263 um
+     - M2 3.5, M3 14.1, M4 13.6, M5 26.0, M6 6.7, M7 11.3
+     - ``u_slice3``, 17 nets: M6 79 um, M7 180 um
      - 0
    * - AXI4-Lite
      - 106 (34)
      - south pins
      - CSR
      - CSR
-     - M2 0.6, M3 0.6, M4 0.7, M5 0.5, M6 0.4, M7 0.4
+     - M2 0.6, M3 0.6, M4 1.0, M5 0.5, M6 0.3, M7 0.1
      - none
      - 0
 

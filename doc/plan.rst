@@ -642,6 +642,7 @@ Spine                      Outline (um)   Spine (um)   North strip
 =========================  =============  ===========  ==============
 two-entry queues (r17)     222.9 × 326.2  75.2         10.78 um
 eight-entry queues         241.9 × 326.2  94.2         10.78 um
+nine join credits (r23)    264.0 × 326.2  116.2        10.78 um
 =========================  =============  ===========  ==============
 
 The spine's scan chains are ordered by clock net before place, so that
@@ -732,6 +733,7 @@ slice, as now built                13,161    3,200    0%           1,841
 spine, queues from their loops     46,514    20,882   0%           8,876
 spine, joined at the write side    38,809    20,116   0%           7,900
 spine, eight-entry hub queues      60,447    34,422   0%           13,110
+spine, nine join credits           73,198    42,606   0%           16,128
 =================================  ========  =======  ===========  ===============
 
 The slice came out at 60% of its estimate, so W stays at 16. A W of 20 would
@@ -747,7 +749,9 @@ stream now serves all four slices, and the spine came to 38,809 cells.
 
 The RTL was reopened when the workload of 256-byte runs converted at 21.31
 bytes/ns with the two-entry queues (run r17). The eight-entry queues (see
-Queues) add 14,300 flops, and the spine came to 60,447 cells. The planned
+Queues) add 14,300 flops, and the spine came to 60,447 cells. The merger's
+nine join credits and six wide ones a slice and direction (see Merger and
+credits) add 8,200 more, for 73,198 cells. The planned
 sizes are 26,000 cells for the slice and 80,000 for the top, about twice
 each level's own count before the change, and the sign-off allows 1.5 times
 them.
