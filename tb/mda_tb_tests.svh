@@ -701,6 +701,10 @@
         drain($sformatf("bypass: hold runs of %0d commands in slice %0d", lanes, slice));
       end
     posted_drain_before_join();
+    for (int slice = 0; slice < 4; slice++) begin
+      posted_pair_before_joins(slice);
+      posted_line_drain(slice);
+    end
   endtask
 
   // posted drain before join
@@ -742,6 +746,97 @@
     foreach (b[i])
       source_push(0, b[i]);
     drain("bypass: posted drain before join");
+  endtask
+
+  // write tag whose local tag has bit 2 clear
+  function automatic logic [7:0] new_tag_bit2_clear(int slice);
+    logic [7:0] tag;
+    tag = new_tag(0, slice);
+    while (tag[4])
+      tag = new_tag(0, slice);
+    return tag;
+  endfunction
+
+  // posted pair before joins
+  // A and B hold dword 3 in slot 1 on two edges in a row, each while a dword 5 beat reads
+  // the store at S1, so bank 1's posted-write buffer fills and drains over the next two
+  // edges. Both local tags have bit 2 clear, so a wrong address bit moves the word. The
+  // joins of dwords 2 come long after and must find both words in the array.
+  task automatic posted_pair_before_joins(int slice);
+    logic [7:0] tag_a;
+    logic [7:0] tag_b;
+    beat_t a [$];
+    beat_t b [$];
+    beat_t c [$];
+    span_t spans [$];
+    tag_a = new_tag_bit2_clear(slice);
+    tag_b = new_tag_bit2_clear(slice);
+
+    // build both commands as single-dword pieces, then the rest
+    spans.delete();
+    spans.push_back('{0, 4, 8});
+    spans.push_back('{0, 12, 16});
+    spans.push_back('{0, 20, 24});
+    spans.push_back('{0, 0, 4});
+    spans.push_back('{0, 8, 12});
+    spans.push_back('{0, 16, 20});
+    spans.push_back('{0, 24, 512});
+    a = build_pieces(tag_a, 0, spans, 2);
+    b = build_pieces(tag_b, 0, spans, 2);
+    c = build_write(new_tag(0, slice), 1, format_of(1), 1, 2);
+
+    // hold slot 0 of each, apart
+    wait_cycles(20);
+    a[0].gap = 8;
+    source_push(0, a.pop_front());
+    b[0].gap = 8;
+    source_push(0, b.pop_front());
+
+    // slot 1 holds of A and B, an aligned beat, then both dword 5 beats
+    a[0].gap = 8;
+    source_push(0, a.pop_front());
+    source_push(0, b.pop_front());
+    source_push(0, c.pop_front());
+    source_push(0, a.pop_front());
+    source_push(0, b.pop_front());
+
+    // join well after the drains
+    a[0].gap = 16;
+    foreach (a[i])
+      source_push(0, a[i]);
+    foreach (b[i])
+      source_push(0, b[i]);
+    foreach (c[i])
+      source_push(0, c[i]);
+    drain($sformatf("bypass: posted pair before joins in slice %0d", slice));
+  endtask
+
+  // posted line drain
+  // The second half of X's first line stages words 2 and 3 at S4 on the edge at which
+  // Y's sector-end beat reads the store, so banks 2 and 3 post them. The beat after is a
+  // line beat that reads nothing, so both banks must drain on the next edge. X's later
+  // sector ends need those staged words.
+  task automatic posted_line_drain(int slice);
+    beat_t x [$];
+    beat_t y [$];
+    x = build_read(new_tag(1, slice), 5, format_of(5), 4, 0);
+    y = build_read(new_tag(1, slice), 5, format_of(5), 4, 2);
+
+    // Y up to its last three data beats, X's first sector and line, then Y's sector end
+    wait_cycles(20);
+    for (int i = 0; i < 29; i++)
+      source_push(1, y.pop_front());
+    for (int i = 0; i < 17; i++)
+      source_push(1, x.pop_front());
+    for (int i = 0; i < 3; i++)
+      source_push(1, y.pop_front());
+
+    // the rest of both
+    foreach (y[i])
+      source_push(1, y[i]);
+    foreach (x[i])
+      source_push(1, x[i]);
+    drain($sformatf("bypass: posted line drain in slice %0d", slice));
   endtask
 
   // Backpressure: long stalls with traffic in flight
