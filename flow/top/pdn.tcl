@@ -43,11 +43,15 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # each strap's current from one point on it. Over the slices M6 carries no
 # bus, so the slice grid lays its own M6 straps every 1.08 um across them,
 # joined to the M5 pins below and the M7 straps above, which keeps that
-# current's way along the thin M5 short.
+# current's way along the thin M5 short. It adds M7 straps every 5.4 um under
+# the M8 mesh too: with the core grid's M7 every 21.6 um, the slices' 31.9 mW
+# of the workload dropped 2.57% at their middle, against 2.5 allowed.
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells mda_slice -halo {1.08 1.08 1.08 1.08}
 add_pdn_stripe -grid slices -layer M6 -width 0.288 -spacing 0.096 -pitch 1.08 -offset 0.5
+add_pdn_stripe -grid slices -layer M7 -width 0.544 -spacing 0.128 -pitch 5.4 -offset 2.7
 add_pdn_connect -grid slices -layers {M5 M6}
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid slices -layers {M7 M8}
 
 pdngen
 
