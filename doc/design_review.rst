@@ -286,7 +286,8 @@ only faults that could be shown.
        its last dword comes in the second half, and only the read half that
        covers a sector end is wide. Each pair takes one wide credit. The same
        runs give 31.57 and 63.07 bytes/ns.
-     - bench run odd_runs (``FIGURE odd_bytes_per_ns``)
+     - bench run workload (256-byte write runs at an odd dword mixed with
+       read runs, at least 62.7 bytes/ns; 48.00 before the fix)
    * - Q2
      - serious
      - The FIFO layout of the first comparison missed hold by 1.6 ps at FF.
@@ -301,7 +302,8 @@ only faults that could be shown.
        busy against 5 and 6. With one output stalled, the credits ran out in
        every slice, though the other direction kept its line rate.
      - The plan states the count and why the rate still holds.
-     - bench run stalls
+     - bench runs backpressure (one output stalled, the other direction at
+       least 31.35 bytes/ns) and latency (a beat after a lone run)
    * - Q4
      - minor
      - The plan's sizes still gave the spine as 38,809 cells against an
@@ -361,8 +363,10 @@ Mutant     Why it is equivalent
            ``joinable`` is unchanged.
 =========  ======================================================================
 
-The slice's own draw left six survivors, none of which a check at the ports
-can catch on traffic that the specification allows. A case was added to the
+The slice's own draw on the RTL of the reset change left six survivors,
+none of which a check at the ports can catch on traffic that the
+specification allows. The draw on the RTL of the queue change left the same
+six and the two below. A case was added to the
 errors run all the same, two read commands that break the metadata order on
 their final beat, which no earlier case did.
 
@@ -391,9 +395,25 @@ Mutant     Why no port check catches it
            slice is in reset, when the hub's queues are empty.
 =========  ======================================================================
 
-The bench does not fail on throughput itself: the workload figure (63.34
-bytes/ns) is judged by the sign-off's goal, so a mutant that only slows the
-design is caught only where it also changes the beats' grouping or order.
+The draw on the RTL of the queue change left two more survivors in the
+slice, both in the edge store's posted writes, and the bypass run got two
+cases for them. Each was seen to fail with its mutant applied by hand:
+
+- Two write commands hold a dword in slot 1 on two edges in a row while
+  their next beats read the edge store, so bank 1 posts both words and holds
+  two entries, and the joins read both words from the array much later. This
+  catches mutant 19 (bit 4 of the address of bank 1's second posted write
+  stuck at 1): the first case's commands then end with ``error`` and 63 of
+  their 64 words.
+- A read's metadata line stages words 2 and 3 on the edge at which another
+  read's sector-end beat reads the store, so banks 2 and 3 post them and
+  must drain on the next edge, which no beat reads. This catches mutant 24
+  (a posted write drains only on an edge on which its bank is read): the
+  case then hangs.
+
+The workload run now fails below 62.7 bytes/ns on both workloads, and the
+backpressure run holds the flowing direction to half of that with the other
+output stalled, so a mutant that only slows the design is caught there too.
 The plan describes the second half of a beat as following the first at
 once, but a slice with posted edge-store writes can part a pair, as the
 bypass run's bank-conflict case shows; the interface allows it.
