@@ -287,7 +287,10 @@ only faults that could be shown.
        covers a sector end is wide. Each pair takes one wide credit. The same
        runs give 31.57 and 63.07 bytes/ns.
      - bench run workload (256-byte write runs at an odd dword mixed with
-       read runs, at least 62.7 bytes/ns; 48.00 before the fix)
+       read runs, at least 62.7 bytes/ns). It gave 48.00 before the fix, at
+       the credits of that time. With today's six wide credits the old rule
+       gives 62.80, so the case no longer tells the two apart, and the
+       writes-alone rate (16.08 against 31.57) is not checked by the bench.
    * - Q2
      - serious
      - The FIFO layout of the first comparison missed hold by 1.6 ps at FF.
