@@ -11,7 +11,7 @@ has pins for the slice's own ports alone (513 pins).
 Buses in the routed top
 -----------------------
 
-The table gives each bus as the routed top of run r23 has it
+The table gives each bus as the routed top of run r24 has it
 (``build/flow/mda_top/final.def``), written by ``scripts/bus_table.py`` from
 the check's measured report. The width counts every port or slice pin
 of the bus. Some of them are unloaded or tied and carry no station, and their
@@ -38,31 +38,31 @@ lies over a slice outline, with the number of nets that have any.
      - south pins
      - hub queues
      - south capture strip, hub queue
-     - M2 5.9, M3 21.3, M4 17.4, M5 46.9, M6 8.9, M7 23.4
-     - ``u_slice1``, 5 nets: M6 50 um, M7 17 um
+     - M2 6.2, M3 26.1, M4 15.8, M5 41.0, M6 10.2, M7 24.9
+     - ``u_slice0`` and ``u_slice1``, 4 nets: M6 63 um, M7 13 um
      - 0
    * - ``host_out``
      - 299
      - stream stage
      - south pins
      - south launch strip, stream stage
-     - M2 4.1, M3 8.8, M4 8.7, M5 11.0, M6 4.4, M7 2.5
-     - ``u_slice2``, 8 nets: M6 15 um, M7 8 um
+     - M2 4.5, M3 8.3, M4 7.4, M5 9.2, M6 5.1, M7 4.5
+     - ``u_slice2``, 8 nets: M6 8 um, M7 7 um
      - 0
    * - ``buf_in``
      - 303 (4)
      - north pins
      - hub queues
      - north capture strip, hub queue
-     - M2 6.4, M3 19.4, M4 18.1, M5 29.4, M6 4.9, M7 7.5
-     - ``u_slice1``, 5 nets: M6 40 um, M7 23 um
+     - M2 6.5, M3 19.2, M4 15.7, M5 26.7, M6 7.3, M7 10.1
+     - ``u_slice1``, 5 nets: M6 36 um, M7 31 um
      - 0
    * - ``buf_out``
      - 299
      - stream stage
      - north pins
      - north launch strip, stream stage
-     - M2 3.7, M3 15.2, M4 6.5, M5 30.0, M6 2.5, M7 10.8
+     - M2 3.7, M3 16.3, M4 5.5, M5 25.8, M6 3.2, M7 12.7
      - none
      - 0
    * - slice 0 ``in_*``
@@ -70,15 +70,15 @@ lies over a slice outline, with the number of nets that have any.
      - dispatch registers
      - u_slice0 pins
      - dispatch register
-     - M2 0.7, M3 4.3, M4 1.6, M5 6.4, M6 0.6, M7 3.2
-     - ``u_slice0`` and ``u_slice1``, 38 nets: M6 92 um, M7 564 um
+     - M2 0.7, M3 4.3, M4 1.3, M5 5.7, M6 0.8, M7 3.9
+     - ``u_slice0`` and ``u_slice1``, 23 nets: M6 94 um, M7 369 um
      - 0
    * - slice 0 ``out_*``
      - 326 (6)
      - u_slice0 pins
      - merger entries
      - merger entry
-     - M2 4.4, M3 11.5, M4 19.5, M5 20.1, M6 10.8, M7 6.6
+     - M2 5.1, M3 12.0, M4 17.1, M5 17.0, M6 12.4, M7 8.8
      - none
      - 0
    * - slice 1 ``in_*``
@@ -86,55 +86,55 @@ lies over a slice outline, with the number of nets that have any.
      - dispatch registers
      - u_slice1 pins
      - dispatch register
-     - M2 0.8, M3 3.2, M4 2.9, M5 5.5, M6 1.3, M7 2.2
-     - ``u_slice0`` and ``u_slice1``, 34 nets: M6 77 um, M7 458 um
+     - M2 0.9, M3 3.5, M4 2.3, M5 5.1, M6 1.7, M7 2.3
+     - ``u_slice1``, 6 nets: M6 18 um, M7 85 um
      - 0
    * - slice 1 ``out_*``
      - 326 (6)
      - u_slice1 pins
      - merger entries
      - merger entry
-     - M2 4.3, M3 12.9, M4 20.7, M5 30.2, M6 9.9, M7 9.1
-     - ``u_slice3``, 2 nets: M6 13 um, M7 8 um
+     - M2 4.8, M3 13.9, M4 18.2, M5 25.2, M6 11.9, M7 13.1
+     - none
      - 0
    * - slice 2 ``in_*``
      - 173 (4)
      - dispatch registers
      - u_slice2 pins
      - dispatch register
-     - M2 1.3, M3 3.6, M4 5.8, M5 6.2, M6 3.2, M7 3.4
-     - ``u_slice2`` and ``u_slice3``, 47 nets: M6 163 um, M7 703 um
+     - M2 1.4, M3 4.1, M4 4.6, M5 5.1, M6 4.1, M7 4.0
+     - ``u_slice2`` and ``u_slice3``, 36 nets: M6 130 um, M7 618 um
      - 0
    * - slice 2 ``out_*``
      - 326 (6)
      - u_slice2 pins
      - merger entries
      - merger entry
-     - M2 3.4, M3 11.1, M4 14.3, M5 20.1, M6 6.2, M7 5.7
-     - ``u_slice2`` and ``u_slice3``, 7 nets: M6 20 um, M7 72 um
+     - M2 3.4, M3 11.4, M4 12.2, M5 16.8, M6 8.2, M7 8.7
+     - ``u_slice2``, 2 nets: M6 10 um, M7 5 um
      - 0
    * - slice 3 ``in_*``
      - 173 (4)
      - dispatch registers
      - u_slice3 pins
      - dispatch register
-     - M2 1.3, M3 4.1, M4 5.1, M5 5.8, M6 3.4, M7 3.0
-     - ``u_slice2`` and ``u_slice3``, 56 nets: M6 153 um, M7 893 um
+     - M2 1.5, M3 3.7, M4 4.5, M5 5.3, M6 3.8, M7 3.9
+     - ``u_slice2`` and ``u_slice3``, 46 nets: M6 124 um, M7 697 um
      - 0
    * - slice 3 ``out_*``
      - 326 (6)
      - u_slice3 pins
      - merger entries
      - merger entry
-     - M2 3.5, M3 14.1, M4 13.6, M5 26.0, M6 6.7, M7 11.3
-     - ``u_slice3``, 17 nets: M6 79 um, M7 180 um
+     - M2 3.8, M3 14.7, M4 12.2, M5 22.4, M6 7.8, M7 14.4
+     - ``u_slice2`` and ``u_slice3``, 13 nets: M6 73 um, M7 210 um
      - 0
    * - AXI4-Lite
      - 106 (34)
      - south pins
      - CSR
      - CSR
-     - M2 0.6, M3 0.6, M4 1.0, M5 0.5, M6 0.3, M7 0.1
+     - M2 0.6, M3 0.6, M4 0.9, M5 0.5, M6 0.4, M7 0.1
      - none
      - 0
 
