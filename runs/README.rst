@@ -230,6 +230,36 @@ wires and ideal clocks. A record of each run follows the table.
      - 0
      - 1,865 hold buffers added
      - `r21: the timing ECO stage exercised`_
+   * - r22
+     - both
+     - ``make signoff`` from a clean checkout
+     - +38.9 (flow)
+     - 0
+     - +11.1 (flow)
+     - 0
+     - not reached
+     - 73,198 synthesized
+     - `r22: make signoff stopped at the slice`_
+   * - r23
+     - both
+     - ``make signoff`` from a clean checkout
+     - +38.9 (flow)
+     - 0
+     - +11.1 (flow)
+     - 0
+     - 0 (slice)
+     - 73,198 synthesized
+     - `r23: make signoff on the second RTL freeze`_
+   * - r24
+     - both
+     - sign-off of both levels, ``make signoff``'s checks
+     - +32.2
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 73,194 synthesized
+     - `r24: both levels on the new grid`_
 
 r01 and r02: first synthesis and placement
 ------------------------------------------
@@ -603,3 +633,103 @@ r20 with targets of 50 ps setup and 15 ps hold. It resized 73 cells, added
 nets and filled again, and detailed routing left no violation. The final
 report then read +47.9 ps setup at SS and +10.4 ps hold at FF, since some
 ends could not be brought to 15 ps (RSZ-0064).
+
+r22: make signoff stopped at the slice
+--------------------------------------
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` from a clean checkout of
+commit fd8de8c rebuilt both levels. The top's layout is the first with nine
+join credits: a spine of 116.2 um, 73,198 cells after synthesis, 0.0% of the
+die over routing capacity, and the flow's extracted slack +38.9 ps setup at
+SS and +11.1 ps hold at FF, so the ECO stage kept the routed layout. The
+slice's sign-off then failed two checks, and the target stopped before the
+top's.
+
+::
+
+  FAIL  gatesim      20 of 22 items passed
+          fail synth/test=resets: fails from ones: BENCH FAIL, after: BENCH ERROR
+          at cycle 61: host_out beat tag 0x7e offset 0 length 0 kind 0 last 1
+          error 1: no open command
+  FAIL  mutants      1 of 2 items passed
+          fail all: 80 % (at least 85), 24 of 30 caught
+
+The first was a fault of the bench. Its random-start reset case checked the
+outputs from edge E3, but the spine is cleared by that edge, so a beat taken
+at E3 still came from the start state. With the deeper merger queues, the
+all-ones start state happened to present such a beat. The bench now checks
+from E4, as its other reset cases do, and passes from all ones, all zeros and
+seven random starts. The second was the draw: the RTL change moved the
+sign-off's mutant draw, which found two new survivors in the edge store's
+posted writes (19 and 24), and the bench got traffic that catches them. The
+target now judges both levels and runs every check before it fails. The same
+commit's top was judged by hand on the r22 layout, and every check that ran
+before it was stopped passed, timing, power and coverage among them.
+
+r23: make signoff on the second RTL freeze
+------------------------------------------
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` from a clean checkout of
+commit 1f82d8f, with the bench's reset case fixed. Both levels' layouts came
+out byte for byte as in r22. The slice passed every check but the mutants
+(24 of 30, the two new survivors not yet caught). The top passed every check
+that finished, among them timing at every corner, the bench, coverage, gate
+simulation, LVS and routing, and failed the static IR drop:
+
+::
+
+  FAIL  ir           0 of 2 items passed
+          fail drop/VDD: 2.5744 % (at most 2.5), 18 mV at u_slice2 (227.055, 125.463)
+          fail drop/VSS: 2.56 % (at most 2.5), 17.9 mV at u_slice0 (36.89, 125.475)
+
+The workload of 256-byte runs raised each slice's power from 28.4 mW (r17)
+to 31.9 mW, and the drop rose with it from 2.30%. The worst points lie in the
+middle of the south slices, where the slices' current reaches their M5 pins
+through the top's M7 straps, which stand every 21.6 um. The top's grid now
+lays M7 straps every 5.4 um over the slices (commit d10877d). The run was
+stopped once the IR drop had failed, before the top's clock, constraint, DRC
+and mutant checks ended, and its figures were not kept.
+
+r24: both levels on the new grid
+--------------------------------
+
+The top was rebuilt from its power grid on (commit d10877d), on the slice's
+layout of r23, whose sources had not changed. The flow's extracted slack was
++27.5 ps setup at SS and +10.3 ps hold at FF, so the ECO stage kept the
+routed layout. The sign-off of both levels ran with ``--record``, and the
+project's checks of ``make signoff`` ran beside them, on commit d10877d with
+the bench of the slice's new mutant cases.
+
+==============================  ==============  ==============
+Figure                          Slice           Top
+==============================  ==============  ==============
+verdict                         SIGNOFF PASS    28 of 29, see below
+setup slack, SS func (ps)       +55.6           +32.2
+hold slack, FF func (ps)        +12.8           +10.7
+flat setup / hold (ps)          n/a             +40.6 / +10.8
+clock latency, SS (ps)          182             387
+clock slew, TT (ps)             33.3            33.8
+port register skew (ps)         19.2            13.0
+IR drop, worst rail             0.465%          see below
+power (mW)                      31.9            see below
+utilization                     49.9%           79.1%
+mutants, all / control          26/30, 18/20    27/30, 20/20
+lines / branches covered        100% / 100%     100% / 99.7%
+==============================  ==============  ==============
+
+The top's run failed ``levels`` alone: a slice sign-off started with
+``--release`` had been stopped for lack of time, and its folder, the newest
+slice run in the build, held no verdict. With that folder removed,
+``signoff run --only levels`` passed. The same run started while the slice's
+own run was still going, so its power check counted each slice at its
+Liberty power only, and its IR drop of 1.01% and power of 47.5 mW leave the
+slices' 31.9 mW out. A rerun of the top on the same layout was started and
+ended by the machine running out of memory, with compiles of the stopped run
+still going, and was started again.
+
+The project's checks ran on the same layouts: the placed and floorplan
+checks of both levels, the bus plan (14 of 14), flat timing (func SS +40.6
+ps, shift SS +7,692.9 ps, func FF +10.8 ps, shift FF +12.5 ps), the slice's
+scan shift (4 of 4 chains) and the four-state simulation (no unknown output
+in 617 cycles) passed. The top's scan shift was stopped while its bench was
+being built, to leave memory for the sign-off.

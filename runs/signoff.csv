@@ -1,11 +1,11 @@
 name,figure,value
-mda_slice,bench_bytes_per_ns,63.34
-mda_slice,bench_bytes_per_ns_256,21.31
-mda_slice,bench_bytes_per_ns_256_end_ns,4935
-mda_slice,bench_bytes_per_ns_256_start_ns,3435
+mda_slice,bench_bytes_per_ns,63.98
+mda_slice,bench_bytes_per_ns_256,63.19
+mda_slice,bench_bytes_per_ns_256_end_ns,4912
+mda_slice,bench_bytes_per_ns_256_start_ns,3412
 mda_slice,bench_bytes_per_ns_end_ns,2390
 mda_slice,bench_bytes_per_ns_start_ns,390
-mda_slice,bench_cycles,9614
+mda_slice,bench_cycles,7654
 mda_slice,bench_latency_cycles,13
 mda_slice,bench_latency_misaligned_cycles,13
 mda_slice,bench_latency_misaligned_spread_cycles,0
@@ -17,32 +17,32 @@ mda_slice,excepted_endpoints,0
 mda_slice,exceptions,2
 mda_slice,hold_slack_ns,0.01281
 mda_slice,period_ns,1
-mda_slice,power_mw,28.428
+mda_slice,power_mw,31.9139
 mda_slice,setup_slack_ns,0.055561
 mda_slice,synth_cells,13156
 mda_slice,timed_endpoints,14204
 mda_slice,wire_length_um,126079
-mda_top,bench_bytes_per_ns,63.34
-mda_top,bench_bytes_per_ns_256,21.31
-mda_top,bench_bytes_per_ns_256_end_ns,4935
-mda_top,bench_bytes_per_ns_256_start_ns,3435
+mda_top,bench_bytes_per_ns,63.98
+mda_top,bench_bytes_per_ns_256,63.19
+mda_top,bench_bytes_per_ns_256_end_ns,4912
+mda_top,bench_bytes_per_ns_256_start_ns,3412
 mda_top,bench_bytes_per_ns_end_ns,2390
 mda_top,bench_bytes_per_ns_start_ns,390
-mda_top,bench_cycles,9614
+mda_top,bench_cycles,7654
 mda_top,bench_latency_cycles,13
 mda_top,bench_latency_misaligned_cycles,13
 mda_top,bench_latency_misaligned_spread_cycles,0
 mda_top,bench_latency_spread_cycles,0
-mda_top,cell_area_um2,13455.9
-mda_top,core_area_um2,72705
-mda_top,die_area_um2,72705
+mda_top,cell_area_um2,23282.2
+mda_top,core_area_um2,86090.6
+mda_top,die_area_um2,86090.6
 mda_top,excepted_endpoints,20
 mda_top,exceptions,6
-mda_top,hold_slack_ns,0.006729
+mda_top,hold_slack_ns,0.01069
 mda_top,max_delays_ns,13
 mda_top,period_ns,1
-mda_top,power_mw,136.927
-mda_top,setup_slack_ns,0.013767
-mda_top,synth_cells,38742
-mda_top,timed_endpoints,83532
-mda_top,wire_length_um,868357
+mda_top,power_mw,47.5297
+mda_top,setup_slack_ns,0.032179
+mda_top,synth_cells,73194
+mda_top,timed_endpoints,173796
+mda_top,wire_length_um,1.25323e+06

@@ -8,79 +8,91 @@ metadata buffers, in both directions, at the line rate of a Gen6 x4 link. It is
 built on ASAP7 at 1.0 GHz as a spine (`mda_top`) around four hardened slices
 (`mda_slice`), each with a 64x64 tracker macro and four 256x64 edge-store banks.
 
-![Routed top: the spine between the four slices, host pins south and buffer pins north (run r17)](doc/images/mda_top.png)
+![Routed top: the spine between the four slices, host pins south and buffer pins north (run r24)](doc/images/mda_top.png)
 
 ## Status
 
-Both levels are signed off. `make signoff`, run from a clean checkout of
-commit b80abba (run r17), rebuilt both levels from the RTL to GDS and gave
-SIGNOFF PASS for `mda_slice` and for `mda_top`, with nothing pending, and the
-project's own checks (floorplan, bus plan, flat timing, scan shift, four-state
-simulation) all passed.
+The slice is signed off on commit d10877d (run r24, SIGNOFF PASS, 28
+checks), on the slice's layout of run r23, whose sources have not changed
+since. The top, rebuilt from its power grid on, passed 28 of its 29 checks in
+run r24, timing at every corner among them, and failed `levels` only
+because the newest slice run in the build folder was a stopped one; with that
+folder removed, `levels` passes alone. That run also counted the slices at
+their Liberty power only, because the slice's run had not ended when the top's
+power check ran, so its IR drop (1.01%) and power (47.5 mW) understate the
+top. A whole rerun of the top is the next step. The project's checks of
+`make signoff` passed on the r24 layouts, except the top's scan shift, which
+was stopped before its bench was built.
 
-The RTL is frozen at commit 41df35e, the last change to `rtl/`. Later commits
-change the testbench, the constraints and layout flow, the project's checks,
-the documents and the records, and never the RTL.
+The RTL was reopened after run r17, because the workload of 256-byte runs of
+one command, which is how PCIe payloads arrive, converted at 21.31 bytes/ns,
+a third of line rate. The hub's queues now hold eight beats a slice and
+direction, the merger has nine join credits and six wide credits a slice and
+direction, and each pair of halves takes one wide credit (Matheson-MDA plan,
+Queues and Merger and credits; design review, R15 and Q1 to Q5). The second
+RTL freeze is commit 6c3d578, the last change to `rtl/`. Later commits change
+the testbench, the flow, the documents and the records, and never the RTL.
 
 What is still open:
 
-- Runs of 256 bytes of one command convert at 21.3 bytes/ns, a third of line
-  rate. Absorbing them needs hub queues of 12 slice beats, about 14,000 flops
-  more than the spine's planned size leaves room for. The interleaved workload
-  meets its goal.
-- Nine mutants of the sign-off's draws survive, three at the top and six in
-  the slice. None changes anything at the ports on traffic that the
-  specification allows, so no test can catch them (Matheson-MDA design
-  review, Surviving mutants). One of them shows that the slice's input hold
-  also waits for its input skid to empty, which looks more conservative than
-  needed and costs about 50 cycles in the bypass run.
-- The testbench does not fail on throughput itself. The workload figure is
-  judged by the sign-off's goal, with 1% in hand.
-- The planned sizes in the locked limits, 44,000 cells a slice and 30,000
-  for the spine, are twice the requirements' estimates (22,000 and 15,000).
-  The slice has 13,150 cells. The spine has 38,733, above its planned size and
-  within the 45,000 that the size check allows; its queues and merger entries
-  were sized from their loops to get there (runs r03 and r07).
+- Release 1.0 is not made. `signoff run --release` was started on the slice
+  and stopped for lack of time, and was not run on the top, so no release
+  run is recorded.
+- No `make signoff` from a clean checkout has passed since the second RTL
+  freeze (run r23 failed on the two items above; run r24 judged the fixed
+  layouts by the same steps, on the slice's r23 layout).
+- Nine mutants of the sign-off's draws survive, three at the top (1, 4, 22)
+  and six in the slice (4, 5, 7, 18, 97, 100), and each is argued equivalent
+  at the ports on traffic that the specification allows (Matheson-MDA design
+  review, Surviving mutants).
+- The bench's odd-dword case no longer tells the old wide-credit rule from
+  the fixed one at today's credits (design review, Q1).
+- The slice's input hold waits for its input skid to empty, which is more
+  than the posted-write buffers need (about 50 cycles in the bypass run). It
+  was never high over the measured 256-byte workload, so the slice was left
+  as signed off.
+- The top's whole sign-off on the r24 layout, with the slices counted at
+  their own run's power, and its scan shift simulation.
 
 ## Targets and results
 
-Every figure is from run r17, on commit b80abba; the last column names the
-check or script that measured it. `runs/README.rst` has the table of runs and
-a record of each, `runs/signoff.csv` the sign-off's figures and
+Every figure is from run r24 on commit d10877d (the sign-off of both levels
+and the project's checks on the top rebuilt from its power grid on, with the
+slice's layout of r23), unless the row names another run. The last column
+names the check or script that measured it. `runs/README.rst` has the table
+of runs and a record of each, `runs/signoff.csv` the sign-off's figures and
 `runs/reports/` excerpts of the reports.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, interleaved workload | at least 62.7 bytes/ns | 63.34 | bench workload |
-| Throughput, 256-byte runs of one command | recorded | 21.31 (open) | bench workload |
+| Throughput, beat-interleaved workload | at least 62.7 bytes/ns | 63.98 | bench workload |
+| Throughput, 256-byte runs of one command | at least 62.7 bytes/ns | 63.19 (21.31 in r17) | bench workload |
 | Latency, host pin to buffer pin and back | at most 13 cycles | 13 | bench latency |
 | Latency spread between slices | 0 | 0 | bench latency |
-| Setup slack, SS, func | at least 0 | slice +55.6 ps, top +13.8 ps, flat +14.5 ps | sign-off, flat timing |
-| Hold slack, FF, func | at least 0 | slice +12.8 ps, top +6.7 ps, flat +5.7 ps | sign-off, flat timing |
-| Clock slew at TT | at most 60 ps | slice 33.3 ps, top 39.7 ps | sign-off clocks |
-| Port register skew from the mean | 5% of the period (50 ps on clk) | slice 19.2 ps, top 21.4 ps | sign-off clocks |
-| Static IR drop, worst rail | 0.5% slice, 2.5% top (3% in all) | 0.465%, 2.30% | sign-off ir |
-| Power, workload at 1.0 GHz | recorded | slice 28.4 mW, top 136.9 mW | sign-off power |
-| DRC, LVS | clean | clean at both levels | sign-off drc, lvs |
-| Slice outline, aspect, utilization | about 1:2, 48% | 73.9 x 151.2 um, 2.05, 47.8% placed | check-slice |
-| Slice cells | 44,000 planned | 13,150 | sign-off size |
-| Spine cells | 30,000 planned, 45,000 allowed | 38,733 | sign-off size |
+| Setup slack, SS, func | at least 0 | slice +55.6 ps, top +32.2 ps, flat +40.6 ps | sign-off, flat timing |
+| Hold slack, FF, func | at least 0 | slice +12.8 ps, top +10.7 ps, flat +10.8 ps | sign-off, flat timing |
+| Clock slew at TT | at most 60 ps | slice 33.3 ps, top 33.8 ps | sign-off clocks |
+| Port register skew from the mean | 5% of the period (50 ps on clk) | slice 19.2 ps, top 13.0 ps | sign-off clocks |
+| Static IR drop, worst rail | 0.5% slice, 2.5% top (3% in all) | 0.465%, 1.01% (slices at Liberty power) (2.57% in r23) | sign-off ir |
+| Power, workload at 1.0 GHz | recorded | slice 31.9 mW, top 47.5 mW (slices at Liberty power) | sign-off power |
+| DRC, LVS | clean | clean at both levels (sampled windows) | sign-off drc, lvs |
+| Slice outline | 11,000 to 11,700 um², about 1:2, 48% | 73.9 x 151.2 um (11,169 um²), 2.05, 49.9% | sign-off goals, check-slice |
+| Slice cells | 26,000 planned, 39,000 allowed | 13,156 | sign-off size |
+| Top cells (spine) | 80,000 planned, 120,000 allowed | 73,194 | sign-off size |
 | SLVT share | at most 28% | 0% at both levels | check-slice, check-top |
 | Channel between slices | at most 10 um | 4.34 um | check-top |
 | Spine buses | as planned | 14 of 14 pass | check-bus-plan |
-| Lines and branches covered | at least 90% | top 99.7%, 99.4%; slice 99.5%, 99.4% | sign-off coverage |
+| Lines and branches covered | at least 90% | top 100%, 99.7%; slice 99.5%, 99.4% | sign-off coverage |
 | Mutants caught, all and control | 85% of 30, 70% of 20 | top 90%, 100%; slice 86.7%, 90% | sign-off mutants |
-| Scan chains shifted | every chain | 24 of 24 at the top, 4 of 4 in the slice | scan-shift-top, scan-shift-slice |
+| Scan chains shifted | every chain | 4 of 4 in the slice (r24); the top was not run on r24 | scan-shift-top, scan-shift-slice |
 | Control outputs known after reset | every one | no unknown in 617 cycles | xcheck-top |
 
 ## What the checks left out
 
 The sign-off notes these limits of its checks, and they stand as written:
 
-- DRC runs on a random draw of windows: 36 of the slice's 128 and 152 of the
-  top's 759. Further draws on the same layouts (`--only drc` with seeds 2 and
-  3 at the top, 2 to 5 at the slice) also passed, so more of each die was
-  seen, but not all of it. Markers in rules that stock blocks also break are not
+- DRC runs on a random draw of windows, 36 of the slice's 128 and 179 of
+  the top's 891. Markers in rules that stock blocks also break are not
   judged.
 - The kit has no LVS deck. The GDS's metal and vias were traced to the cells'
   pins, no device was extracted, and the top traced the slices only to their
@@ -93,7 +105,7 @@ The sign-off notes these limits of its checks, and they stand as written:
   test_mode at 0 only; the scan paths are covered by the scan shift
   simulation instead.
 - Power comes from a zero-delay simulation of the workload, so glitch power
-  is left out, and the top counts each slice at its own run's 28.4 mW.
+  is left out, and the top counts each slice at its own run's 31.9 mW.
 - The reset synchronizers' inputs are timed by set_max_delay alone.
 
 ## Using the repository
@@ -123,7 +135,8 @@ The project needs the installed `signoff` command (the sign-off), Verilator,
 OpenROAD, OpenSTA, KLayout, rumur (for `make model`) and the synthesis,
 layout, simulation and equivalence tools named in `tools/README.rst`, which
 says which tool runs each step. Build results go to `build/`. A whole
-`make signoff` takes about 70 minutes on 8 cores (run r16: 67).
+`make signoff` takes about 90 minutes on 8 cores (run r23 reached the top's
+sign-off after 30 minutes, and the top's sign-off takes about 40).
 
 ## Documents
 
