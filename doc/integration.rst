@@ -230,7 +230,7 @@ power (31.9 mW, run r24).
 The top's supply pins are vertical M9 straps, 1.6 um wide and the full
 height of the die, VDD and VSS alternating with one of each every 10.8 um.
 The top's sign-off feeds the grid over the whole of each M9 strap, so connect
-every strap from your grid. Its drop of 2.57% (run r23, before M7 straps were added over the slices) assumes that feed, and
+every strap from your grid. Its drop of 1.30% (run r24) assumes that feed, and
 the drop of your own grid comes on top of it. The grid's ends on M1, M2, M6
 and M8 at the die edges are pins too, but they are not meant as feed points.
 
@@ -261,8 +261,8 @@ M9 strap count                     24 VDD and 25 VSS     ``PIN VDD`` and ``PIN V
                                                          top's LEF
 Top clock latency, SS              387 ps                clock tree paths in the top's
                                                          Liberty, the runs' records
-Top IR drop                        2.57% (r23)           the runs' records
-Top power                          not yet recorded      the runs' records
+Top IR drop                        1.30%                 the runs' records
+Top power                          175.2 mW              the runs' records
 Reference registers of the SDC     by mode               the mode SDC files
 Spine registers of each chain      by placement          ``make scan-shift-top``
 =================================  ====================  =================================

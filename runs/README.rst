@@ -252,7 +252,7 @@ wires and ideal clocks. A record of each run follows the table.
      - `r23: make signoff on the second RTL freeze`_
    * - r24
      - both
-     - sign-off of both levels, ``make signoff``'s checks
+     - SIGNOFF PASS at both levels, ``make signoff``'s checks
      - +32.2
      - 0
      - +10.7
@@ -703,29 +703,30 @@ the bench of the slice's new mutant cases.
 ==============================  ==============  ==============
 Figure                          Slice           Top
 ==============================  ==============  ==============
-verdict                         SIGNOFF PASS    28 of 29, see below
+verdict                         SIGNOFF PASS    SIGNOFF PASS
 setup slack, SS func (ps)       +55.6           +32.2
 hold slack, FF func (ps)        +12.8           +10.7
 flat setup / hold (ps)          n/a             +40.6 / +10.8
 clock latency, SS (ps)          182             387
 clock slew, TT (ps)             33.3            33.8
 port register skew (ps)         19.2            13.0
-IR drop, worst rail             0.465%          see below
-power (mW)                      31.9            see below
+IR drop, worst rail             0.465%          1.30%
+power (mW)                      31.9            175.2
 utilization                     49.9%           79.1%
 mutants, all / control          26/30, 18/20    27/30, 20/20
 lines / branches covered        100% / 100%     100% / 99.7%
 ==============================  ==============  ==============
 
-The top's run failed ``levels`` alone: a slice sign-off started with
-``--release`` had been stopped for lack of time, and its folder, the newest
-slice run in the build, held no verdict. With that folder removed,
-``signoff run --only levels`` passed. The same run started while the slice's
-own run was still going, so its power check counted each slice at its
-Liberty power only, and its IR drop of 1.01% and power of 47.5 mW leave the
-slices' 31.9 mW out. A rerun of the top on the same layout was started and
-ended by the machine running out of memory, with compiles of the stopped run
-still going, and was started again.
+The first run of the top failed ``levels`` alone: a slice sign-off started
+with ``--release`` had been stopped for lack of time, and its folder, the
+newest slice run in the build, held no verdict. That run had also started
+while the slice's own run was still going, so its power check counted each
+slice at its Liberty power only (IR drop 1.01%, power 47.5 mW). A second run
+was ended by the machine running out of memory, with compiles of the first
+still going. The third, alone on the machine with the stopped folder
+removed, gave SIGNOFF PASS with 29 checks, each slice counted at its own
+31.91 mW: IR drop 1.07% on VDD and 1.30% on VSS, against 2.57% in r23. Its
+figures are in ``runs/signoff.csv`` and its report in ``runs/reports/``.
 
 The project's checks ran on the same layouts: the placed and floorplan
 checks of both levels, the bus plan (14 of 14), flat timing (func SS +40.6

@@ -41,7 +41,7 @@ mda_top,exceptions,6
 mda_top,hold_slack_ns,0.01069
 mda_top,max_delays_ns,13
 mda_top,period_ns,1
-mda_top,power_mw,47.5297
+mda_top,power_mw,175.185
 mda_top,setup_slack_ns,0.032179
 mda_top,synth_cells,73194
 mda_top,timed_endpoints,173796

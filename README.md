@@ -12,17 +12,19 @@ built on ASAP7 at 1.0 GHz as a spine (`mda_top`) around four hardened slices
 
 ## Status
 
-The slice is signed off on commit d10877d (run r24, SIGNOFF PASS, 28
-checks), on the slice's layout of run r23, whose sources have not changed
-since. The top, rebuilt from its power grid on, passed 28 of its 29 checks in
-run r24, timing at every corner among them, and failed `levels` only
-because the newest slice run in the build folder was a stopped one; with that
-folder removed, `levels` passes alone. That run also counted the slices at
-their Liberty power only, because the slice's run had not ended when the top's
-power check ran, so its IR drop (1.01%) and power (47.5 mW) understate the
-top. A whole rerun of the top is the next step. The project's checks of
-`make signoff` passed on the r24 layouts, except the top's scan shift, which
-was stopped before its bench was built.
+Both levels give SIGNOFF PASS on commit d10877d (run r24): the slice (28
+checks) on its layout of run r23, whose sources have not changed since, and
+the top (29 checks), rebuilt from its power grid on. The project's checks of
+`make signoff` passed on the same layouts: placed and floorplan checks of
+both levels, the bus plan, flat timing in both modes, the slice's scan shift
+and the four-state simulation. The top's scan shift simulation was not run on
+these layouts (its chains were traced, 42,606 of 42,606 flops, but the bench
+was stopped to leave memory for the sign-off). The last `make signoff` from a
+clean checkout, run r23 on commit 1f82d8f, rebuilt both levels to GDS and
+failed on two items that were then fixed: the slice's mutant score (24 of
+30, two new survivors, now caught by bench cases) and the top's static IR
+drop (2.57%, now 1.30% with M7 straps over the slices). A whole `make
+signoff` from a clean checkout has not been run since those fixes.
 
 The RTL was reopened after run r17, because the workload of 256-byte runs of
 one command, which is how PCIe payloads arrive, converted at 21.31 bytes/ns,
@@ -38,9 +40,6 @@ What is still open:
 - Release 1.0 is not made. `signoff run --release` was started on the slice
   and stopped for lack of time, and was not run on the top, so no release
   run is recorded.
-- No `make signoff` from a clean checkout has passed since the second RTL
-  freeze (run r23 failed on the two items above; run r24 judged the fixed
-  layouts by the same steps, on the slice's r23 layout).
 - Nine mutants of the sign-off's draws survive, three at the top (1, 4, 22)
   and six in the slice (4, 5, 7, 18, 97, 100), and each is argued equivalent
   at the ports on traffic that the specification allows (Matheson-MDA design
@@ -51,8 +50,9 @@ What is still open:
   than the posted-write buffers need (about 50 cycles in the bypass run). It
   was never high over the measured 256-byte workload, so the slice was left
   as signed off.
-- The top's whole sign-off on the r24 layout, with the slices counted at
-  their own run's power, and its scan shift simulation.
+- The top's scan shift simulation on the r24 layout (its chains were
+  traced, but the bench was not run), and a whole `make signoff` from a
+  clean checkout of the current commit.
 
 ## Targets and results
 
@@ -73,8 +73,8 @@ of runs and a record of each, `runs/signoff.csv` the sign-off's figures and
 | Hold slack, FF, func | at least 0 | slice +12.8 ps, top +10.7 ps, flat +10.8 ps | sign-off, flat timing |
 | Clock slew at TT | at most 60 ps | slice 33.3 ps, top 33.8 ps | sign-off clocks |
 | Port register skew from the mean | 5% of the period (50 ps on clk) | slice 19.2 ps, top 13.0 ps | sign-off clocks |
-| Static IR drop, worst rail | 0.5% slice, 2.5% top (3% in all) | 0.465%, 1.01% (slices at Liberty power) (2.57% in r23) | sign-off ir |
-| Power, workload at 1.0 GHz | recorded | slice 31.9 mW, top 47.5 mW (slices at Liberty power) | sign-off power |
+| Static IR drop, worst rail | 0.5% slice, 2.5% top (3% in all) | 0.465%, 1.30% (2.57% in r23) | sign-off ir |
+| Power, workload at 1.0 GHz | recorded | slice 31.9 mW, top 175.2 mW (the four slices included) | sign-off power |
 | DRC, LVS | clean | clean at both levels (sampled windows) | sign-off drc, lvs |
 | Slice outline | 11,000 to 11,700 um², about 1:2, 48% | 73.9 x 151.2 um (11,169 um²), 2.05, 49.9% | sign-off goals, check-slice |
 | Slice cells | 26,000 planned, 39,000 allowed | 13,156 | sign-off size |
@@ -84,7 +84,7 @@ of runs and a record of each, `runs/signoff.csv` the sign-off's figures and
 | Spine buses | as planned | 14 of 14 pass | check-bus-plan |
 | Lines and branches covered | at least 90% | top 100%, 99.7%; slice 99.5%, 99.4% | sign-off coverage |
 | Mutants caught, all and control | 85% of 30, 70% of 20 | top 90%, 100%; slice 86.7%, 90% | sign-off mutants |
-| Scan chains shifted | every chain | 4 of 4 in the slice (r24); the top was not run on r24 | scan-shift-top, scan-shift-slice |
+| Scan chains shifted | every chain | 4 of 4 in the slice (r24); the top's 24 traced on r24, not simulated (24 of 24 in r17) | scan-shift-top, scan-shift-slice |
 | Control outputs known after reset | every one | no unknown in 617 cycles | xcheck-top |
 
 ## What the checks left out
