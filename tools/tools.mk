@@ -49,7 +49,7 @@ STAGE_SCRIPT_13_drt := ../common/detailed_route
 STAGE_SCRIPT_14_fill := ../common/fill
 
 .PHONY: synth-slice place-slice check-slice equiv-slice early-slice views-slice picture-slice
-.PHONY: synth-top place-top check-top equiv-top early-top picture-top
+.PHONY: synth-top place-top check-top equiv-top early-top picture-top picture-top-routed
 .PHONY: cts-slice grt-slice route-slice final-slice gds-slice cts-top grt-top route-top eco-top final-top gds-top views-top views
 
 # Synthesis
@@ -247,3 +247,8 @@ picture-slice: $(SLICE)/10_repair.odb
 picture-top: $(TOP)/10_repair.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEFS) $(SLICE_VIEWS)/mda_slice.lef" PICTURE_DEF=$(TOP)/10_repair.def \
 	  PICTURE_PNG=$(TOP)/mda_top.png PICTURE_WIDTH=600 PICTURE_DENSITY=1 $(OPENROAD) -no_init -gui -exit scripts/picture.tcl > $(TOP)/logs/picture.log 2>&1
+
+# The routed top, as doc/images/mda_top.png shows it
+picture-top-routed: $(TOP)/final.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEFS) $(SLICE_VIEWS)/mda_slice.lef" PICTURE_DEF=$(TOP)/final.def \
+	  PICTURE_PNG=$(TOP)/mda_top_routed.png PICTURE_WIDTH=500 $(OPENROAD) -no_init -gui -exit scripts/picture.tcl > $(TOP)/logs/picture_routed.log 2>&1
