@@ -11,7 +11,7 @@ has pins for the slice's own ports alone (513 pins).
 Buses in the routed top
 -----------------------
 
-The table gives each bus as the routed top of run r24 has it
+The table gives each bus as the routed top of run r25 has it
 (``build/flow/mda_top/final.def``), written by ``scripts/bus_table.py`` from
 the check's measured report. The width counts every port or slice pin
 of the bus. Some of them are unloaded or tied and carry no station, and their

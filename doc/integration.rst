@@ -40,7 +40,11 @@ constraints drop their drivers when ``MDA_VIEW_SDC`` is set. The top's view
 session removes the ``set_driving_cell`` line from a copy of
 ``constraints/mda_top.sdc``. The top's Liberty gives the insertion delay of
 ``clk`` and ``axi_clk`` as clock tree paths, which you can balance your tree
-against.
+against. In the views of run r25 the top's rising clock tree path (the
+largest, at the smallest input slew) is 371, 283 and 234 ps for ``clk`` and
+387, 286 and 226 ps for ``axi_clk`` in the SS, TT and FF views, so each view
+carries its own corner's delays. The slice's SS view gives 228 ps for
+``clk``.
 
 The SDC of each mode is the sign-off's constraints as read on the routed
 layout with ``SIGNOFF_MODE`` set, drivers included. Every port delay in it
@@ -139,7 +143,8 @@ ps of uncertainty, the host ports have 320 ps, the buffer ports 520 ps and the
 AXI4-Lite ports 1,170 ps, and each such bit is captured or launched by a
 register at its pin. Your registers on these paths must be clocked at the
 mean arrival at the top's registers, which is close to the clock tree path
-that the top's Liberty gives for the port's clock (387 ps at SS in run r24).
+that the top's Liberty gives for the port's clock (at SS in run r25, 371 ps
+for ``clk`` and 387 ps for ``axi_clk``).
 A difference between the two comes out of the budget.
 
 Slice
@@ -160,7 +165,7 @@ Port group                                Clock     ``func``    ``shift``
 The budget is half the period outside the slice, which leaves 470 ps inside
 in ``func``. It is derived in the Matheson-MDA plan (Budgets and sizes,
 Timing). The delays count from the mean clock arrival at the slice's
-registers, 182 ps after its ``clk`` pin at SS (run r24), so they assume that
+registers, 182 ps after its ``clk`` pin at SS (run r25), so they assume that
 the top's tree reaches the slice's ``clk`` pin that much earlier than the hub
 registers. The top's clock tree balances the
 spine against the insertion delay in the slice's Liberty to keep this.
@@ -225,12 +230,12 @@ The static IR-drop limit of 3% of the supply is shared as 2.5% in the top and
 0.5% in each slice, because the drops of the two levels add. The analysis
 counts 1.5 mW for each 256x64 edge-store bank and 1.0 mW for each 64x64
 tracker macro, 7.0 mW a slice, and the top counts each slice at its own run's
-power (31.9 mW, run r24).
+power (31.9 mW, run r25).
 
 The top's supply pins are vertical M9 straps, 1.6 um wide and the full
 height of the die, VDD and VSS alternating with one of each every 10.8 um.
 The top's sign-off feeds the grid over the whole of each M9 strap, so connect
-every strap from your grid. Its drop of 1.30% (run r24) assumes that feed, and
+every strap from your grid. Its drop of 1.30% (run r25) assumes that feed, and
 the drop of your own grid comes on top of it. The grid's ends on M1, M2, M6
 and M8 at the die edges are pins too, but they are not meant as feed points.
 
@@ -247,20 +252,20 @@ What was estimated
 Figures that follow the layout
 ------------------------------
 
-These figures of the top come from run r24 and change with the spine's
+These figures of the top come from run r25 and change with the spine's
 layout, while the slice's stay as they are. Read them again from the views,
 or from the record in the Matheson-MDA runs of the run that signs off a new
 layout.
 
 =================================  ====================  =================================
-Figure                             Value in run r24      Where to read it again
+Figure                             Value in run r25      Where to read it again
 =================================  ====================  =================================
 Top outline                        263.952 x 326.16 um   ``SIZE`` in the top's LEF
 Pin positions                      by edge, above        the top's LEF
 M9 strap count                     24 VDD and 25 VSS     ``PIN VDD`` and ``PIN VSS`` in the
                                                          top's LEF
-Top clock latency, SS              387 ps                clock tree paths in the top's
-                                                         Liberty, the runs' records
+Top clock latency, SS              371 ps ``clk``,       clock tree paths in the top's
+                                   387 ps ``axi_clk``    Liberty, the runs' records
 Top IR drop                        1.30%                 the runs' records
 Top power                          175.2 mW              the runs' records
 Reference registers of the SDC     by mode               the mode SDC files

@@ -260,6 +260,16 @@ wires and ideal clocks. A record of each run follows the table.
      - 0
      - 73,194 synthesized
      - `r24: both levels on the new grid`_
+   * - r25
+     - both
+     - release 1.0: ``make signoff`` with ``--release`` from a clean checkout, SIGNOFF PASS at both levels
+     - +32.2
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 73,194 synthesized
+     - `r25: release 1.0`_
 
 r01 and r02: first synthesis and placement
 ------------------------------------------
@@ -521,20 +531,20 @@ figures of r16 equal r15's, so the layout reproduces from the sources; r17's
 are in ``runs/signoff.csv``, and excerpts of both levels' reports and of flat
 timing are in ``runs/reports/``.
 
-=============================  ===========  ===========
-Figure                         Slice        Top
-=============================  ===========  ===========
-setup slack, SS func (ps)      +55.6        +13.8
-hold slack, FF func (ps)       +12.8        +6.7
-flat setup / hold (ps)         n/a          +14.5 / +5.7
-clock latency, SS (ps)         182          423
-clock skew (ps)                26           44
-clock slew, TT (ps)            33.3         39.7
-IR drop, worst rail            0.465%       2.30%
-power (mW)                     28.4         136.9
-utilization                    49.9%        80.1%
-mutants, all / control         26/30, 18/20 27/30, 20/20
-=============================  ===========  ===========
+=============================  ==============  ===============
+Figure                         Slice           Top
+=============================  ==============  ===============
+setup slack, SS func (ps)      +55.6           +13.8
+hold slack, FF func (ps)       +12.8           +6.7
+flat setup / hold (ps)         n/a             +14.5 / +5.7
+clock latency, SS (ps)         182             423
+clock skew (ps)                26              44
+clock slew, TT (ps)            33.3            39.7
+IR drop, worst rail            0.465%          2.30%
+power (mW)                     28.4            136.9
+utilization                    49.9%           80.1%
+mutants, all / control         26/30, 18/20    27/30, 20/20
+=============================  ==============  ===============
 
 The mutants that survive are listed with the reason why no port check can
 catch them in the Matheson-MDA design review (Surviving mutants).
@@ -734,3 +744,48 @@ ps, shift SS +7,692.9 ps, func FF +10.8 ps, shift FF +12.5 ps), the slice's
 scan shift (4 of 4 chains) and the four-state simulation (no unknown output
 in 617 cycles) passed. The top's scan shift was stopped while its bench was
 being built, to leave memory for the sign-off.
+
+r25: release 1.0
+----------------
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` from a clean checkout of
+commit 47497c0, started 07:38 UTC on 2026-12-26. The flow rebuilt both levels
+from synthesis to GDS and wrote their views; the sign-off then ran with its
+release bars, which fail on any open item and compare the main figures with
+``runs/signoff.csv`` (the record of r24). The top's run read the slice's
+report of the same run.
+
+==============================  ==============  ==============
+Figure                          Slice           Top
+==============================  ==============  ==============
+verdict                         SIGNOFF PASS    SIGNOFF PASS
+checks passed                   29              30
+recorded figures matched        25 of 25        26 of 26
+setup slack, SS func (ps)       +55.6           +32.2
+hold slack, FF func (ps)        +12.8           +10.7
+flat setup / hold (ps)          n/a             +40.6 / +10.8
+clock slew, TT (ps)             33.3            33.8
+port register skew (ps)         19.2            13.0
+IR drop, worst rail             0.465%          1.30%
+power (mW)                      31.9            175.2
+mutants, all / control          26/30, 18/20    27/30, 20/20
+lines / branches covered        100% / 100%     100% / 99.7%
+==============================  ==============  ==============
+
+Every figure equals r24's: the routed top's DEF draws the committed picture
+byte for byte, the bus table and the flat timing paths came out unchanged,
+and the top's flow stages reached the same slack (+27.5 ps setup at SS,
++10.3 ps hold at FF, so the ECO stage kept the routed layout). The project's
+checks ran after the sign-off on the same layouts: placed and floorplan
+checks of both levels, the bus plan (14 of 14), flat timing (func SS +40.6
+ps, shift SS +7,692.9 ps, func FF +10.8 ps, shift FF +12.5 ps), the slice's
+scan shift (4 of 4 chains), the top's scan shift (24 of 24 chains, 42,606
+spine flops on chains 16 to 23, no bit wrong) and the four-state simulation
+(no unknown output in 617 cycles). ``make signoff`` ended with exit 0 after
+191 minutes: the flow and views about 4, the slice's sign-off 12, the top's
+58, the placed, bus and flat timing checks 15, and the top's scan shift 109,
+of which 103 built its bench in Verilator. Four more DRC draws of the slice
+(``--seed`` 2 to 5) and two of the top (2 and 3) passed on the same GDS.
+Excerpts of both sign-off
+reports and the flat timing report are in ``runs/reports/`` (``r25_*`` and
+``flat_timing.rpt``).

@@ -8,23 +8,56 @@ metadata buffers, in both directions, at the line rate of a Gen6 x4 link. It is
 built on ASAP7 at 1.0 GHz as a spine (`mda_top`) around four hardened slices
 (`mda_slice`), each with a 64x64 tracker macro and four 256x64 edge-store banks.
 
-![Routed top: the spine between the four slices, host pins south and buffer pins north (run r24)](doc/images/mda_top.png)
+![Routed top: the spine between the four slices, host pins south and buffer pins north (run r25, drawn by make picture-top-routed)](doc/images/mda_top.png)
 
-## Status
+## Release 1.0
 
-Both levels give SIGNOFF PASS on commit d10877d (run r24): the slice (28
-checks) on its layout of run r23, whose sources have not changed since, and
-the top (29 checks), rebuilt from its power grid on. The project's checks of
-`make signoff` passed on the same layouts: placed and floorplan checks of
-both levels, the bus plan, flat timing in both modes, the slice's scan shift
-and the four-state simulation. The top's scan shift simulation was not run on
-these layouts (its chains were traced, 42,606 of 42,606 flops, but the bench
-was stopped to leave memory for the sign-off). The last `make signoff` from a
-clean checkout, run r23 on commit 1f82d8f, rebuilt both levels to GDS and
-failed on two items that were then fixed: the slice's mutant score (24 of
-30, two new survivors, now caught by bench cases) and the top's static IR
-drop (2.57%, now 1.30% with M7 straps over the slices). A whole `make
-signoff` from a clean checkout has not been run since those fixes.
+Release 1.0 is commit 47497c0 (tag `v1.0`). It was signed off by run r25:
+`make signoff THREADS=8 SIGNOFF_FLAGS=--release` from a clean checkout of
+that commit, which rebuilt both levels from synthesis to GDS and their views,
+ran the sign-off command with its release bars at both levels, and then the
+project's own checks. Commits after it change only the records, the
+documents and a make target that draws the layout picture.
+
+- mda_slice: SIGNOFF PASS, 29 checks, release bars included (nothing
+  pending, the record of `runs/signoff.csv` matched in 25 of 25 figures).
+- mda_top: SIGNOFF PASS, 30 checks, release bars included (nothing pending,
+  26 of 26 recorded figures matched), judged on the slice's report of the
+  same run.
+- Project checks of `make signoff`, all on the r25 layouts: placed and
+  floorplan checks of both levels, the bus plan (14 of 14 buses), flat
+  timing in both modes (func SS +40.6 ps, func FF +10.8 ps, shift SS
+  +7,692.9 ps, shift FF +12.5 ps), scan shift through the slice's 4 chains
+  and the top's 24 chains (42,606 spine flops and the slices' 3,200 each;
+  no bit wrong), and the four-state simulation after reset (no unknown
+  output in 617 cycles). `make signoff` ended with exit 0 after 191 minutes.
+
+The layouts of r25 came out with the same figures as run r24, so the
+documents' figures hold for the release. Excerpts: `runs/reports/r25_mda_slice_signoff.txt`,
+`runs/reports/r25_mda_top_signoff.txt` and `runs/reports/flat_timing.rpt`.
+
+What is closed: both levels signed off from a clean checkout, and timed
+flat across both levels, with the latency bound (13 cycles, spread 0) held for all four slices and line rate
+(62.7 bytes/ns) met on the beat-interleaved workload and on 256-byte runs of
+one command; hand-off views of both levels (`make views`); the slice's and
+the top's port budgets, the bus plan and the integration notes.
+
+What is open, and was released with it:
+
+- Nine mutants of the sign-off's draws survive, three at the top (1, 4, 22)
+  and six in the slice (4, 5, 7, 18, 97, 100), and each is argued equivalent
+  at the ports on traffic that the specification allows (Matheson-MDA design
+  review, Surviving mutants). The bars (85% and 70%) are met.
+- The bench's odd-dword case no longer tells the old wide-credit rule from
+  the fixed one at today's credits (design review, Q1).
+- The slice's input hold waits for its input skid to empty, which is more
+  than the posted-write buffers need (about 50 cycles in the bypass run). It
+  was never high over the measured 256-byte workload, so the slice was left
+  as signed off.
+- The checks' own limits, listed below under What the checks left out
+  (sampled DRC windows, no LVS deck in the kit, typical-only memory timing).
+
+## Design history
 
 The RTL was reopened after run r17, because the workload of 256-byte runs of
 one command, which is how PCIe payloads arrive, converted at 21.31 bytes/ns,
@@ -35,56 +68,36 @@ Queues and Merger and credits; design review, R15 and Q1 to Q5). The second
 RTL freeze is commit 6c3d578, the last change to `rtl/`. Later commits change
 the testbench, the flow, the documents and the records, and never the RTL.
 
-What is still open:
-
-- Release 1.0 is not made. `signoff run --release` was started on the slice
-  and stopped for lack of time, and was not run on the top, so no release
-  run is recorded.
-- Nine mutants of the sign-off's draws survive, three at the top (1, 4, 22)
-  and six in the slice (4, 5, 7, 18, 97, 100), and each is argued equivalent
-  at the ports on traffic that the specification allows (Matheson-MDA design
-  review, Surviving mutants).
-- The bench's odd-dword case no longer tells the old wide-credit rule from
-  the fixed one at today's credits (design review, Q1).
-- The slice's input hold waits for its input skid to empty, which is more
-  than the posted-write buffers need (about 50 cycles in the bypass run). It
-  was never high over the measured 256-byte workload, so the slice was left
-  as signed off.
-- The top's scan shift simulation on the r24 layout (its chains were
-  traced, but the bench was not run), and a whole `make signoff` from a
-  clean checkout of the current commit.
-
 ## Targets and results
 
-Every figure is from run r24 on commit d10877d (the sign-off of both levels
-and the project's checks on the top rebuilt from its power grid on, with the
-slice's layout of r23), unless the row names another run. The last column
-names the check or script that measured it. `runs/README.rst` has the table
+Every figure is from run r25, the release run (`make signoff` from a clean
+checkout of commit 47497c0), unless the row names another run. The last
+column names the check or script that measured it. `runs/README.rst` has the table
 of runs and a record of each, `runs/signoff.csv` the sign-off's figures and
 `runs/reports/` excerpts of the reports.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured | Measured by |
 |---|---|---|---|
 | Throughput, beat-interleaved workload | at least 62.7 bytes/ns | 63.98 | bench workload |
 | Throughput, 256-byte runs of one command | at least 62.7 bytes/ns | 63.19 (21.31 in r17) | bench workload |
 | Latency, host pin to buffer pin and back | at most 13 cycles | 13 | bench latency |
 | Latency spread between slices | 0 | 0 | bench latency |
-| Setup slack, SS, func | at least 0 | slice +55.6 ps, top +32.2 ps, flat +40.6 ps | sign-off, flat timing |
-| Hold slack, FF, func | at least 0 | slice +12.8 ps, top +10.7 ps, flat +10.8 ps | sign-off, flat timing |
+| Setup slack, SS, func | at least 0 | slice +55.6 ps, top +32.2 ps, flat +40.6 ps | sign-off slack, flat timing (`runs/reports/flat_timing.rpt`) |
+| Hold slack, FF, func | at least 0 | slice +12.8 ps, top +10.7 ps, flat +10.8 ps | sign-off slack, flat timing (`runs/reports/flat_timing.rpt`) |
 | Clock slew at TT | at most 60 ps | slice 33.3 ps, top 33.8 ps | sign-off clocks |
 | Port register skew from the mean | 5% of the period (50 ps on clk) | slice 19.2 ps, top 13.0 ps | sign-off clocks |
 | Static IR drop, worst rail | 0.5% slice, 2.5% top (3% in all) | 0.465%, 1.30% (2.57% in r23) | sign-off ir |
 | Power, workload at 1.0 GHz | recorded | slice 31.9 mW, top 175.2 mW (the four slices included) | sign-off power |
 | DRC, LVS | clean | clean at both levels (sampled windows) | sign-off drc, lvs |
-| Slice outline | 11,000 to 11,700 um², about 1:2, 48% | 73.9 x 151.2 um (11,169 um²), 2.05, 49.9% | sign-off goals, check-slice |
+| Slice outline | 11,000 to 11,700 um², about 1:2, 48% | 73.9 x 151.2 um (11,169 um²), 2.05, 47.8% at placement | sign-off goals, check-slice |
 | Slice cells | 26,000 planned, 39,000 allowed | 13,156 | sign-off size |
 | Top cells (spine) | 80,000 planned, 120,000 allowed | 73,194 | sign-off size |
 | SLVT share | at most 28% | 0% at both levels | check-slice, check-top |
 | Channel between slices | at most 10 um | 4.34 um | check-top |
 | Spine buses | as planned | 14 of 14 pass | check-bus-plan |
-| Lines and branches covered | at least 90% | top 100%, 99.7%; slice 99.5%, 99.4% | sign-off coverage |
+| Lines and branches covered | at least 90% | top 100%, 99.7%; slice 100%, 100% | sign-off coverage |
 | Mutants caught, all and control | 85% of 30, 70% of 20 | top 90%, 100%; slice 86.7%, 90% | sign-off mutants |
-| Scan chains shifted | every chain | 4 of 4 in the slice (r24); the top's 24 traced on r24, not simulated (24 of 24 in r17) | scan-shift-top, scan-shift-slice |
+| Scan chains shifted | every chain | 4 of 4 in the slice, 24 of 24 in the top | scan-shift-top, scan-shift-slice |
 | Control outputs known after reset | every one | no unknown in 617 cycles | xcheck-top |
 
 ## What the checks left out
@@ -93,7 +106,9 @@ The sign-off notes these limits of its checks, and they stand as written:
 
 - DRC runs on a random draw of windows, 36 of the slice's 128 and 179 of
   the top's 891. Markers in rules that stock blocks also break are not
-  judged.
+  judged. On the release layouts, four more draws of the slice and two more of
+  the top (`signoff run --only drc --seed` 2 to 5 and 2 to 3) passed as
+  well. The draws overlap, and none covered the whole die.
 - The kit has no LVS deck. The GDS's metal and vias were traced to the cells'
   pins, no device was extracted, and the top traced the slices only to their
   pins.
@@ -135,8 +150,11 @@ The project needs the installed `signoff` command (the sign-off), Verilator,
 OpenROAD, OpenSTA, KLayout, rumur (for `make model`) and the synthesis,
 layout, simulation and equivalence tools named in `tools/README.rst`, which
 says which tool runs each step. Build results go to `build/`. A whole
-`make signoff` takes about 90 minutes on 8 cores (run r23 reached the top's
-sign-off after 30 minutes, and the top's sign-off takes about 40).
+`make signoff` took 191 minutes on 8 cores in run r25: the layout
+flow of both levels and their views, the slice's sign-off (12 minutes), the
+top's (58 minutes), and the project's checks, of which the top's scan shift
+simulation took 109 minutes (103 of them building its bench in Verilator,
+with about 20 GB of memory).
 
 ## Documents
 
