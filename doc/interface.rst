@@ -28,15 +28,17 @@ well as release, and every other register resets synchronously.
 =====================  ====================================================================
 Reset                  What it does
 =====================  ====================================================================
-``rst_n`` alone        Clears the spine datapath, the format table, the error counters and
-                       every slice. ``host_in_ready`` and ``buf_in_ready`` fall one edge
+``rst_n`` alone        Clears the spine datapath, the format table, the error counters, the
+                       error tag captures (release 1.1) and every slice. ``host_in_ready`` and ``buf_in_ready`` fall one edge
                        before the logic behind them enters reset and rise one edge after it
                        leaves. ``axi_awready``, ``axi_wready`` and ``axi_arready`` stay low
                        while the core is in reset. A beat or AXI4-Lite transfer in flight is
                        lost. Output valids are low while the core is in reset.
-``axi_rst_n`` alone    Clears only the AXI4-Lite slave's handshake state. A write or read in
-                       progress is dropped without a response. The format table, the counters
-                       and all traffic are untouched.
+``axi_rst_n`` alone    Clears only the AXI4-Lite slave's handshake state. A write whose last
+                       transfer (AW or W) was taken before the reset still takes effect, and
+                       only its B response is lost. A write not yet complete, and a read, are
+                       dropped without a response. The format table, the counters, the error
+                       tag captures and all traffic are untouched.
 both                   The union of the two.
 =====================  ====================================================================
 
@@ -225,6 +227,11 @@ One tag open on both streams                   As broken order, for that tag.
 ============================================  ==================================================
 
 Each output beat with ``error`` is counted in the error counter of its stream.
+From release 1.1 the tag of the first such beat after the counter was last
+cleared is also captured, in BUF_ERROR_TAG or HOST_ERROR_TAG, so that firmware
+can complete that command with an error status. A beat counts for both when it
+is taken on the pins (``valid`` and ``ready`` high on one edge), and the tag
+captured is the one that the beat carried on ``*_out_tag``.
 
 Contention and order where requests meet
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -303,16 +310,69 @@ Register map
 ===============  ================  ======  ==========  ==================================================
 Offset           Name              Access  Reset       Fields
 ===============  ================  ======  ==========  ==================================================
-0x000            ID                RO      0x4D444101  Design identifier and version.
+0x000            ID                RO      0x4D444102  [31:8] design identifier 0x4D4441, [7:0] version:
+                                                       0x01 in release 1.0, 0x02 from release 1.1.
 0x010            BUF_ERRORS        RW1C    0           Count of ``buf_out`` beats with ``error``. Any write
                                                        with ``wstrb[0]`` clears it. Wraps at 2^32.
 0x014            HOST_ERRORS       RW1C    0           As BUF_ERRORS, for ``host_out``.
+0x018            BUF_ERROR_TAG     RO      0           [7:0] TAG, [31] VALID, other bits read 0. The tag
+                                                       of the first ``buf_out`` beat with ``error`` since
+                                                       BUF_ERRORS was last cleared. TAG reads 0 while
+                                                       VALID is 0. From release 1.1.
+0x01C            HOST_ERROR_TAG    RO      0           As BUF_ERROR_TAG, for ``host_out`` and
+                                                       HOST_ERRORS. From release 1.1.
 0x100 + 4·n      FORMAT[n]         RW      0           [0] VALID, [1] LAYOUT, [2] SECTOR, [5:4] META;
 (n = 0 to 31)                                          other bits read 0.
 ===============  ================  ======  ==========  ==================================================
 
-The table and the counters are in the core domain and are cleared by
-``rst_n`` only.
+The table, the counters and the error tag captures are in the core domain
+and are cleared by ``rst_n`` only. In release 1.0, 0x018 and 0x01C are
+unmapped and answer SLVERR to reads and writes. From release 1.1 they answer
+OKAY, and a write to them is ignored like any write to a read-only register.
+
+Error tag capture
+~~~~~~~~~~~~~~~~~
+
+Each output stream has one capture register. While its VALID is 0, the first
+beat with ``error`` that is taken on the stream's pins sets VALID and stores
+that beat's ``tag``. Later error beats are only counted. A write to the
+stream's counter (BUF_ERRORS or HOST_ERRORS, with ``wstrb[0]`` set) clears the
+count and the capture together, so that firmware reads the tag, completes the
+command, and clears the counter to arm the capture again.
+
+Edges are ``clk`` edges. The edge of a write is that of its last transfer, AW
+or W, and the edge of a read is that of its AR transfer.
+
+====================================================  =======================================================
+Case                                                  Outcome
+====================================================  =======================================================
+An error beat taken while VALID is 0                  Captured: a read on any later edge returns VALID 1 and
+                                                      its tag, until a clear or ``rst_n``.
+An error beat taken while VALID is 1                  Counted, not captured; the first tag stays.
+A read on the edge that takes the first error beat    The read returns VALID 0, the state before that edge, as
+                                                      a counter read returns the count before it. A read on
+                                                      any later edge, the next ``axi_clk`` edge included,
+                                                      returns the capture, and agrees with a count read on
+                                                      the same edge.
+A clear and an error beat on one edge                 The clear wins, as for the counter: that beat is neither
+                                                      counted nor captured, VALID is 0 after the clear, and
+                                                      the next error beat is captured.
+A read on the edge of a clear                         The read returns the count and capture before the clear;
+                                                      a read on any later edge returns them cleared.
+An error beat taken while the next beat is already    The tag captured is that of the beat taken with
+waiting at the pins                                   ``error``, never that of the beat behind it.
+Error beats on ``buf_out`` and ``host_out`` on one    Each stream's register captures its own beat's tag.
+edge
+A write to BUF_ERROR_TAG or HOST_ERROR_TAG            Ignored with OKAY; the capture is unchanged.
+``rst_n`` alone, idle or in mid-traffic               Both captures read VALID 0 and TAG 0 after it, whatever
+                                                      was captured before or during it. The first read
+                                                      accepted after it returns VALID 0 unless an error beat
+                                                      has been taken since the release.
+``axi_rst_n`` alone, idle or in mid-traffic           The captures are untouched, and error beats taken
+                                                      during it are captured as usual. The first read
+                                                      accepted after it returns the capture.
+Both resets together                                  As ``rst_n`` alone.
+====================================================  =======================================================
 
 Test
 ----

@@ -498,6 +498,31 @@ them. The format table and the error counters belong to the core domain. A
 table write takes effect on the ``clk`` edge that completes both the AW and
 the W handshake, so an AXI reset never leaves a write half done.
 
+Error tag capture
+~~~~~~~~~~~~~~~~~
+
+Release 1.1 adds a capture register to each output stream (BUF_ERROR_TAG and
+HOST_ERROR_TAG in the Matheson-MDA interface, Error tag capture). The launch
+register at the pins already registers an error event one edge after the
+handshake, because the pin's ``ready`` may reach nothing but the valid flops
+and two clock-gate enables in the 320 ps that the host budget leaves inside.
+By that edge the launch register may hold the next beat. Each launch therefore
+also registers its pin tag, free-running, on the same edge as the event, so the
+two always describe the same beat. The CSR takes the event and that tag
+together. Its capture (VALID and an 8-bit TAG) is set by the first event while
+VALID is 0 and cleared by the counter's clear on the edge on which that clear
+also empties the counter, the clear winning over an event, so that count and
+capture cover the same beats. A read forwards an event still pending, as the
+counter read does, so that a capture read and a count read on one edge agree.
+
+The change costs 34 flops: eight at each launch for the tag, and nine in the
+CSR for each capture. The buffer stream's tag crosses the die from the north
+strip to the CSR in the south, beside its existing error event. Both paths
+are ``clk`` to ``clk`` from a register, and the CSR's read path to
+``axi_rdata`` has the same ``clk`` to ``axi_clk`` timing as the counters'.
+Release 1.0 has no spare cells, so the change is a functional ECO on its
+routed top (ECO flow below), not a metal-only one.
+
 Resets
 ~~~~~~
 
