@@ -9,6 +9,8 @@ SIGNOFF_OUT := build/signoff
 include tools/tools.mk
 include model/model.mk
 include tools/xcheck.mk
+include eco/eco1/eco1.mk
+include tools/eco1.mk
 include scripts/scan.mk
 include scripts/flat.mk
 include scripts/bus.mk
