@@ -84,3 +84,24 @@ $(ECO1)/equiv/run.log: $(ECO1)/final.odb tools/equiv_prepare.py
 	  if [ $$status -ne 0 ]; then echo "equivalence failed with exit $$status"; mv run.log run.failed.log; exit 1; fi
 
 equiv-eco1: $(ECO1)/equiv/run.log
+
+# Hand-off views of the ECO'd top, one corner a session, as for the release
+$(ECO1_VIEWS)/mda_top_slow.lib $(ECO1_VIEWS)/mda_top.lef $(ECO1_VIEWS)/mda_top.v &: $(ECO1)/final.odb flow/top/views.tcl
+	$(ECO1_ENV) MDA_CORNER=SS MDA_VIEW_SDC=1 $(PNR) -exit flow/top/views.tcl > $(ECO1)/logs/views_slow.log 2>&1 || (tail -20 $(ECO1)/logs/views_slow.log; exit 1)
+
+$(ECO1_VIEWS)/mda_top_fast.lib: $(ECO1)/final.odb flow/top/views.tcl $(SLICE_VIEWS)/mda_slice_fast.lib
+	$(ECO1_ENV) MDA_CORNER=FF MDA_VIEW_SDC=1 $(PNR) -exit flow/top/views.tcl > $(ECO1)/logs/views_fast.log 2>&1 || (tail -20 $(ECO1)/logs/views_fast.log; exit 1)
+
+$(ECO1_VIEWS)/mda_top_typical.lib: $(ECO1)/final.odb flow/top/views.tcl $(SLICE_VIEWS)/mda_slice_typical.lib
+	$(ECO1_ENV) MDA_CORNER=TT MDA_VIEW_SDC=1 $(PNR) -exit flow/top/views.tcl > $(ECO1)/logs/views_typical.log 2>&1 || (tail -20 $(ECO1)/logs/views_typical.log; exit 1)
+
+ECO1_MODE_SDCS := $(foreach mode,$(MODES),$(ECO1_VIEWS)/mda_top_$(mode).sdc)
+
+$(ECO1_MODE_SDCS): $(ECO1_VIEWS)/mda_top_%.sdc: $(ECO1)/final.odb flow/common/mode_sdc.tcl constraints/mda_top.sdc
+	$(ECO1_ENV) SIGNOFF_MODE=$* $(PNR) -exit flow/common/mode_sdc.tcl > $(ECO1)/logs/views_$*.log 2>&1 || (tail -20 $(ECO1)/logs/views_$*.log; exit 1)
+
+# The ECO keeps the release's abstract: its LEF must equal release 1.0's.
+views-eco1: $(ECO1_VIEWS)/mda_top_slow.lib $(ECO1_VIEWS)/mda_top_typical.lib $(ECO1_VIEWS)/mda_top_fast.lib $(ECO1_VIEWS)/mda_top.lef \
+	$(ECO1_MODE_SDCS) $(ECO1)/final.gds $(ECO1)/final.odb $(TOP_VIEWS)/mda_top.lef
+	@if cmp -s $(TOP_VIEWS)/mda_top.lef $(ECO1_VIEWS)/mda_top.lef; then echo "views-eco1: the abstract equals release 1.0's"; \
+	  else echo "views-eco1: the abstract differs from release 1.0's"; diff $(TOP_VIEWS)/mda_top.lef $(ECO1_VIEWS)/mda_top.lef | head -20; exit 1; fi
