@@ -44,6 +44,15 @@ proc touch {net} {
   }
 }
 
+# Find a cell by its netlist name, brackets escaped or not
+proc find_cell {name} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$::block findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  return $inst
+}
+
 # Find the net of a reference in the patch
 # A port that the release buffered is read behind its buffer, as the logic
 # behind the port reads it.
@@ -77,7 +86,7 @@ proc resolve {ref} {
     return $net
   }
   lassign [dict get $ref driver] name pin
-  set inst [$block findInst $name]
+  set inst [find_cell $name]
   if {$inst eq "NULL"} {
     error "eco: the layout has no cell $name"
   }
@@ -101,7 +110,10 @@ foreach register [dict get $patch registers] {
     error "eco: no scan flop for $plain"
   }
   set master [$db findMaster SDFHx${size}_ASAP7_75t_$flavour]
-  set inst [odb::dbInst_create $block $master [dict get $register name]]
+  # Brackets in a register's name are part of it, not a bus index, and the
+  # database keeps them escaped, as the release's own flops are.
+  set name [string map {[ \\[ ] \\]} [dict get $register name]]
+  set inst [odb::dbInst_create $block $master $name]
   [$inst findITerm QN] connect [resolve [dict get $register pins QN]]
   lappend registers [list $inst [dict get $register pins CLK clock]]
   lappend added $inst
@@ -126,7 +138,7 @@ puts "eco: added [expr {[llength $added] - [llength $registers]}] gates"
 
 # Reconnect the changed pins
 foreach connection [dict get $patch connections] {
-  set inst [$block findInst [dict get $connection inst]]
+  set inst [find_cell [dict get $connection inst]]
   if {$inst eq "NULL"} {
     error "eco: the layout has no cell [dict get $connection inst]"
   }
@@ -194,7 +206,7 @@ set expected [lsort [dict get $patch dead]]
 set removed_names [lsort [lmap entry $removed { lindex $entry 0 }]]
 puts "eco: removed [llength $removed] cells that nothing reads, [llength $expected] of the synthesized netlist's expected"
 foreach name $expected {
-  if {$name ni $removed_names && [$block findInst $name] ne "NULL"} {
+  if {$name ni $removed_names && [find_cell $name] ne "NULL"} {
     error "eco: $name should be unread but still drives a load"
   }
 }
