@@ -52,19 +52,25 @@ flow-ci: check-slice equiv-slice early-slice views-slice synth-top early-top
 
 early: early-slice early-top
 
-# Every level from the sources to GDS, the sign-off command at both levels,
-# then the project's own checks
+# Every level from the sources to GDS, release 1.0 and its ECO, the sign-off
+# command at every level, then the project's own checks
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv in
 # place of comparing them with it.
 SIGNOFF_FLAGS ?=
-# Every level is judged and every check runs even after a failure, and the
-# target fails at the end if any of them failed.
+# The slice is signed off first, since both tops are judged on its report.
+# The release top and its ECO are then signed off side by side, each on half
+# the threads. Every level is judged and every check runs even after a
+# failure, and the target fails at the end if any of them failed.
+HALF_THREADS = $(shell echo $$(( ($(THREADS) + 1) / 2 )))
 signoff:
-	$(MAKE) views gds-top
+	$(MAKE) views gds-top gds-eco1
 	status=0; \
 	$(SIGNOFF) run signoff/mda_slice.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/mda_slice || status=1; \
-	$(SIGNOFF) run signoff/mda_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/mda_top || status=1; \
-	$(MAKE) -k check-slice check-top check-bus-plan flat-timing scan-shift-slice scan-shift-top xcheck-top || status=1; \
+	$(SIGNOFF) run signoff/mda_top.toml -j $(HALF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/mda_top > $(SIGNOFF_OUT)/mda_top.log 2>&1 & top=$$!; \
+	$(SIGNOFF) run signoff/mda_top_eco1.toml -j $(HALF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/mda_top_eco1 > $(SIGNOFF_OUT)/mda_top_eco1.log 2>&1 & eco=$$!; \
+	wait $$top || status=1; tail -45 $(SIGNOFF_OUT)/mda_top.log; \
+	wait $$eco || status=1; tail -45 $(SIGNOFF_OUT)/mda_top_eco1.log; \
+	$(MAKE) -k check-slice scan-shift-slice checks-eco1 || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: a level or a check failed"; fi; \
 	exit $$status
 

@@ -32,7 +32,7 @@ coverage-eco1: $(ECO1_STAMP)
 # The project's checks on the ECO'd top
 ECO1_BUILD := build/flow/mda_top_eco1
 
-.PHONY: scan-shift-eco1 flat-timing-eco1 xcheck-eco1 check-eco1 bus-plan-eco1 checks-eco1
+.PHONY: scan-shift-eco1 flat-timing-eco1 xcheck-eco1 check-eco1 bus-plan-eco1 checks-eco1 early-eco1
 
 # Scan shift through all 24 chains, the slices on their own netlist
 scan-shift-eco1:
@@ -57,3 +57,7 @@ bus-plan-eco1:
 
 checks-eco1:
 	$(MAKE) -k --no-print-directory check-eco1 bus-plan-eco1 flat-timing-eco1 scan-shift-eco1 xcheck-eco1
+
+# Early sign-off of the ECO level on its synthesized netlist
+early-eco1: $(ECO1_BUILD)/synth/mda_top.v
+	$(SIGNOFF) run signoff/mda_top_eco1.toml --early $(ECO1_BUILD)/synth/mda_top.v --out $(SIGNOFF_OUT)/mda_top_eco1.early
