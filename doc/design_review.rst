@@ -329,6 +329,75 @@ no credit returns late), the latency through an empty queue (13 cycles,
 spread 0), the queue's full flag and its ready loop, the arithmetic of the
 depth and of the pool, and the 4.344 um channel against the 10 um limit.
 
+Review of the error tag capture
+-------------------------------
+
+The error tag captures of release 1.1 were reviewed as the plan was, by a
+reviewer who had no part in the change and had the requirements, the plan
+and the change (the specification and the RTL patch). The reviewer worked
+the cases below by hand and in a simulator of its own, 8 seeds of a million
+cycles against a model written from the interface's edge rules, with three
+planted faults each caught, and reported only faults that could be shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 36 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - serious
+     - The plan named an ECO flow that no section described. Synthesis makes
+       the 34 new flops plain flops on ``clk``, which in the routed top drives
+       only the root buffer, so added as synthesized they would be outside
+       every chain and clocked 200 to 350 ps early, and hold from a capture to
+       ``axi_rdata`` would miss by 150 ps or more.
+     - The plan's Release 1.1 ECO section: each new flop is a scan flop on the
+       leaf, shift-enable branch and chain place of its nearest start flop of
+       the same clock source.
+     - scan shift through the 24 chains and sign-off hold, run r27
+   * - E2
+     - minor
+     - An AXI reset after a write to BUF_ERRORS has completed (AW and W taken)
+       but before its B response: the clear still happens, while the
+       interface said such a write is dropped.
+     - The interface now says that a write whose last transfer was taken still
+       takes effect and loses only its response. The RTL is unchanged, and
+       release 1.0 behaves the same.
+     - bench run resets (AXI reset in mid-traffic)
+   * - E3
+     - minor
+     - ID reads 0x4D444101 in both releases, so firmware cannot tell whether
+       0x018 and 0x01C exist.
+     - ID's version byte is 0x02 from release 1.1.
+     - bench run axi
+   * - E4
+     - minor
+     - The tag registers first sampled the launch register on an ungated leaf
+       of ``clk``, 2 to 5 ps later than the launch register's gated leaf at FF.
+       That leaves about +10 ps of hold, the release's worst, and leaves of
+       different gates can differ by up to 60 ps.
+     - The tag registers share the launch register's gated clock, which runs
+       on every handshake, and hang on its leaves.
+     - sign-off hold and flat timing, run r27
+
+The cases that found no fault were a clear and an error beat on one edge
+(neither counted nor captured), an error beat while VALID is set, a read on
+the capture edge (VALID 0) and on the next ``axi_clk`` edge (the capture,
+through the read's forwarding), a read on the edge of a clear (the state
+before it), each reset alone and overlapping, idle and in mid-traffic, at the
+minimum lengths and at random ones, with every first read after a reset
+right, 96,000 error beats taken with the next beat waiting in the launch's
+skid entry (every tag right), both streams failing on one edge, scan (no new
+flop feeds only one flop, and all 34 are on ``clk``), the timing of the tag's
+crossing from the north strip (two or three gates after the event's existing
+crossing, which closes with more than 160 ps at SS) and the responses at
+every address. Byte addresses 0x019 to 0x01F answer as 0x018 and 0x01C,
+since every register ignores address bits 1 and 0.
+
 Surviving mutants
 -----------------
 

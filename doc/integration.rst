@@ -7,6 +7,25 @@ between the PCIe transaction layer to the south and the buffer manager to the
 north. The ports and registers are specified in the Matheson-MDA interface
 specification, and the design behind them in the Matheson-MDA plan.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the error tag registers BUF_ERROR_TAG (0x018) and
+HOST_ERROR_TAG (0x01C) and sets ID's version byte to 0x02 (Matheson-MDA
+interface, Register map and Error tag capture). It is a functional ECO on
+the routed release 1.0 top, so everything you see from outside stays as it
+was: the ports, their pins, pin order and shapes, the outline and the
+abstract. ``make views-eco1`` writes the ECO'd top's LEF and fails unless it
+equals release 1.0's byte for byte, and the sign-off of the ECO holds ports,
+pins, pin order and outline to release 1.0's layout (its [frozen] table).
+The port budgets, the clocks and the latency do not change. The slice does
+not change.
+
+The ECO'd top's views are the same set as the top's below, under
+``build/flow/mda_top_eco1/`` in place of ``build/flow/mda_top/``. Timing views
+must be taken from that folder, since the ECO'd layout has its own
+parasitics and clock-to-output figures.
+
 Views
 -----
 
@@ -211,7 +230,13 @@ Chains                Registers                             Clock        Flops
 23                    spine, AXI4-Lite slave                ``axi_clk``  65
 ====================  ====================================  ===========  ==========
 
-The longest chain takes 6,078 shift cycles, 60.78 us at 100 MHz. The scan
+In release 1.1 chain 16 holds 6,103 flops (26 more: the 18 capture flops and
+the host launch's 8 tag flops) and chain 22 holds 6,086 (8 more: the buffer
+launch's tag flops), and no other chain changes. Both stay of the same
+parity, so the polarities below hold for both releases, and the longest
+chain then takes 6,103 cycles, 61.03 us.
+
+The longest chain of release 1.0 takes 6,078 shift cycles, 60.78 us at 100 MHz. The scan
 flops have only an inverted output, and the chains have no other inverter, so
 each flop inverts once. The bit at ``scan_out`` is the bit shifted in as many
 cycles earlier as the chain has flops, inverted when that count is odd

@@ -841,3 +841,95 @@ four fixed piece orders of a 4-dword command instead of every order, because
 a free choice of pieces passed 195 million states without finishing and ran
 out of 48 GB. With 4 dwords a command has only two boundaries, so its
 fourth-boundary path is covered by the message model alone.
+
+Release 1.1 ECO
+---------------
+
+Release 1.0 is handed off, so release 1.1 is made as a functional ECO on its
+routed top. The release's RTL, bench and scripts stay as they are, and make
+rebuilds the release database, which is the ECO's start. The RTL change and
+the bench change are patches that make applies to a copy of ``rtl/`` and
+``tb/``. The ECO level is ``mda_top_eco1``. The slice does not change.
+
+A metal-only ECO is not possible, because release 1.0 has no spare cells.
+The ECO therefore adds cells in free sites, which the fill had taken, and
+leaves every start cell where it is.
+
+Deriving the patch
+~~~~~~~~~~~~~~~~~~
+
+The patched RTL is synthesized with the release's script and settings.
+Synthesis restructures logic far from the change, so the two netlists are
+compared by function, not by structure. Both are simulated from the same
+values at the ports and the register outputs, which match by name. The
+simulation runs 12,288 vectors in 24 segments, most of which drive each bus
+with small values or their complements, so that the decodes of a register
+address or a count see their match. A register or macro input whose function
+differs, or that is new, is a changed endpoint. The new logic of each changed
+endpoint is copied down to the first nets whose function the release netlist
+already has, and the release logic that nothing reads afterwards is removed.
+The sign-off's equivalence check then proves the patched layout against the
+patched RTL resynthesized, so a wrong match cannot pass unseen.
+
+===============================  =====  ========================================
+Item                             Count  What
+===============================  =====  ========================================
+changed endpoints                79     34 new flops (D and CLK), ``axi_rdata``
+                                        bits 0 to 7 and 31, ``axi_rresp[1]``,
+                                        ``axi_bresp[1]``
+flops added                      34     as in the Error tag capture paragraph
+gates added                      127    the capture muxes, the read select and the
+                                        response decode
+release cells removed            69     the replaced read and response logic and
+                                        the buffers behind it
+===============================  =====  ========================================
+
+Placing, clocking and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fillers are removed and the new cells are placed in free sites. A new
+flop whose D comes from a start flop (the launches' tag registers) takes the
+free gap of its port's edge strip nearest that flop, so that the strip keeps
+every pin-side register of the port. Every other new cell is pulled to the
+mean of what it connects to, and each of its inputs from a start net is moved
+to the point of that net's buffer tree nearest the cell, since the tree's
+buffers do not invert. Six rounds of this settle the cells near the CSR, with
+the buffer stream's tag as the only signal that crosses the die. The cells are
+then legalized with every start cell locked.
+
+Each new flop is a scan flop. It takes the clock leaf, the shift-enable
+branch and the chain place of the nearest start flop on the same clock
+source: the launch register's gated clock for the tag registers, ``clk`` for
+the captures. It goes into that flop's chain just ahead of it, so the 24
+chains and their ports stay, and chains 16 and 22 grow by 26 and 8 flops.
+
+Repair and routing
+~~~~~~~~~~~~~~~~~~
+
+Repair sees only the new cells and nets: every start cell and start net is
+marked untouchable, and start cells stay locked, so repair sizes new cells
+and buffers new nets. Only nets whose pins changed lose their wires. The
+router's incremental global route and a detailed route wire them, and the
+release's own fill, timing ECO and final stages follow unchanged.
+
+ECO targets
+~~~~~~~~~~~
+
+The targets were fixed from the derivation and the global route, before the
+detailed route and the sign-off run. They stand in the ECO's sign-off
+configuration as goals.
+
+=================  ==========  ===============================================================
+Figure             Target      Derivation
+=================  ==========  ===============================================================
+cells_added        ≤ 320       161 from the derivation, and about 115 buffers on the new nets,
+                               half of them on the eight 240 um tag nets from the north strip
+                               (one buffer each 40 um or so); 15% in hand
+cells_removed      ≤ 80        69 from the derivation and the sweep, some in hand
+cells_moved        0           no start cell may move
+cells_resized      0           repair may not size a start cell
+nets_rerouted      ≤ 800       about 440 nets whose pins change and the new nets
+setup_slack_ns     ≥ 0.020     the release's 32.2 ps less what the new paths may take; the
+                               new paths have hundreds of ps in hand at global route
+hold_slack_ns      ≥ 0.008     the release's 10.7 ps less what one new scan hop may take
+=================  ==========  ===============================================================
