@@ -105,3 +105,10 @@ views-eco1: $(ECO1_VIEWS)/mda_top_slow.lib $(ECO1_VIEWS)/mda_top_typical.lib $(E
 	$(ECO1_MODE_SDCS) $(ECO1)/final.gds $(ECO1)/final.odb $(TOP_VIEWS)/mda_top.lef
 	@if cmp -s $(TOP_VIEWS)/mda_top.lef $(ECO1_VIEWS)/mda_top.lef; then echo "views-eco1: the abstract equals release 1.0's"; \
 	  else echo "views-eco1: the abstract differs from release 1.0's"; diff $(TOP_VIEWS)/mda_top.lef $(ECO1_VIEWS)/mda_top.lef | head -20; exit 1; fi
+
+# The ECO'd top with the ECO's cells highlighted
+picture-eco1: $(ECO1)/final.def
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEFS) $(SLICE_VIEWS)/mda_slice.lef" PICTURE_DEF=$(ECO1)/final.def \
+	  PICTURE_CELLS=$(ECO1)/reports/eco_cells.rpt PICTURE_PNG=$(ECO1)/mda_top_eco1.png PICTURE_WIDTH=500 \
+	  $(OPENROAD) -no_init -gui -exit scripts/picture_eco.tcl > $(ECO1)/logs/picture.log 2>&1 || (tail -20 $(ECO1)/logs/picture.log; exit 1)
+	@grep -E "^(highlighted|wrote)" $(ECO1)/logs/picture.log
