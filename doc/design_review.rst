@@ -401,6 +401,9 @@ since every register ignores address bits 1 and 0.
 Surviving mutants
 -----------------
 
+The draw on the patched RTL of release 1.1 (run r27) left the top's three
+survivors of release 1.0 (1, 4 and 22 below) and none in the new logic.
+
 The sign-off's mutant draw on the RTL of the reset change left six survivors.
 Two checks were added to the testbench for them, and each was seen to fail
 with its mutant applied by hand:

@@ -270,6 +270,26 @@ wires and ideal clocks. A record of each run follows the table.
      - 0
      - 73,194 synthesized
      - `r25: release 1.0`_
+   * - r26
+     - top ECO
+     - release 1.1 ECO on the routed release 1.0 top, six layouts to GDS
+     - +27.8 (flow)
+     - 0
+     - +10.2 (flow)
+     - 0
+     - 0 (router)
+     - 276 added, 69 removed
+     - `r26: the release 1.1 ECO`_
+   * - r27
+     - top ECO
+     - release 1.1: sign-off of ``mda_top_eco1`` and the project's checks on it
+     - +32.5
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 276 added, 69 removed
+     - `r27: release 1.1`_
 
 r01 and r02: first synthesis and placement
 ------------------------------------------
@@ -789,3 +809,120 @@ of which 103 built its bench in Verilator. Four more DRC draws of the slice
 Excerpts of both sign-off
 reports and the flat timing report are in ``runs/reports/`` (``r25_*`` and
 ``flat_timing.rpt``).
+
+r26: the release 1.1 ECO
+------------------------
+
+Release 1.0 was first rebuilt from the sources of commit f2fc385 (the same
+RTL, constraints and scripts as 47497c0) in a new build folder with
+``THREADS=8``. The top's final DEF came out byte for byte as in r25
+(sha256 720b9154...), so the ECO starts from the released database.
+
+The patch was derived six times and laid out to GDS each time, in a minute or
+two a layout. Each was judged at global route first.
+
+=====  ==================================================  ==========================================
+Try    What changed                                        Result
+=====  ==================================================  ==========================================
+1      derivation by structure (hashes of gates up from    63,875 endpoints differed: synthesis
+       ports and registers)                                restructures logic far from the change
+2      derivation by simulation, even random bits          75 endpoints; ``axi_rdata`` bits 2, 5 and 6
+                                                           and ``axi_rresp[1]`` were missed, since
+                                                           the new addresses' decode almost never
+                                                           matched
+3      buses take small values or their complements in     79 endpoints, the expected set; at global
+       most segments                                       route −1,140.7 ps at SS: the north tag
+                                                           nets were unbuffered (1.2 ns slew)
+4      repair on the changed nets; shift enable taken      +22.6 / +12.0 ps at global route, 225
+       from the anchor flop's branch (on the port net      buffers; routed +27.5 / +10.5 ps; the
+       its 34 loads gave −118.5 ps at a slice's            floorplan check failed, 16 tag flops
+       ``scan_en``)                                        stood outside their edge strips
+5      tag flops in their strip's nearest free gap,        349 buffers, then 375 with repair on new
+       locked through repair (repair had moved one)        nets alone, and −42.1 ps at SS
+6      each input from a start net tapped at the nearest   115 buffers, 276 cells added; +22.6 /
+       point of that net's buffer tree, six rounds         +10.6 ps at global route, routed +27.8 /
+                                                           +10.2 ps; floorplan check passed
+=====  ==================================================  ==========================================
+
+A partial sign-off of try 6 (logic, timing, layout and decks) found the
+parasitics check failing: 119 nets had no or partial parasitics. They were
+the nets of the 34 new flops, whose names had been created with bare
+brackets, while the release's flops keep them escaped, so the timer could
+not find their pins in the SPEF. With the names escaped the check passed
+(``--only parasitics``) on a layout otherwise the same. In that partial run
+equiv, rtl, frozen, slack, electrical, crossings, lvs and macros passed.
+
+Before and after, from the flow's final reports and flat timing:
+
+===============================  ===================  ==========================================
+Figure                           Release 1.0 (r25)    Release 1.1 (r26)
+===============================  ===================  ==========================================
+setup, SS func, flow (ps)        +27.5                +27.8
+hold, FF func, flow (ps)         +10.3                +10.2
+flat setup, SS func (ps)         +40.6                +41.0
+flat hold, FF func (ps)          +10.8                +10.8
+flat hold, FF shift (ps)         +12.5                +12.7
+cells added / removed            n/a                  276 / 69 (161 from the patch, 115 buffers)
+start cells moved or resized     n/a                  0 / 0
+nets rerouted                    n/a                  705 (r27's sign-off)
+===============================  ===================  ==========================================
+
+An eqcheck run of the ECO'd netlist against the patched RTL ended after 25
+minutes as INCONCLUSIVE (exit 2), having found no relation between the
+registers; the sign-off's equiv and rtl checks proved the layout instead.
+
+r27: release 1.1
+----------------
+
+The sign-off of the ECO level on the try-6 layout of r26, with names
+escaped: ``signoff run signoff/mda_top_eco1.toml -j 8 --record``, which wrote
+the level's rows of ``runs/signoff.csv``. It read the slice's sign-off of
+the same build, which passed with the release bars (``mda_slice``: 29
+checks, record 25 of 25; its figures equal r25's). A first attempt, with
+``-j 4`` while the scan shift bench compiled, was killed by the kernel for
+memory after 47 minutes, with 16 checks passed and none failed; the run
+below ran alone.
+
+==============================  ==============  ==============  =================
+Figure                          Release 1.0     Release 1.1     ECO target
+                                top (r25)       top (r27)
+==============================  ==============  ==============  =================
+verdict                         SIGNOFF PASS    SIGNOFF PASS
+checks passed                   30              30
+setup slack, SS func (ps)       +32.2           +32.5           at least +20
+hold slack, FF func (ps)        +10.7           +10.7           at least +8
+clock slew, TT (ps)             33.8            49.4
+port register skew (ps)         13.0            12.7
+IR drop, worst rail             1.30%           1.30%
+power (mW)                      175.2           175.3
+synthesized cells               73,194          73,312
+registers                       42,606          42,640
+cells added / removed           n/a             276 / 69        at most 320 / 80
+cells moved / resized           n/a             0 / 0           0 / 0
+nets rerouted                   n/a             705             at most 800
+mutants, all / control          27/30, 20/20    27/30, 20/20
+lines / branches covered        100% / 99.7%    100% / 99.7%
+bench bytes/ns, 256-byte runs   63.98, 63.19    63.98, 63.19
+latency, spread (cycles)        13, 0           13, 0
+==============================  ==============  ==============  =================
+
+The run took 56 minutes. Its frozen check held every keep against the
+release 1.0 DEF (ports, pins, pin order, outline, placement, clock tree, and
+V7, M8, V8 and M9 unchanged), with the 69 removed cells and 34 added flops
+as listed exceptions. The three surviving mutants are release 1.0's (top 1,
+4 and 22). The clock slew rose by 15.6 ps on a leaf that took new flops and
+was rerouted; it still meets the limit of 60 ps.
+
+The project's checks on the ECO'd layout: the floorplan check (strips,
+channel 4.34 um, no SLVT, 24 chains with 42,640 flops), the bus plan (14 of
+14), flat timing (func SS +41.0 ps, shift SS +7,693.3 ps, func FF +10.8 ps,
+shift FF +12.7 ps), the scan shift through the 24 chains (no bit wrong; 98
+minutes, 92 of them building its bench) and the four-state simulation of the
+patched RTL (no unknown output in 617 cycles). ``make views-eco1`` wrote the
+ECO'd top's views, and its LEF equals release 1.0's byte for byte.
+
+What was not run: the release top's sign-off was not repeated in this build,
+since its layout equals r25's byte for byte; ``make signoff`` from a clean
+checkout with the release bars, which now also signs off ``mda_top_eco1``,
+has not been run; and the ECO level has had no run with ``--release``.
+Excerpts: ``runs/reports/r27_*``.

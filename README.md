@@ -10,6 +10,62 @@ built on ASAP7 at 1.0 GHz as a spine (`mda_top`) around four hardened slices
 
 ![Routed top: the spine between the four slices, host pins south and buffer pins north (run r25, drawn by make picture-top-routed)](doc/images/mda_top.png)
 
+## Release 1.1
+
+Release 1.1 adds two registers, BUF_ERROR_TAG (0x018) and HOST_ERROR_TAG
+(0x01C), that capture the tag of the first output beat with `error` on each
+stream since its error counter was cleared, and sets the ID register's
+version to 0x02 (Matheson-MDA interface, Error tag capture). Release 1.0 is
+handed off, so the change is a functional ECO on its routed top, at level
+`mda_top_eco1`: the frozen RTL and bench are patched in a copy
+(`eco/eco1/`), and a script adds the patch to the routed release database
+(`flow/eco1/`, Matheson-MDA plan, Release 1.1 ECO). The slice does not
+change, and the ports, pins, outline and abstract are release 1.0's.
+
+![ECO'd top with the 276 cells that the ECO added in green: the capture logic beside the CSR in the south, and the buffered tag of the buffer stream running up the spine from the north strip (run r27, drawn by make picture-eco1)](doc/images/mda_top_eco1.png)
+
+The release 1.1 figures are from run r27, on the sources of commit d56f479
+(`runs/README.rst`, records r26 and r27):
+
+- mda_top_eco1: SIGNOFF PASS, 30 checks, run with `--record`, which wrote
+  its rows of `runs/signoff.csv` (so its record check was not applicable),
+  judged on the slice's sign-off of the same build. The [frozen] table held
+  against the release 1.0 layout: ports, pins, pin order, outline, the
+  place of every start cell, the clock tree and the supply layers V7 to M9,
+  with the 69 removed cells and 34 added flops listed as exceptions. The
+  ECO's own targets were met: 276 cells added (at most 320), 69 removed (at
+  most 80), none moved or resized, 705 nets rerouted (at most 800), setup
+  +32.5 ps (at least 20), hold +10.7 ps (at least 8).
+- mda_slice: SIGNOFF PASS with the release bars, 29 checks, record 25 of
+  25; the slice is release 1.0's.
+- Project checks on the ECO'd top: floorplan and strips, bus plan 14 of 14,
+  flat timing (func SS +41.0 ps, func FF +10.8 ps, shift SS +7,693.3 ps,
+  shift FF +12.7 ps), scan shift through all 24 chains (no bit wrong), the
+  four-state simulation of the patched RTL (no unknown output in 617
+  cycles), and the views, whose LEF equals release 1.0's.
+
+What is closed: the function, specified, reviewed (Matheson-MDA design
+review, Review of the error tag capture) and tested by the bench in every
+case of the specification's capture table; the ECO on the routed release
+database, signed off with the same locked limits; throughput (63.98 and
+63.19 bytes/ns) and latency (13 cycles, spread 0) as in release 1.0.
+
+What is open:
+
+- Release 1.1 has not had a sign-off run with the release bars, and
+  `make signoff` from a clean checkout, which now builds and signs off the
+  slice, the release top and the ECO level, has not been run. The release
+  top was not signed off again in this build, because its layout equals
+  run r25's byte for byte.
+- The worst clock-pin slew at TT rose from 33.8 ps to 49.4 ps (limit 60)
+  on a clock leaf that took new flops and was rerouted. It passes, with
+  less in hand than release 1.0.
+- The three surviving mutants of the top are those of release 1.0 (1, 4
+  and 22), argued equivalent in the design review; none lies in the new
+  logic.
+- The project's own equivalence run (eqcheck) on the ECO'd netlist ended
+  inconclusive; the sign-off's equiv and rtl checks passed.
+
 ## Release 1.0
 
 Release 1.0 is commit 47497c0 (tag `v1.0`). It was signed off by run r25:
@@ -70,35 +126,39 @@ the testbench, the flow, the documents and the records, and never the RTL.
 
 ## Targets and results
 
-Every figure is from run r25, the release run (`make signoff` from a clean
-checkout of commit 47497c0), unless the row names another run. The last
-column names the check or script that measured it. `runs/README.rst` has the table
-of runs and a record of each, `runs/signoff.csv` the sign-off's figures and
-`runs/reports/` excerpts of the reports.
+The release 1.1 column is from run r27 (the ECO'd top, with the slice of the
+same build); the release 1.0 column is from run r25, the release run (`make
+signoff` from a clean checkout of commit 47497c0), unless a row names another
+run. The last column names the check or script that measured it.
+`runs/README.rst` has the table of runs and a record of each,
+`runs/signoff.csv` the sign-off's figures and `runs/reports/` excerpts of the
+reports.
 
-| Target | Specification | Measured | Measured by |
-|---|---|---|---|
-| Throughput, beat-interleaved workload | at least 62.7 bytes/ns | 63.98 | bench workload |
-| Throughput, 256-byte runs of one command | at least 62.7 bytes/ns | 63.19 (21.31 in r17) | bench workload |
-| Latency, host pin to buffer pin and back | at most 13 cycles | 13 | bench latency |
-| Latency spread between slices | 0 | 0 | bench latency |
-| Setup slack, SS, func | at least 0 | slice +55.6 ps, top +32.2 ps, flat +40.6 ps | sign-off slack, flat timing (`runs/reports/flat_timing.rpt`) |
-| Hold slack, FF, func | at least 0 | slice +12.8 ps, top +10.7 ps, flat +10.8 ps | sign-off slack, flat timing (`runs/reports/flat_timing.rpt`) |
-| Clock slew at TT | at most 60 ps | slice 33.3 ps, top 33.8 ps | sign-off clocks |
-| Port register skew from the mean | 5% of the period (50 ps on clk) | slice 19.2 ps, top 13.0 ps | sign-off clocks |
-| Static IR drop, worst rail | 0.5% slice, 2.5% top (3% in all) | 0.465%, 1.30% (2.57% in r23) | sign-off ir |
-| Power, workload at 1.0 GHz | recorded | slice 31.9 mW, top 175.2 mW (the four slices included) | sign-off power |
-| DRC, LVS | clean | clean at both levels (sampled windows) | sign-off drc, lvs |
-| Slice outline | 11,000 to 11,700 um², about 1:2, 48% | 73.9 x 151.2 um (11,169 um²), 2.05, 47.8% at placement | sign-off goals, check-slice |
-| Slice cells | 26,000 planned, 39,000 allowed | 13,156 | sign-off size |
-| Top cells (spine) | 80,000 planned, 120,000 allowed | 73,194 | sign-off size |
-| SLVT share | at most 28% | 0% at both levels | check-slice, check-top |
-| Channel between slices | at most 10 um | 4.34 um | check-top |
-| Spine buses | as planned | 14 of 14 pass | check-bus-plan |
-| Lines and branches covered | at least 90% | top 100%, 99.7%; slice 100%, 100% | sign-off coverage |
-| Mutants caught, all and control | 85% of 30, 70% of 20 | top 90%, 100%; slice 86.7%, 90% | sign-off mutants |
-| Scan chains shifted | every chain | 4 of 4 in the slice, 24 of 24 in the top | scan-shift-top, scan-shift-slice |
-| Control outputs known after reset | every one | no unknown in 617 cycles | xcheck-top |
+| Target | Specification | Release 1.1 (r27) | Release 1.0 (r25) | Measured by |
+|---|---|---|---|---|
+| Throughput, beat-interleaved workload | at least 62.7 bytes/ns | 63.98 | 63.98 | bench workload |
+| Throughput, 256-byte runs of one command | at least 62.7 bytes/ns | 63.19 | 63.19 (21.31 in r17) | bench workload |
+| Latency, host pin to buffer pin and back | at most 13 cycles | 13 | 13 | bench latency |
+| Latency spread between slices | 0 | 0 | 0 | bench latency |
+| Setup slack, SS, func | at least 0 | top +32.5 ps, flat +41.0 ps | slice +55.6 ps, top +32.2 ps, flat +40.6 ps | sign-off slack, flat timing (`runs/reports/r27_flat_timing_eco1.rpt`, `runs/reports/flat_timing.rpt`) |
+| Hold slack, FF, func | at least 0 | top +10.7 ps, flat +10.8 ps | slice +12.8 ps, top +10.7 ps, flat +10.8 ps | sign-off slack, flat timing |
+| Clock slew at TT | at most 60 ps | top 49.4 ps | slice 33.3 ps, top 33.8 ps | sign-off clocks |
+| Port register skew from the mean | 5% of the period (50 ps on clk) | top 12.7 ps | slice 19.2 ps, top 13.0 ps | sign-off clocks |
+| Static IR drop, worst rail | 0.5% slice, 2.5% top (3% in all) | top 1.30% | 0.465%, 1.30% (2.57% in r23) | sign-off ir |
+| Power, workload at 1.0 GHz | recorded | top 175.3 mW | slice 31.9 mW, top 175.2 mW (the four slices included) | sign-off power |
+| DRC, LVS | clean | clean (sampled windows) | clean at both levels (sampled windows) | sign-off drc, lvs |
+| Slice outline | 11,000 to 11,700 um², about 1:2, 48% | unchanged | 73.9 x 151.2 um (11,169 um²), 2.05, 47.8% at placement | sign-off goals, check-slice |
+| Slice cells | 26,000 planned, 39,000 allowed | unchanged | 13,156 | sign-off size |
+| Top cells (spine) | 80,000 planned, 120,000 allowed | 73,312 synthesized | 73,194 | sign-off size |
+| ECO cells added, removed, moved, resized | at most 320, 80, 0, 0 (the ECO's targets) | 276, 69, 0, 0 | n/a | sign-off frozen, goals |
+| ECO nets rerouted | at most 800 (the ECO's target) | 705 | n/a | sign-off frozen, goals |
+| SLVT share | at most 28% | 0% | 0% at both levels | check-eco1, check-slice, check-top |
+| Channel between slices | at most 10 um | 4.34 um | 4.34 um | check-eco1, check-top |
+| Spine buses | as planned | 14 of 14 pass | 14 of 14 pass | check-bus-plan |
+| Lines and branches covered | at least 90% | top 100%, 99.7% | top 100%, 99.7%; slice 100%, 100% | sign-off coverage |
+| Mutants caught, all and control | 85% of 30, 70% of 20 | top 90%, 100% | top 90%, 100%; slice 86.7%, 90% | sign-off mutants |
+| Scan chains shifted | every chain | 24 of 24 in the top | 4 of 4 in the slice, 24 of 24 in the top | scan-shift-eco1, scan-shift-top, scan-shift-slice |
+| Control outputs known after reset | every one | no unknown in 617 cycles | no unknown in 617 cycles | xcheck-eco1, xcheck-top |
 
 ## What the checks left out
 
@@ -131,8 +191,9 @@ The test command, which CI runs, is
 
 It runs the reference model's tests, the testbench and mutants through the
 sign-off command at both levels, the slice's flow through placement with its
-checks, equivalence and early sign-off, and the top's synthesis and early
-sign-off. Other targets:
+checks, equivalence and early sign-off, the top's synthesis and early
+sign-off, and release 1.1's bench and early sign-off on the patched sources.
+Other targets:
 
 | Target | What it does |
 |---|---|
@@ -143,8 +204,11 @@ sign-off. Other targets:
 | `make flat-timing` | flat timing of the top with its four slices, SS and FF, both modes |
 | `make check-slice`, `make check-top`, `make check-bus-plan` | floorplan, SLVT, channel, scan and bus plan targets |
 | `make scan-shift-slice`, `make scan-shift-top`, `make xcheck-top` | scan shift through every chain, four-state simulation after reset |
+| `make eco1-src`, `make bench-eco1` | release 1.1's patched copy of `rtl/` and `tb/` in `build/eco1/src`, and its bench |
+| `make grt-eco1`, `make gds-eco1`, `make views-eco1` | the ECO on the routed release 1.0 top, to global route (for judging) or to GDS, and its views, whose LEF must equal release 1.0's |
+| `make checks-eco1`, `make picture-eco1` | the floorplan, bus plan, flat timing, scan shift and four-state checks on the ECO'd top, and its picture with the ECO's cells highlighted |
 | `make model` | the Murphi models of the edge store and the tracker pipeline (outside CI) |
-| `make signoff` | every level from a clean checkout to GDS, the sign-off command at both levels, then the checks above (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
+| `make signoff` | every level from a clean checkout to GDS, release 1.1's ECO included, the sign-off command on the slice, then on the release top and the ECO'd top side by side, then the slice's checks and those on the ECO'd top (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
 
 The project needs the installed `signoff` command (the sign-off), Verilator,
 OpenROAD, OpenSTA, KLayout, rumur (for `make model`) and the synthesis,
