@@ -211,31 +211,11 @@ foreach name $expected {
   }
 }
 
-# Place each new cell at the mean of the cells it connects to
-# Cells joined only to other new cells take their mean in a later pass.
-proc net_mean_points {net skip} {
-  set points {}
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > $::eco_mean_fanout} {
-    return {}
-  }
-  foreach iterm [$net getITerms] {
-    set other [$iterm getInst]
-    if {[dict exists $skip [$other getName]]} {
-      continue
-    }
-    lappend points [instance_centre $other]
-  }
-  foreach bterm [$net getBTerms] {
-    set box [$bterm getBBox]
-    lappend points [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
-  }
-  return $points
-}
+# Place the new cells
 set unplaced [dict create]
 foreach inst $added {
   dict set unplaced [$inst getName] $inst
 }
-set clock_pins {CLK SE SI}
 
 # A new flop fed straight from a start flop sits beside it, so that a pin
 # register's sample stays in its edge strip and the hop stays short.
