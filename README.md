@@ -25,7 +25,9 @@ change, and the ports, pins, outline and abstract are release 1.0's.
 ![ECO'd top with the 276 cells that the ECO added in green: the capture logic beside the CSR in the south, and the buffered tag of the buffer stream running up the spine from the north strip (run r27, drawn by make picture-eco1)](doc/images/mda_top_eco1.png)
 
 The release 1.1 figures are from run r27, on the sources of commit d56f479
-(`runs/README.rst`, records r26 and r27):
+(`runs/README.rst`, records r26 and r27). Later commits change the records
+and remove an unused helper from the ECO script; the ECO rebuilt with it
+(commit b5402e0) gives the same final DEF and netlist byte for byte.
 
 - mda_top_eco1: SIGNOFF PASS, 30 checks, run with `--record`, which wrote
   its rows of `runs/signoff.csv` (so its record check was not applicable),
