@@ -58,18 +58,17 @@ early: early-slice early-top
 # place of comparing them with it.
 SIGNOFF_FLAGS ?=
 # The slice is signed off first, since both tops are judged on its report.
-# The release top and its ECO are then signed off side by side, each on half
-# the threads. Every level is judged and every check runs even after a
-# failure, and the target fails at the end if any of them failed.
-HALF_THREADS = $(shell echo $$(( ($(THREADS) + 1) / 2 )))
+# The release top and its ECO follow one after the other: one top's sign-off
+# took about 25 GB at -j 4, and a run beside a compile of the scan bench was
+# stopped by the kernel for memory, so two would not fit side by side in
+# 48 GB. Every level is judged and every check runs even after a failure,
+# and the target fails at the end if any of them failed.
 signoff:
 	$(MAKE) views gds-top gds-eco1
 	status=0; \
 	$(SIGNOFF) run signoff/mda_slice.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/mda_slice || status=1; \
-	$(SIGNOFF) run signoff/mda_top.toml -j $(HALF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/mda_top > $(SIGNOFF_OUT)/mda_top.log 2>&1 & top=$$!; \
-	$(SIGNOFF) run signoff/mda_top_eco1.toml -j $(HALF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/mda_top_eco1 > $(SIGNOFF_OUT)/mda_top_eco1.log 2>&1 & eco=$$!; \
-	wait $$top || status=1; tail -45 $(SIGNOFF_OUT)/mda_top.log; \
-	wait $$eco || status=1; tail -45 $(SIGNOFF_OUT)/mda_top_eco1.log; \
+	$(SIGNOFF) run signoff/mda_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/mda_top || status=1; \
+	$(SIGNOFF) run signoff/mda_top_eco1.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/mda_top_eco1 || status=1; \
 	$(MAKE) -k check-slice scan-shift-slice checks-eco1 || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: a level or a check failed"; fi; \
 	exit $$status

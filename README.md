@@ -210,7 +210,7 @@ Other targets:
 | `make grt-eco1`, `make gds-eco1`, `make views-eco1` | the ECO on the routed release 1.0 top, to global route (for judging) or to GDS, and its views, whose LEF must equal release 1.0's |
 | `make checks-eco1`, `make picture-eco1` | the floorplan, bus plan, flat timing, scan shift and four-state checks on the ECO'd top, and its picture with the ECO's cells highlighted |
 | `make model` | the Murphi models of the edge store and the tracker pipeline (outside CI) |
-| `make signoff` | every level from a clean checkout to GDS, release 1.1's ECO included, the sign-off command on the slice, then on the release top and the ECO'd top side by side, then the slice's checks and those on the ECO'd top (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
+| `make signoff` | every level from a clean checkout to GDS, release 1.1's ECO included, the sign-off command on the slice, the release top and the ECO'd top in turn, then the slice's checks and those on the ECO'd top (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
 
 The project needs the installed `signoff` command (the sign-off), Verilator,
 OpenROAD, OpenSTA, KLayout, rumur (for `make model`) and the synthesis,
