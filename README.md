@@ -220,7 +220,9 @@ says which tool runs each step. Build results go to `build/`. A whole
 flow of both levels and their views, the slice's sign-off (12 minutes), the
 top's (58 minutes), and the project's checks, of which the top's scan shift
 simulation took 109 minutes (103 of them building its bench in Verilator,
-with about 20 GB of memory).
+with about 20 GB of memory). The target as it now stands, with release 1.1,
+has not been run whole; in run r27 the ECO's layout took 2 minutes, its
+sign-off 56 and its scan shift 98.
 
 ## Documents
 
