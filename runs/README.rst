@@ -910,7 +910,8 @@ The run took 56 minutes. Its frozen check held every keep against the
 release 1.0 DEF (ports, pins, pin order, outline, placement, clock tree, and
 V7, M8, V8 and M9 unchanged), with the 69 removed cells and 34 added flops
 as listed exceptions. The three surviving mutants are release 1.0's (top 1,
-4 and 22). The clock slew rose by 15.6 ps on a leaf that took new flops and
+4 and 22). The worst clock-pin slew rose by 15.6 ps, to 49.4 ps at
+``u_csr.host_capture_tag[7]``, a new flop on a leaf that took new flops and
 was rerouted; it still meets the limit of 60 ps.
 
 The project's checks on the ECO'd layout: the floorplan check (strips,

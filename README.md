@@ -59,9 +59,10 @@ What is open:
   slice, the release top and the ECO level, has not been run. The release
   top was not signed off again in this build, because its layout equals
   run r25's byte for byte.
-- The worst clock-pin slew at TT rose from 33.8 ps to 49.4 ps (limit 60)
-  on a clock leaf that took new flops and was rerouted. It passes, with
-  less in hand than release 1.0.
+- The worst clock-pin slew at TT rose from 33.8 ps to 49.4 ps (limit 60),
+  at the clock pin of a new capture flop (`u_csr.host_capture_tag[7]`), on
+  a leaf that took new flops and was rerouted. It passes, with less in hand
+  than release 1.0.
 - The three surviving mutants of the top are those of release 1.0 (1, 4
   and 22), argued equivalent in the design review; none lies in the new
   logic.
