@@ -106,6 +106,9 @@ views-eco1: $(ECO1_VIEWS)/mda_top_slow.lib $(ECO1_VIEWS)/mda_top_typical.lib $(E
 	@if cmp -s $(TOP_VIEWS)/mda_top.lef $(ECO1_VIEWS)/mda_top.lef; then echo "views-eco1: the abstract equals release 1.0's"; \
 	  else echo "views-eco1: the abstract differs from release 1.0's"; diff $(TOP_VIEWS)/mda_top.lef $(ECO1_VIEWS)/mda_top.lef | head -20; exit 1; fi
 
+# make views writes the ECO'd top's views as well
+views: views-eco1
+
 # The ECO'd top with the ECO's cells highlighted
 picture-eco1: $(ECO1)/final.def
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEFS) $(SLICE_VIEWS)/mda_slice.lef" PICTURE_DEF=$(ECO1)/final.def \
