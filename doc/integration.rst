@@ -15,8 +15,8 @@ HOST_ERROR_TAG (0x01C) and sets ID's version byte to 0x02 (Matheson-MDA
 interface, Register map and Error tag capture). It is a functional ECO on
 the routed release 1.0 top, so everything you see from outside stays as it
 was: the ports, their pins, pin order and shapes, the outline and the
-abstract. ``make views-eco1`` writes the ECO'd top's LEF and fails unless it
-equals release 1.0's byte for byte, and the sign-off of the ECO holds ports,
+abstract. ``make views`` (or ``make views-eco1`` alone) writes the ECO'd
+top's views and fails unless its LEF equals release 1.0's byte for byte, and the sign-off of the ECO holds ports,
 pins, pin order and outline to release 1.0's layout (its [frozen] table).
 The port budgets, the clocks and the latency do not change. The slice does
 not change.
@@ -30,7 +30,10 @@ Views
 -----
 
 ``make views`` writes the hand-off views of both levels from the routed
-databases. Paths are relative to the repository.
+databases, and those of the release 1.1 top (``mda_top_eco1``) from the
+ECO's routed database, under ``build/flow/mda_top_eco1/`` with the same
+file names as the release 1.0 top's (``final.gds``, ``final.spef`` and
+``views/``). Paths are relative to the repository.
 
 =====================  ============================================================  =====================================
 View                   Slice                                                         Top

@@ -203,7 +203,7 @@ Other targets:
 | `make bench` | testbench at both levels |
 | `make place-slice`, `make place-top` | synthesis to placement repair |
 | `make gds-slice`, `make gds-top` | clock tree, routing, fill and GDS |
-| `make views` | hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode) |
+| `make views` | hand-off views of both levels and of the release 1.1 top (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode); fails unless the ECO'd top's LEF equals release 1.0's |
 | `make flat-timing` | flat timing of the top with its four slices, SS and FF, both modes |
 | `make check-slice`, `make check-top`, `make check-bus-plan` | floorplan, SLVT, channel, scan and bus plan targets |
 | `make scan-shift-slice`, `make scan-shift-top`, `make xcheck-top` | scan shift through every chain, four-state simulation after reset |
