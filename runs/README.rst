@@ -867,7 +867,7 @@ start cells moved or resized     n/a                  0 / 0
 nets rerouted                    n/a                  705 (r27's sign-off)
 ===============================  ===================  ==========================================
 
-An eqcheck run of the ECO'd netlist against the patched RTL ended after 25
+An equivalence checker run of the ECO'd netlist against the patched RTL ended after 25
 minutes as INCONCLUSIVE (exit 2), having found no relation between the
 registers; the sign-off's equiv and rtl checks proved the layout instead.
 

@@ -66,7 +66,7 @@ What is open:
 - The three surviving mutants of the top are those of release 1.0 (1, 4
   and 22), argued equivalent in the design review; none lies in the new
   logic.
-- The project's own equivalence run (eqcheck) on the ECO'd netlist ended
+- The project's own equivalence run (the equivalence checker, `tools/`) on the ECO'd netlist ended
   inconclusive; the sign-off's equiv and rtl checks passed.
 
 ## Release 1.0
