@@ -922,7 +922,7 @@ minutes, 92 of them building its bench) and the four-state simulation of the
 patched RTL (no unknown output in 617 cycles). ``make views-eco1`` wrote the
 ECO'd top's views, and its LEF equals release 1.0's byte for byte.
 
-After the run, an unused helper was removed from the ECO script (commit
+After the run, an unused procedure was removed from the ECO script (commit
 b5402e0); the ECO rebuilt with it gave the same final DEF and netlist byte
 for byte.
 

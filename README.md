@@ -26,7 +26,7 @@ change, and the ports, pins, outline and abstract are release 1.0's.
 
 The release 1.1 figures are from run r27, on the sources of commit d56f479
 (`runs/README.rst`, records r26 and r27). Later commits change the records
-and remove an unused helper from the ECO script; the ECO rebuilt with it
+and remove an unused procedure from the ECO script; the ECO rebuilt with it
 (commit b5402e0) gives the same final DEF and netlist byte for byte.
 
 - mda_top_eco1: SIGNOFF PASS, 30 checks, run with `--record`, which wrote
