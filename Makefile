@@ -59,9 +59,9 @@ early: early-slice early-top
 SIGNOFF_FLAGS ?=
 # The slice is signed off first, since both tops are judged on its report.
 # The release top and its ECO follow one after the other: one top's sign-off
-# took about 25 GB at -j 4, and a run beside a compile of the scan bench was
-# stopped by the kernel for memory, so two would not fit side by side in
-# 48 GB. Every level is judged and every check runs even after a failure,
+# used 30 to 37 GB at -j 8 in run r28, and a run beside a compile of the scan
+# bench was stopped by the kernel for memory, so two would not fit side by
+# side in 47 GB. Every level is judged and every check runs even after a failure,
 # and the target fails at the end if any of them failed.
 signoff:
 	$(MAKE) views gds-top gds-eco1

@@ -282,14 +282,24 @@ wires and ideal clocks. A record of each run follows the table.
      - `r26: the release 1.1 ECO`_
    * - r27
      - top ECO
-     - release 1.1: sign-off of ``mda_top_eco1`` and the project's checks on it
+     - sign-off of ``mda_top_eco1`` with ``--record`` and the project's checks on it
      - +32.5
      - 0
      - +10.7
      - 0
      - 0
      - 276 added, 69 removed
-     - `r27: release 1.1`_
+     - `r27: sign-off of the ECO level`_
+   * - r28
+     - all three
+     - release 1.1: ``make signoff`` with ``--release`` from a clean checkout, SIGNOFF PASS for the slice, the release top and the ECO'd top
+     - +32.5 (ECO'd top)
+     - 0
+     - +10.7 (ECO'd top)
+     - 0
+     - 0
+     - 276 added, 69 removed
+     - `r28: release 1.1`_
 
 r01 and r02: first synthesis and placement
 ------------------------------------------
@@ -871,8 +881,8 @@ An equivalence checker run of the ECO'd netlist against the patched RTL ended af
 minutes as INCONCLUSIVE (exit 2), having found no relation between the
 registers; the sign-off's equiv and rtl checks proved the layout instead.
 
-r27: release 1.1
-----------------
+r27: sign-off of the ECO level
+------------------------------
 
 The sign-off of the ECO level on the try-6 layout of r26, with names
 escaped: ``signoff run signoff/mda_top_eco1.toml -j 8 --record``, which wrote
@@ -931,3 +941,82 @@ since its layout equals r25's byte for byte; ``make signoff`` from a clean
 checkout with the release bars, which now also signs off ``mda_top_eco1``,
 has not been run; and the ECO level has had no run with ``--release``.
 Excerpts: ``runs/reports/r27_*``.
+
+r28: release 1.1
+----------------
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` from a clean checkout of
+commit 2ae7f5a, started 21:16 UTC on 2026-12-26 in an empty build folder.
+The target rebuilt every level from synthesis to GDS and wrote the views
+(release 1.0's slice and top, and the ECO on the rebuilt release top), then
+ran the sign-off command with its release bars on ``mda_slice``,
+``mda_top`` and ``mda_top_eco1`` in turn, and then the project's checks on
+the slice and on the ECO'd top. The release bars fail on any open item and
+compare the main figures with ``runs/signoff.csv`` (the rows of r24 for the
+slice and the release top, and of r27 for the ECO level).
+
+The rebuilt layouts equal the earlier ones byte for byte: the release top's
+final DEF is r25's (sha256 720b9154...) and the ECO'd top's is r27's
+(sha256 8ec23b8e...). The ECO stage derived the same patch (79 endpoints,
+34 registers and 127 gates, 45 pins reconnected) and reached the same
+routed slack (+27.8 ps setup at SS, +10.2 ps hold at FF, no detailed-route
+violation). ``make views`` wrote the ECO'd top's views, and their LEF equals
+release 1.0's.
+
+==============================  ==============  ==============  ==============  =================
+Figure                          Slice           Release top     ECO'd top       ECO target
+==============================  ==============  ==============  ==============  =================
+verdict, release bars           SIGNOFF PASS    SIGNOFF PASS    SIGNOFF PASS
+checks passed                   29              30              31
+recorded figures matched        25 of 25        26 of 26        26 of 26
+setup slack, SS func (ps)       +55.6           +32.2           +32.5           at least +20
+hold slack, FF func (ps)        +12.8           +10.7           +10.7           at least +8
+clock slew, TT (ps)             33.3            33.8            49.4
+port register skew (ps)         19.2            13.0            12.7
+IR drop, worst rail             0.465%          1.30%           1.30%
+power (mW)                      31.9            175.2           175.3
+synthesized cells               13,156          73,194          73,312
+cells added / removed           n/a             n/a             276 / 69        at most 320 / 80
+cells moved / resized           n/a             n/a             0 / 0           0 / 0
+nets rerouted                   n/a             n/a             705             at most 800
+bench bytes/ns, 256-byte runs   63.98, 63.19    63.98, 63.19    63.98, 63.19    at least 62.7
+latency, spread (cycles)        13, 0           13, 0           13, 0           at most 13, 0
+==============================  ==============  ==============  ==============  =================
+
+The ECO level passed 31 checks where r27 passed 30, because the record
+check, not applicable in r27's ``--record`` run, now compared its figures
+with r27's rows. Its frozen check held every keep against the release 1.0
+DEF (ports, pins, pin order, outline, placement, clock tree, and V7, M8, V8
+and M9 unchanged), with the 69 removed cells and 34 added flops as listed
+exceptions, and its goals check met the ECO's targets (11 of 11, with the
+throughput and latency goals). The surviving mutants are release 1.0's
+(top 1, 4 and 22; slice 4, 5, 7, 18, 97 and 100). Every figure of the three
+levels equals r25's or r27's.
+
+The project's checks on the same layouts: the slice's placed and floorplan
+checks, the slice's scan shift (4 of 4 chains, no bit wrong), the ECO'd
+top's floorplan check (strips, channel 4.34 um, no SLVT, 24 chains with
+42,640 flops), the bus plan (14 of 14), flat timing (func SS +41.0 ps,
+shift SS +7,693.3 ps, func FF +10.8 ps, shift FF +12.7 ps), the scan shift
+through the ECO'd top's 24 chains (the 16 slice chains of 800 flops and the
+spine's chains 16 to 23 with 42,640 flops, 6,403 cycles, no bit wrong) and
+the four-state simulation of the patched RTL (no unknown output in 617
+cycles). All passed.
+
+Times: the flow and the views 10 minutes, the slice's sign-off 14, the
+release top's 58, the ECO'd top's 53, and the project's checks 100, of
+which the ECO'd top's scan shift took 91 (85 of them building its bench);
+``make signoff`` ended with exit 0 after 236 minutes, at 01:12 UTC on
+2026-12-27. The sign-offs ran in turn. The top's
+levels check reads the slice's run, so the slice signs off first; the
+release top's sign-off used up to 30 GB and the ECO'd top's up to 37 GB of
+the machine's 47 GB (sampled every 30 s), so the two tops could not run side
+by side, nor either top beside the scan shift bench's build (about 20 GB).
+
+Release 1.0 has no spare cells, so a metal-only ECO was not possible; the
+ECO adds and places new cells (r26).
+
+What was not run: DRC on the ECO'd top had one draw of windows, 179 of the
+die's 891, and no other seed; the project's own equivalence run on the
+ECO'd netlist stays inconclusive (r26). Excerpts: ``runs/reports/r28_*`` (the three sign-off logs, flat timing, the
+scan shift and the bench's capture cases).

@@ -22,43 +22,56 @@ handed off, so the change is a functional ECO on its routed top, at level
 (`flow/eco1/`, Matheson-MDA plan, Release 1.1 ECO). The slice does not
 change, and the ports, pins, outline and abstract are release 1.0's.
 
-![ECO'd top with the 276 cells that the ECO added in green: the capture logic beside the CSR in the south, and the buffered tag of the buffer stream running up the spine from the north strip (run r27, drawn by make picture-eco1)](doc/images/mda_top_eco1.png)
+![ECO'd top with the 276 cells that the ECO added in green: the capture logic beside the CSR in the south, and the buffered tag of the buffer stream running up the spine from the north strip (run r27, drawn by make picture-eco1; r28's layout is the same byte for byte)](doc/images/mda_top_eco1.png)
 
-The release 1.1 figures are from run r27, on the sources of commit d56f479
-(`runs/README.rst`, records r26 and r27). Later commits change the records
-and remove an unused procedure from the ECO script; the ECO rebuilt with it
-(commit b5402e0) gives the same final DEF and netlist byte for byte.
+Release 1.1 is commit 2ae7f5a (tag `v1.1`). It was signed off by run r28:
+`make signoff THREADS=8 SIGNOFF_FLAGS=--release` from a clean checkout of
+that commit, which rebuilt every level from synthesis to GDS (release 1.0's
+slice and top, and the ECO on the rebuilt release top) and their views, ran
+the sign-off command with its release bars on the slice, the release top and
+the ECO'd top in turn, and then the project's checks on the slice and the
+ECO'd top (`runs/README.rst`, records r26 to r28). Commits after it change
+only the records, the documents and a comment in the Makefile.
 
-- mda_top_eco1: SIGNOFF PASS, 30 checks, run with `--record`, which wrote
-  its rows of `runs/signoff.csv` (so its record check was not applicable),
-  judged on the slice's sign-off of the same build. The [frozen] table held
-  against the release 1.0 layout: ports, pins, pin order, outline, the
-  place of every start cell, the clock tree and the supply layers V7 to M9,
-  with the 69 removed cells and 34 added flops listed as exceptions. The
-  ECO's own targets were met: 276 cells added (at most 320), 69 removed (at
-  most 80), none moved or resized, 705 nets rerouted (at most 800), setup
-  +32.5 ps (at least 20), hold +10.7 ps (at least 8).
-- mda_slice: SIGNOFF PASS with the release bars, 29 checks, record 25 of
-  25; the slice is release 1.0's.
-- Project checks on the ECO'd top: floorplan and strips, bus plan 14 of 14,
-  flat timing (func SS +41.0 ps, func FF +10.8 ps, shift SS +7,693.3 ps,
-  shift FF +12.7 ps), scan shift through all 24 chains (no bit wrong), the
-  four-state simulation of the patched RTL (no unknown output in 617
-  cycles), and the views, whose LEF equals release 1.0's.
+- mda_top_eco1: SIGNOFF PASS, 31 checks, release bars included (nothing
+  pending, 26 of 26 figures matched r27's record), judged on the slice's
+  sign-off of the same run. The [frozen] table held against the release 1.0
+  layout: ports, pins, pin order, outline, the place of every start cell,
+  the clock tree and the supply layers V7 to M9, with the 69 removed cells
+  and 34 added flops listed as exceptions. The ECO's own targets were met:
+  276 cells added (at most 320), 69 removed (at most 80), none moved or
+  resized, 705 nets rerouted (at most 800), setup +32.5 ps (at least 20),
+  hold +10.7 ps (at least 8).
+- mda_slice: SIGNOFF PASS, 29 checks, release bars included (25 of 25
+  figures matched); the slice is release 1.0's.
+- mda_top (release 1.0's top, the ECO's start): SIGNOFF PASS, 30 checks,
+  release bars included (26 of 26 figures matched); its layout equals r25's
+  byte for byte, and the ECO'd top's equals r27's.
+- Project checks: the slice's placed, floorplan and scan shift checks; on the
+  ECO'd top the floorplan and strips, bus plan 14 of 14, flat timing (func
+  SS +41.0 ps, func FF +10.8 ps, shift SS +7,693.3 ps, shift FF +12.7 ps),
+  scan shift through all 24 chains (no bit wrong), and the four-state
+  simulation of the patched RTL (no unknown output in 617 cycles). `make
+  views` wrote the ECO'd top's views, whose LEF equals release 1.0's. `make
+  signoff` ended with exit 0 after 236 minutes.
+
+Excerpts: `runs/reports/r28_mda_slice_signoff.txt`,
+`runs/reports/r28_mda_top_signoff.txt`,
+`runs/reports/r28_mda_top_eco1_signoff.txt`,
+`runs/reports/r28_flat_timing_eco1.rpt`,
+`runs/reports/r28_scan_shift_eco1.txt` and
+`runs/reports/r28_bench_capture_eco1.txt` (the bench's capture cases).
 
 What is closed: the function, specified, reviewed (Matheson-MDA design
 review, Review of the error tag capture) and tested by the bench in every
 case of the specification's capture table; the ECO on the routed release
-database, signed off with the same locked limits; throughput (63.98 and
-63.19 bytes/ns) and latency (13 cycles, spread 0) as in release 1.0.
+database, signed off with the same locked limits and the release bars from a
+clean checkout; throughput (63.98 and 63.19 bytes/ns) and latency (13
+cycles, spread 0) as in release 1.0; the ECO'd top's hand-off views, whose
+LEF and pins equal release 1.0's.
 
 What is open:
 
-- Release 1.1 has not had a sign-off run with the release bars, and
-  `make signoff` from a clean checkout, which now builds and signs off the
-  slice, the release top and the ECO level, has not been run. The release
-  top was not signed off again in this build, because its layout equals
-  run r25's byte for byte.
 - The worst clock-pin slew at TT rose from 33.8 ps to 49.4 ps (limit 60),
   at the clock pin of a new capture flop (`u_csr.host_capture_tag[7]`), on
   a leaf that took new flops and was rerouted. It passes, with less in hand
@@ -66,8 +79,14 @@ What is open:
 - The three surviving mutants of the top are those of release 1.0 (1, 4
   and 22), argued equivalent in the design review; none lies in the new
   logic.
-- The project's own equivalence run (the equivalence checker, `tools/`) on the ECO'd netlist ended
-  inconclusive; the sign-off's equiv and rtl checks passed.
+- The project's own equivalence run (the equivalence checker, `tools/`) on
+  the ECO'd netlist ended inconclusive; the sign-off's equiv and rtl checks
+  passed.
+- DRC on the ECO'd top ran on one draw of windows (179 of 891), with no
+  other seed, where release 1.0's top had three.
+- The sign-offs of the two tops run in turn, not side by side: each used 30
+  to 37 GB of the machine's 47 GB in r28, so `make signoff` takes about
+  four hours (236 minutes in r28).
 
 ## Release 1.0
 
@@ -75,8 +94,14 @@ Release 1.0 is commit 47497c0 (tag `v1.0`). It was signed off by run r25:
 `make signoff THREADS=8 SIGNOFF_FLAGS=--release` from a clean checkout of
 that commit, which rebuilt both levels from synthesis to GDS and their views,
 ran the sign-off command with its release bars at both levels, and then the
-project's own checks. Commits after it change only the records, the
-documents and a make target that draws the layout picture.
+project's own checks. Later commits leave its RTL, bench, constraints and
+layout scripts as they are: they add a make target that draws the layout
+picture, release 1.1's ECO beside the release (its patches, scripts and
+configuration), the records and the documents, and `make signoff` now runs
+the project's checks on the ECO'd top in place of the release top's (make
+targets `check-top`, `flat-timing`, `scan-shift-top` and `xcheck-top` still
+run them). Run r28 rebuilt release 1.0 from release 1.1's commit byte for
+byte and signed both levels off again with the release bars.
 
 - mda_slice: SIGNOFF PASS, 29 checks, release bars included (nothing
   pending, the record of `runs/signoff.csv` matched in 25 of 25 figures).
@@ -129,21 +154,22 @@ the testbench, the flow, the documents and the records, and never the RTL.
 
 ## Targets and results
 
-The release 1.1 column is from run r27 (the ECO'd top, with the slice of the
-same build); the release 1.0 column is from run r25, the release run (`make
+The release 1.1 column is from run r28, the release run (`make signoff` from
+a clean checkout of commit 2ae7f5a; the ECO'd top, with the slice of the
+same run); the release 1.0 column is from run r25, the release run (`make
 signoff` from a clean checkout of commit 47497c0), unless a row names another
 run. The last column names the check or script that measured it.
 `runs/README.rst` has the table of runs and a record of each,
 `runs/signoff.csv` the sign-off's figures and `runs/reports/` excerpts of the
 reports.
 
-| Target | Specification | Release 1.1 (r27) | Release 1.0 (r25) | Measured by |
+| Target | Specification | Release 1.1 (r28) | Release 1.0 (r25) | Measured by |
 |---|---|---|---|---|
 | Throughput, beat-interleaved workload | at least 62.7 bytes/ns | 63.98 | 63.98 | bench workload |
 | Throughput, 256-byte runs of one command | at least 62.7 bytes/ns | 63.19 | 63.19 (21.31 in r17) | bench workload |
 | Latency, host pin to buffer pin and back | at most 13 cycles | 13 | 13 | bench latency |
 | Latency spread between slices | 0 | 0 | 0 | bench latency |
-| Setup slack, SS, func | at least 0 | top +32.5 ps, flat +41.0 ps | slice +55.6 ps, top +32.2 ps, flat +40.6 ps | sign-off slack, flat timing (`runs/reports/r27_flat_timing_eco1.rpt`, `runs/reports/flat_timing.rpt`) |
+| Setup slack, SS, func | at least 0 | top +32.5 ps, flat +41.0 ps | slice +55.6 ps, top +32.2 ps, flat +40.6 ps | sign-off slack, flat timing (`runs/reports/r28_flat_timing_eco1.rpt`, `runs/reports/flat_timing.rpt`) |
 | Hold slack, FF, func | at least 0 | top +10.7 ps, flat +10.8 ps | slice +12.8 ps, top +10.7 ps, flat +10.8 ps | sign-off slack, flat timing |
 | Clock slew at TT | at most 60 ps | top 49.4 ps | slice 33.3 ps, top 33.8 ps | sign-off clocks |
 | Port register skew from the mean | 5% of the period (50 ps on clk) | top 12.7 ps | slice 19.2 ps, top 13.0 ps | sign-off clocks |
@@ -217,13 +243,13 @@ The project needs the installed `signoff` command (the sign-off), Verilator,
 OpenROAD, OpenSTA, KLayout, rumur (for `make model`) and the synthesis,
 layout, simulation and equivalence tools named in `tools/README.rst`, which
 says which tool runs each step. Build results go to `build/`. A whole
-`make signoff` took 191 minutes on 8 cores in run r25: the layout
-flow of both levels and their views, the slice's sign-off (12 minutes), the
-top's (58 minutes), and the project's checks, of which the top's scan shift
-simulation took 109 minutes (103 of them building its bench in Verilator,
-with about 20 GB of memory). The target as it now stands, with release 1.1,
-has not been run whole; in run r27 the ECO's layout took 2 minutes, its
-sign-off 56 and its scan shift 98.
+`make signoff` took 236 minutes on 8 cores in run r28: the layout flow of
+every level and the views 10 minutes, the slice's sign-off 14, the release
+top's 58, the ECO'd top's 53, and the project's checks 100, of which the
+ECO'd top's scan shift simulation took 91 (85 of them building its bench in
+Verilator, with about 20 GB of memory). The sign-offs run in turn: the
+top's sign-off reads the slice's, and each top's used 30 to 37 GB of the
+machine's 47 GB.
 
 ## Documents
 
