@@ -1016,7 +1016,12 @@ by side, nor either top beside the scan shift bench's build (about 20 GB).
 Release 1.0 has no spare cells, so a metal-only ECO was not possible; the
 ECO adds and places new cells (r26).
 
-What was not run: DRC on the ECO'd top had one draw of windows, 179 of the
-die's 891, and no other seed; the project's own equivalence run on the
-ECO'd netlist stays inconclusive (r26). Excerpts: ``runs/reports/r28_*`` (the three sign-off logs, flat timing, the
+After the run, two more DRC draws of the ECO'd top on r28's GDS (``signoff
+run signoff/mda_top_eco1.toml --only drc --seed 2``, then ``--seed 3``, each
+``-j 4``, side by side, 33 minutes) passed, 179 windows each, as the release
+top's did in r25. A trial of CI's ``.ci/run`` on commit f06425b, from a clean
+checkout with an empty HOME, passed its 15 steps.
+
+What was not run: the draws overlap, and none covered the whole die; the
+project's own equivalence run on the ECO'd netlist stays inconclusive (r26). Excerpts: ``runs/reports/r28_*`` (the three sign-off logs, flat timing, the
 scan shift and the bench's capture cases).

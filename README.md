@@ -82,8 +82,6 @@ What is open:
 - The project's own equivalence run (the equivalence checker, `tools/`) on
   the ECO'd netlist ended inconclusive; the sign-off's equiv and rtl checks
   passed.
-- DRC on the ECO'd top ran on one draw of windows (179 of 891), with no
-  other seed, where release 1.0's top had three.
 - The sign-offs of the two tops run in turn, not side by side: each used 30
   to 37 GB of the machine's 47 GB in r28, so `make signoff` takes about
   four hours (236 minutes in r28).
@@ -197,7 +195,7 @@ The sign-off notes these limits of its checks, and they stand as written:
   the top's 891. Markers in rules that stock blocks also break are not
   judged. On the release layouts, four more draws of the slice and two more of
   the top (`signoff run --only drc --seed` 2 to 5 and 2 to 3) passed as
-  well. The draws overlap, and none covered the whole die.
+  well, and two more of the ECO'd top (seeds 2 and 3, after run r28). The draws overlap, and none covered the whole die.
 - The kit has no LVS deck. The GDS's metal and vias were traced to the cells'
   pins, no device was extracted, and the top traced the slices only to their
   pins.
