@@ -1019,7 +1019,7 @@ ECO adds and places new cells (r26).
 After the run, two more DRC draws of the ECO'd top on r28's GDS (``signoff
 run signoff/mda_top_eco1.toml --only drc --seed 2``, then ``--seed 3``, each
 ``-j 4``, side by side, 33 minutes) passed, 179 windows each, as the release
-top's did in r25. A trial of CI's ``.ci/run`` on commit f06425b, from a clean
+top's did in r25 (``runs/reports/r28_drc_eco1_seeds.txt``). A trial of CI's ``.ci/run`` on commit f06425b, from a clean
 checkout with an empty HOME, passed its 15 steps.
 
 What was not run: the draws overlap, and none covered the whole die; the
