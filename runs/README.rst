@@ -300,6 +300,16 @@ wires and ideal clocks. A record of each run follows the table.
      - 0
      - 276 added, 69 removed
      - `r28: release 1.1`_
+   * - r29
+     - top, ECO'd top
+     - the project's equivalence runs on r28's netlists, three jobs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `r29: equivalence at the top`_
 
 r01 and r02: first synthesis and placement
 ------------------------------------------
@@ -1023,5 +1033,36 @@ top's did in r25 (``runs/reports/r28_drc_eco1_seeds.txt``). A trial of CI's ``.c
 checkout with an empty HOME, passed its 15 steps.
 
 What was not run: the draws overlap, and none covered the whole die; the
-project's own equivalence run on the ECO'd netlist stays inconclusive (r26). Excerpts: ``runs/reports/r28_*`` (the three sign-off logs, flat timing, the
+project's own equivalence run on the ECO'd netlist stays inconclusive (r26, r29). Excerpts: ``runs/reports/r28_*`` (the three sign-off logs, flat timing, the
 scan shift and the bench's capture cases).
+
+r29: equivalence at the top
+---------------------------
+
+The project's own equivalence run (the equivalence checker, ``tools/``) on
+r28's netlists, after the release, to find whether the ECO had made the
+inconclusive result of r26. Three jobs, with synthesis's stage hints, scan held
+off and both clocks listed, as ``tools/`` writes them:
+
+======================================  ========  ==========================
+Job                                     Time      Verdict
+======================================  ========  ==========================
+``make equiv-top``: release 1.0's       25 min    inconclusive (exit 2)
+placed netlist, 4 threads
+ECO'd netlist, resets ``rst_n`` and     48 min    inconclusive, budget used
+``axi_rst_n`` named and held 4 ticks,             up
+4 threads
+the same, held 6 ticks, registers       46 min    inconclusive, budget used
+that no reset sets chosen after it,               up
+8 threads
+======================================  ========  ==========================
+
+All three name the same 38 points, with the CSR's AXI write handshake flops
+(``u_csr.axi_awready``, ``u_csr.aw_held``, ``u_csr.axi_wready``) as the
+suspects, and found no trace that shows a difference at a port. Release
+1.0's netlist gives the same result as the ECO'd one, so the ECO did not
+bring it: the project's equivalence run has never passed at the top, and
+it is listed open for both releases in the README. The top rests on the
+sign-off's equiv and rtl checks, which passed in r25 and r28. The ECO'd
+netlist of the second and third jobs is r28's (the same file as r26's).
+Excerpt: ``tools/logs/r29_equiv_top.txt``.

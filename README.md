@@ -81,7 +81,10 @@ What is open:
   logic.
 - The project's own equivalence run (the equivalence checker, `tools/`) on
   the ECO'd netlist ended inconclusive; the sign-off's equiv and rtl checks
-  passed.
+  passed. Run r29 found the same on release 1.0's placed netlist, with the
+  same suspects (the CSR's AXI write handshake flops), so the ECO did not
+  bring it; two more jobs on the ECO'd netlist, with the resets named, also
+  ended inconclusive (`tools/README.rst`, Equivalence at the top).
 - The sign-offs of the two tops run in turn, not side by side: each used 30
   to 37 GB of the machine's 47 GB in r28, so `make signoff` takes about
   four hours (236 minutes in r28).
@@ -136,6 +139,11 @@ What is open, and was released with it:
   than the posted-write buffers need (about 50 cycles in the bypass run). It
   was never high over the measured 256-byte workload, so the slice was left
   as signed off.
+- The project's own equivalence run at the top (`make equiv-top`, on the
+  placed netlist) has never passed: in run r29, after the release, it ended
+  inconclusive (`tools/README.rst`, Equivalence at the top). It is not part
+  of `make test` or `make signoff`; the top rests on the sign-off's equiv and
+  rtl checks, which passed.
 - The checks' own limits, listed below under What the checks left out
   (sampled DRC windows, no LVS deck in the kit, typical-only memory timing).
 
