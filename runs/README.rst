@@ -1066,3 +1066,6 @@ it is listed open for both releases in the README. The top rests on the
 sign-off's equiv and rtl checks, which passed in r25 and r28. The ECO'd
 netlist of the second and third jobs is r28's (the same file as r26's).
 Excerpt: ``tools/logs/r29_equiv_top.txt``.
+
+After it, a trial of CI's ``.ci/run`` on commit 9d5873a, from a clean
+checkout with an empty HOME, passed its 15 steps (39 minutes).
