@@ -9,8 +9,7 @@ SIGNOFF_OUT := build/signoff
 include tools/tools.mk
 include model/model.mk
 include tools/xcheck.mk
-include eco/eco1/eco1.mk
-include tools/eco1.mk
+include tools/eco.mk
 include scripts/scan.mk
 include scripts/flat.mk
 include scripts/bus.mk
@@ -52,24 +51,30 @@ flow-ci: check-slice equiv-slice early-slice views-slice synth-top early-top
 
 early: early-slice early-top
 
-# Every level from the sources to GDS, release 1.0 and its ECO, the sign-off
-# command at every level, then the project's own checks
+# Checks of the routed top: floorplan and strips, bus plan, flat timing,
+# scan shift through every chain and the four-state simulation
+.PHONY: check-top-final checks-top
+
+check-top-final: $(TOP)/final.def
+	$(PYTHON) scripts/check_floorplan.py --level top --def $(TOP)/final.def --macro-lef $(SLICE_VIEWS)/mda_slice.lef
+
+checks-top:
+	$(MAKE) -k --no-print-directory check-top-final check-bus-plan flat-timing scan-shift-top xcheck-top
+
+# Both levels from the sources to GDS, the sign-off command at each level,
+# then the project's own checks
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv in
 # place of comparing them with it.
 SIGNOFF_FLAGS ?=
-# The slice is signed off first, since both tops are judged on its report.
-# The release top and its ECO follow one after the other: one top's sign-off
-# used 30 to 37 GB at -j 8 in run r28, and a run beside a compile of the scan
-# bench was stopped by the kernel for memory, so two would not fit side by
-# side in 47 GB. Every level is judged and every check runs even after a failure,
-# and the target fails at the end if any of them failed.
+# The slice is signed off first, since the top is judged on its report. Every
+# level is judged and every check runs even after a failure, and the target
+# fails at the end if any of them failed.
 signoff:
-	$(MAKE) views gds-top gds-eco1
+	$(MAKE) views
 	status=0; \
 	$(SIGNOFF) run signoff/mda_slice.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/mda_slice || status=1; \
 	$(SIGNOFF) run signoff/mda_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/mda_top || status=1; \
-	$(SIGNOFF) run signoff/mda_top_eco1.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/mda_top_eco1 || status=1; \
-	$(MAKE) -k check-slice scan-shift-slice checks-eco1 || status=1; \
+	$(MAKE) -k check-slice scan-shift-slice checks-top || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: a level or a check failed"; fi; \
 	exit $$status
 

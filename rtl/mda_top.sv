@@ -123,6 +123,8 @@ module mda_top
   logic [1:0] out_beat_error;
   logic buf_error_event;
   logic host_error_event;
+  logic [TAG_BITS-1:0] buf_error_tag;
+  logic [TAG_BITS-1:0] host_error_tag;
 
   logic [31:0][4:0] format_table;
   logic [3:0][1:0][1:0] credit_return;
@@ -212,7 +214,8 @@ module mda_top
     .out_beat_kind(out_beat_kind[1]),
     .out_beat_last(out_beat_last[1]),
     .out_beat_error(out_beat_error[1]),
-    .out_error_event(host_error_event)
+    .out_error_event(host_error_event),
+    .out_error_tag(host_error_tag)
   );
 
   mda_north_port u_north_port (
@@ -258,7 +261,8 @@ module mda_top
     .out_beat_kind(out_beat_kind[0]),
     .out_beat_last(out_beat_last[0]),
     .out_beat_error(out_beat_error[0]),
-    .out_error_event(buf_error_event)
+    .out_error_event(buf_error_event),
+    .out_error_tag(buf_error_tag)
   );
 
   mda_dispatcher #(
@@ -370,6 +374,8 @@ module mda_top
     .axi_rresp(axi_rresp),
     .buf_error_event(buf_error_event),
     .host_error_event(host_error_event),
+    .buf_error_tag(buf_error_tag),
+    .host_error_tag(host_error_tag),
     .format_table(format_table)
   );
 

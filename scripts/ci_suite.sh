@@ -44,11 +44,6 @@ step views-slice make views-slice
 step synth-top make synth-top
 step early-top make early-top
 
-# release 1.1: the ECO's bench on the patched sources, then its synthesis and
-# early sign-off
-step bench-eco1 make bench-eco1
-step early-eco1 make early-eco1
-
 if [ ${failed} -gt 0 ]; then
   echo "suite: failed steps: ${failures[*]}"
 fi

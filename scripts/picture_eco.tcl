@@ -32,6 +32,9 @@ foreach line [split [read $handle] \n] {
   }
 }
 close $handle
+if {$count == 0} {
+  error "no cell of $::env(PICTURE_CELLS) is in the layout"
+}
 puts "highlighted $count cells"
 save_image -area $area -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
 puts "wrote $::env(PICTURE_PNG)"

@@ -9,7 +9,7 @@ module mda_tb;
   localparam int INFINITE = 32'h3fff_ffff;
   localparam int LATENCY_BOUND = 13;
   localparam real RATE_FLOOR = 62.7;
-  localparam logic [31:0] ID_VALUE = 32'h4D44_4101;
+  localparam logic [31:0] ID_VALUE = 32'h4D44_4102;
 
   // beat as the bench sends it
   typedef struct {
@@ -299,6 +299,70 @@ module mda_tb;
   int latency_words;
   int latency_notes;
 
+  // Error counters and tag captures
+  // Every error beat taken and every counter clear is kept with its edge, so that a read
+  // can be judged at the edge of its AR transfer even while traffic runs.
+  typedef struct {
+    int edge_index;
+    logic [7:0] tag;
+  } error_event_t;
+
+  error_event_t error_events [2][$];
+  int clear_edges [2][$];
+  int axi_read_edge;
+  logic [31:0] capture_ones [2];
+  logic [31:0] capture_zeros [2];
+
+  function automatic logic [31:0] capture_value(logic [7:0] tag);
+    return {1'b1, 23'd0, tag};
+  endfunction
+
+  // A clear on the read's own edge has not acted yet.
+  function automatic int clear_before(int direction, int read_edge);
+    int latest;
+    latest = -INFINITE;
+    foreach (clear_edges[direction][i])
+      if (clear_edges[direction][i] < read_edge && clear_edges[direction][i] > latest)
+        latest = clear_edges[direction][i];
+    return latest;
+  endfunction
+
+  // count and capture since the clear
+  function automatic logic [31:0] expected_errors(int direction, int read_edge);
+    int since;
+    int count;
+    since = clear_before(direction, read_edge);
+    count = 0;
+    foreach (error_events[direction][i])
+      if (error_events[direction][i].edge_index > since
+          && error_events[direction][i].edge_index < read_edge)
+        count++;
+    return count;
+  endfunction
+
+  function automatic logic [31:0] expected_capture(int direction, int read_edge);
+    int since;
+    since = clear_before(direction, read_edge);
+    foreach (error_events[direction][i])
+      if (error_events[direction][i].edge_index > since
+          && error_events[direction][i].edge_index < read_edge)
+        return capture_value(error_events[direction][i].tag);
+    return 0;
+  endfunction
+
+  function automatic void forget_errors();
+    for (int d = 0; d < 2; d++) begin
+      error_events[d].delete();
+      clear_edges[d].delete();
+    end
+  endfunction
+
+  // A clear acts on the edge of the write's last transfer, AW or W.
+  function automatic void note_write(logic [11:0] address, logic [3:0] strobe, int edge_index);
+    if ((address == 12'h010 || address == 12'h014) && strobe[0])
+      clear_edges[address == 12'h014 ? 1 : 0].push_back(edge_index);
+  endfunction
+
   function automatic int command_key(int direction, logic [7:0] tag);
     return direction * 256 + int'(tag);
   endfunction
@@ -416,8 +480,10 @@ module mda_tb;
       turn_slices[direction].push_back(int'(tag[1:0]));
     if (trace_on)
       $display("  trace %0d %s", edge_index, where);
-    if (error)
+    if (error) begin
       error_beats_seen[direction]++;
+      error_events[direction].push_back('{edge_index, tag});
+    end
 
     if (!commands.exists(key) || commands[key].retired) begin
       fail($sformatf("%s: no open command", where));
@@ -665,7 +731,10 @@ module mda_tb;
   localparam int READY_RANDOM = 1;
   localparam int READY_BURSTS = 2;
   localparam int READY_NEVER = 3;
+  localparam int READY_WINDOW = 4;
   int ready_mode [2];
+  int ready_from [2];
+  int ready_to [2];
   int ready_percent [2];
   int ready_run [2];
   bit sink_ready [2];
@@ -674,6 +743,8 @@ module mda_tb;
     case (ready_mode[direction])
       READY_ALWAYS: return 1;
       READY_NEVER: return 0;
+      READY_WINDOW: return cycle + 1 >= ready_from[direction]
+                           && cycle + 1 <= ready_to[direction];
       READY_RANDOM: return random_range(RANDOM_SINK, 1, 100) <= ready_percent[direction];
       default: begin
         if (ready_run[direction] == 0) begin
@@ -889,6 +960,8 @@ module mda_tb;
         axi_handshake("AW");
       if (w_fire)
         axi_handshake("W");
+      if ((aw_fire || w_fire) && (aw_done || aw_fire) && (w_done || w_fire))
+        note_write(address, strobe, cycle + 1);
       if (b_fire) begin
         if (!aw_done || !w_done)
           fail("B response before AW and W were taken");
@@ -944,8 +1017,10 @@ module mda_tb;
       axi_rready = random_range(RANDOM_AXI, 0, 3) != 0;
       ar_fire = axi_arvalid && axi_arready === 1'b1;
       r_fire = axi_rready && axi_rvalid === 1'b1;
-      if (ar_fire)
+      if (ar_fire) begin
         axi_handshake("AR");
+        axi_read_edge = cycle + 1;
+      end
       if (r_fire) begin
         if (!ar_done)
           fail("R response before AR was taken");
@@ -1005,6 +1080,48 @@ module mda_tb;
                      expect_data));
   endtask
 
+  // Address bit 2 selects host_out and bit 3 the capture.
+  function automatic logic [31:0] error_register_expected(logic [11:0] address, int read_edge);
+    if (address[3])
+      return expected_capture(int'(address[2]), read_edge);
+    return expected_errors(int'(address[2]), read_edge);
+  endfunction
+
+  function automatic void note_capture(logic [11:0] address, logic [31:0] data);
+    if (!address[3])
+      return;
+    capture_ones[address[2]] |= data;
+    capture_zeros[address[2]] |= ~data;
+  endfunction
+
+  // judge at the AR edge
+  task automatic check_error_register(logic [11:0] address, string label,
+                                      output logic [31:0] data);
+    logic [1:0] response;
+    logic [31:0] expected;
+    bit done;
+    axi_read(address, data, response, done);
+    if (!done)
+      return;
+    expected = error_register_expected(address, axi_read_edge);
+    note_capture(address, data);
+    if (response !== 2'b00)
+      fail($sformatf("%s: AXI read 0x%03h response %0d", label, address, response));
+    else if (data !== expected)
+      fail($sformatf("%s: AXI read 0x%03h at edge %0d gave 0x%08h, expected 0x%08h", label,
+                     address, axi_read_edge, data, expected));
+  endtask
+
+  task automatic check_error_registers(string label);
+    logic [11:0] addresses [4];
+    logic [31:0] values [4];
+    addresses = '{12'h010, 12'h018, 12'h014, 12'h01C};
+    foreach (addresses[i])
+      check_error_register(addresses[i], label, values[i]);
+    $display("  %s: BUF_ERRORS %0d, BUF_ERROR_TAG 0x%08h, HOST_ERRORS %0d, HOST_ERROR_TAG 0x%08h",
+             label, values[0], values[1], values[2], values[3]);
+  endtask
+
   task automatic set_format(int nsid, logic [5:0] format, int order = 0);
     write_register(12'h100 + 12'(4 * nsid), {26'd0, format}, order);
   endtask
@@ -1039,6 +1156,7 @@ module mda_tb;
       table_shadow[n] = 0;
     error_beats_seen[0] = 0;
     error_beats_seen[1] = 0;
+    forget_errors();
   endtask
 
   task automatic assert_axi();
@@ -1314,6 +1432,7 @@ module mda_tb;
     latency_words = 0;
     latency_notes = 0;
     axi_slot_time = -1.0;
+    axi_read_edge = -1;
     for (int d = 0; d < 2; d++) begin
       turns_on[d] = 0;
       error_beats_seen[d] = 0;
@@ -1323,7 +1442,11 @@ module mda_tb;
       ready_mode[d] = READY_ALWAYS;
       ready_percent[d] = 100;
       ready_run[d] = 0;
+      ready_from[d] = -1;
+      ready_to[d] = -1;
       sink_ready[d] = 1;
+      capture_ones[d] = 0;
+      capture_zeros[d] = 0;
       for (int s = 0; s < 4; s++) begin
         latency_worst[d][s] = -1;
       for (int f = 0; f < 64; f++)
@@ -1364,6 +1487,7 @@ module mda_tb;
 
     drain("end of run");
     report_pending();
+    check_error_registers("end of run");
     finish_run();
   end
 

@@ -28,13 +28,17 @@ module mda_csr (
 
   input  logic buf_error_event,
   input  logic host_error_event,
+  input  logic [7:0] buf_error_tag,
+  input  logic [7:0] host_error_tag,
   output logic [31:0][4:0] format_table
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h4D44_4101;
+  localparam logic [31:0] ID_VALUE = 32'h4D44_4102;
   localparam logic [9:0] ID_WORD = 10'h000;
   localparam logic [9:0] BUF_ERRORS_WORD = 10'h004;
   localparam logic [9:0] HOST_ERRORS_WORD = 10'h005;
+  localparam logic [9:0] BUF_ERROR_TAG_WORD = 10'h006;
+  localparam logic [9:0] HOST_ERROR_TAG_WORD = 10'h007;
   localparam logic [4:0] FORMAT_PAGE = 5'h02;
   localparam logic [1:0] RESP_OKAY = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
@@ -61,9 +65,18 @@ module mda_csr (
   logic [31:0] read_value;
   logic [31:0] buf_errors;
   logic [31:0] host_errors;
+  logic buf_clear;
+  logic host_clear;
+  logic buf_capture_valid;
+  logic [7:0] buf_capture_tag;
+  logic host_capture_valid;
+  logic [7:0] host_capture_tag;
+  logic [31:0] buf_capture_read;
+  logic [31:0] host_capture_read;
 
   function automatic logic mapped(input logic [9:0] word);
-    return (word == ID_WORD) | (word == BUF_ERRORS_WORD) | (word == HOST_ERRORS_WORD) | (word[9:5] == FORMAT_PAGE);
+    return (word == ID_WORD) | (word == BUF_ERRORS_WORD) | (word == HOST_ERRORS_WORD) | (word == BUF_ERROR_TAG_WORD) |
+           (word == HOST_ERROR_TAG_WORD) | (word[9:5] == FORMAT_PAGE);
   endfunction
 
   // write channel handshake, AW and W in either order
@@ -137,6 +150,8 @@ module mda_csr (
 
   assign write_pulse = write_toggle ^ write_seen;
   assign write_enable = write_pulse & write_strobe;
+  assign buf_clear = write_enable && write_word == BUF_ERRORS_WORD;
+  assign host_clear = write_enable && write_word == HOST_ERRORS_WORD;
 
   // format table
   always_ff @(posedge clk) begin
@@ -155,16 +170,61 @@ module mda_csr (
       buf_errors <= '0;
       host_errors <= '0;
     end else begin
-      if (write_enable && write_word == BUF_ERRORS_WORD) begin
+      if (buf_clear) begin
         buf_errors <= '0;
       end else begin
         buf_errors <= buf_errors + 32'(buf_error_event);
       end
-      if (write_enable && write_word == HOST_ERRORS_WORD) begin
+      if (host_clear) begin
         host_errors <= '0;
       end else begin
         host_errors <= host_errors + 32'(host_error_event);
       end
+    end
+  end
+
+  // Capture the tag of the first error beat since the last clear
+  // The event and its tag come one edge after the handshake, on the edge that
+  // also counts the beat, and a clear on that edge wins here as well.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      buf_capture_valid <= 1'b0;
+      buf_capture_tag <= '0;
+    end else if (buf_clear) begin
+      buf_capture_valid <= 1'b0;
+      buf_capture_tag <= '0;
+    end else if (buf_error_event && !buf_capture_valid) begin
+      buf_capture_valid <= 1'b1;
+      buf_capture_tag <= buf_error_tag;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      host_capture_valid <= 1'b0;
+      host_capture_tag <= '0;
+    end else if (host_clear) begin
+      host_capture_valid <= 1'b0;
+      host_capture_tag <= '0;
+    end else if (host_error_event && !host_capture_valid) begin
+      host_capture_valid <= 1'b1;
+      host_capture_tag <= host_error_tag;
+    end
+  end
+
+  // A read forwards the capture still pending, as the counters do, so that
+  // the tag agrees with a count read on the same edge.
+  always_comb begin
+    buf_capture_read = {buf_capture_valid, 31'd0} | {24'd0, buf_capture_tag};
+    if (buf_error_event && !buf_capture_valid) begin
+      buf_capture_read = {1'b1, 23'd0, buf_error_tag};
+    end
+  end
+
+  always_comb begin
+    host_capture_read = {host_capture_valid, 31'd0} | {24'd0, host_capture_tag};
+    if (host_error_event && !host_capture_valid) begin
+      host_capture_read = {1'b1, 23'd0, host_error_tag};
     end
   end
 
@@ -181,6 +241,10 @@ module mda_csr (
       read_value = buf_errors + 32'(buf_error_event);
     end else if (read_word == HOST_ERRORS_WORD) begin
       read_value = host_errors + 32'(host_error_event);
+    end else if (read_word == BUF_ERROR_TAG_WORD) begin
+      read_value = buf_capture_read;
+    end else if (read_word == HOST_ERROR_TAG_WORD) begin
+      read_value = host_capture_read;
     end else if (read_word[9:5] == FORMAT_PAGE) begin
       read_value = {26'd0, format_table[read_word[4:0]][1:0], 1'b0,
                     format_table[read_word[4:0]][2], format_table[read_word[4:0]][3], format_table[read_word[4:0]][4]};

@@ -50,7 +50,8 @@ module mda_north_port
   input  logic out_beat_last,
   input  logic out_beat_error,
 
-  output logic out_error_event
+  output logic out_error_event,
+  output logic [TAG_BITS-1:0] out_error_tag
 );
 
   // capture buffer reads
@@ -105,7 +106,8 @@ module mda_north_port
     .pin_kind(buf_out_kind),
     .pin_last(buf_out_last),
     .pin_error(buf_out_error),
-    .error_event(out_error_event)
+    .error_event(out_error_event),
+    .error_tag(out_error_tag)
   );
 
 endmodule

@@ -50,7 +50,8 @@ module mda_south_port
   input  logic out_beat_last,
   input  logic out_beat_error,
 
-  output logic out_error_event
+  output logic out_error_event,
+  output logic [TAG_BITS-1:0] out_error_tag
 );
 
   // capture host writes
@@ -105,7 +106,8 @@ module mda_south_port
     .pin_kind(host_out_kind),
     .pin_last(host_out_last),
     .pin_error(host_out_error),
-    .error_event(out_error_event)
+    .error_event(out_error_event),
+    .error_tag(out_error_tag)
   );
 
 endmodule

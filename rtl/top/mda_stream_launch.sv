@@ -28,7 +28,8 @@ module mda_stream_launch
   output logic pin_last,
   output logic pin_error,
 
-  output logic error_event
+  output logic error_event,
+  output logic [TAG_BITS-1:0] error_tag
 );
 
   localparam int SIDEBAND_BITS = TAG_BITS + OFFSET_BITS + LENGTH_BITS + 3;
@@ -115,6 +116,15 @@ module mda_stream_launch
       beat_taken <= pin_valid & pin_ready;
       error_event <= pin_valid & pin_ready & pin_error;
     end
+  end
+
+  // The tag is sampled on the edge that registers the event, so that it is
+  // the tag of the beat that left and not of the one behind it. It shares
+  // the launch register's gated clock, which runs on every handshake, so the
+  // flop-to-flop path sees the least skew. It follows a register that reset
+  // clears, so it needs no reset of its own.
+  always_ff @(posedge main_clk) begin
+    error_tag <= pin_tag;
   end
 
   // check the output handshake

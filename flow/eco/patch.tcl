@@ -3,7 +3,7 @@
 set corners {SS FF}
 set ::clock_tree_built 1
 source flow/common/setup.tcl
-source flow/eco1/config.tcl
+source flow/eco/config.tcl
 
 set reports $build/reports
 file mkdir $reports
@@ -114,6 +114,9 @@ foreach register [dict get $patch registers] {
   # database keeps them escaped, as the release's own flops are.
   set name [string map {[ \\[ ] \\]} [dict get $register name]]
   set inst [odb::dbInst_create $block $master $name]
+  if {$inst eq "NULL"} {
+    error "eco: the layout already has a cell $name"
+  }
   [$inst findITerm QN] connect [resolve [dict get $register pins QN]]
   lappend registers [list $inst [dict get $register pins CLK clock]]
   lappend added $inst
@@ -127,6 +130,9 @@ foreach gate [dict get $patch gates] {
     error "eco: no master [dict get $gate master]"
   }
   set inst [odb::dbInst_create $block $master [dict get $gate name]]
+  if {$inst eq "NULL"} {
+    error "eco: the layout already has a cell [dict get $gate name]"
+  }
   dict for {pin ref} [dict get $gate pins] {
     set net [resolve $ref]
     [$inst findITerm $pin] connect $net
@@ -378,14 +384,30 @@ for {set round 0} {$round < 6} {incr round} {
 }
 
 # Keep the new flops of the port modules in their edge strip
-# The strips lie below the south slices and above the north ones, and the pin
-# registers of each port live there. Each such flop takes the free gap in a
-# strip row nearest its start, and stays there while the rest is legalized.
-set slice_boxes [lmap name {u_slice0 u_slice1 u_slice2 u_slice3} { [$block findInst $name] getBBox }]
-set south_edge [tcl::mathfunc::min {*}[lmap box $slice_boxes { $box yMin }]]
-set north_edge [tcl::mathfunc::max {*}[lmap box $slice_boxes { $box yMax }]]
+# The strips lie below and above the macros, and the pin registers of each
+# port live there. Each such flop takes the free gap in a strip row nearest
+# its start, and stays there while the rest is legalized.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_boxes [$inst getBBox]
+  }
+}
+set south_edge [tcl::mathfunc::min {*}[lmap box $macro_boxes { $box yMin }]]
+set north_edge [tcl::mathfunc::max {*}[lmap box $macro_boxes { $box yMax }]]
 set strip_flops {}
-foreach {prefix y_low y_high} [list u_south_port. -1 $south_edge u_north_port. $north_edge 1e12] {
+foreach {prefix side} $eco_strips {
+  switch -- $side {
+    south {
+      lassign [list -1 $south_edge] y_low y_high
+    }
+    north {
+      lassign [list $north_edge 1e12] y_low y_high
+    }
+    default {
+      error "eco: strip side $side is neither south nor north"
+    }
+  }
   set members {}
   foreach entry $registers {
     set inst [lindex $entry 0]
@@ -534,16 +556,31 @@ proc next_in_chain {net} {
   }
   return ""
 }
+
+# Follow every chain from its scan input
+# The chains that enter a macro at once hold no start flop and are left out.
 set chain_of [dict create]
-for {set k 16} {$k < 24} {incr k} {
-  set net [[$block findBTerm "scan_in\[$k\]"] getNet]
+set chain_ports {}
+foreach bterm [$block getBTerms] {
+  if {[regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> k]} {
+    lappend chain_ports [list $k $bterm]
+  }
+}
+foreach entry [lsort -integer -index 0 $chain_ports] {
+  lassign $entry k bterm
+  set net [$bterm getNet]
   set length 0
   while {[set next [next_in_chain $net]] ne ""} {
     dict set chain_of [$next getName] $k
     incr length
     set net [[$next findITerm QN] getNet]
   }
-  puts "eco: chain $k holds $length start flops"
+  if {$length > 0} {
+    puts "eco: chain $k holds $length start flops"
+  }
+}
+if {[dict size $chain_of] == 0} {
+  error "eco: no scan chain of the start layout holds a flop"
 }
 
 # Hang each new flop on the leaf of its nearest start flop of the same
