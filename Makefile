@@ -61,6 +61,15 @@ check-top-final: $(TOP)/final.def
 checks-top:
 	$(MAKE) -k --no-print-directory check-top-final check-bus-plan flat-timing scan-shift-top xcheck-top
 
+# Power by group, unit and memory clock pin, from the sign-off's power check
+.PHONY: power-breakdown
+
+power-breakdown:
+	$(PYTHON) scripts/power_breakdown.py --signoff $(SIGNOFF_OUT)/mda_slice --limits signoff/mda_slice.limits.toml \
+	  --out $(SIGNOFF_OUT)/mda_slice_power.txt
+	$(PYTHON) scripts/power_breakdown.py --signoff $(SIGNOFF_OUT)/mda_top --limits signoff/mda_top.limits.toml \
+	  --slice-signoff $(SIGNOFF_OUT)/mda_slice --out $(SIGNOFF_OUT)/mda_top_power.txt
+
 # Both levels from the sources to GDS, the sign-off command at each level,
 # then the project's own checks
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv in
@@ -74,7 +83,7 @@ signoff:
 	status=0; \
 	$(SIGNOFF) run signoff/mda_slice.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/mda_slice || status=1; \
 	$(SIGNOFF) run signoff/mda_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/mda_top || status=1; \
-	$(MAKE) -k check-slice scan-shift-slice checks-top || status=1; \
+	$(MAKE) -k check-slice scan-shift-slice checks-top power-breakdown || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: a level or a check failed"; fi; \
 	exit $$status
 
