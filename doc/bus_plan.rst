@@ -8,18 +8,29 @@ bus between the hub and the pins at its spine-facing corner. Every bus is
 registered at both ends. No bus has a feedthrough, because the slice abstract
 has pins for the slice's own ports alone (513 pins).
 
+Each launch strip also sends the CSR its stream's error event and the 8-bit
+tag of the error beat. These lines run from register to register with no port
+in between. The buffer stream's lines cross the whole spine, from the north
+launch strip to the CSR in the south, and the plan lists them as a register
+group. The host stream's lines are listed as a short group as well. Their
+launch strip lies at the south edge, but placement has drawn the CSR's host
+capture registers 56 um to 85 um up the spine, and the lines reach 109 um
+north alongside ``u_slice0`` and ``u_slice2``.
+
 Buses in the routed top
 -----------------------
 
 The table gives each bus as the routed top of run r25 has it
 (``build/flow/mda_top/final.def``), written by ``scripts/bus_table.py`` from
-the check's measured report. The width counts every port or slice pin
-of the bus. Some of them are unloaded or tied and carry no station, and their
-number is given in parentheses. Stations are the registers that every other
-bit of the bus passes. Lengths are routed wire in
-mm per layer, over all nets from the first station to the last, the hub's
-fan-out to its queues included. The last column but one gives the wire that
-lies over a slice outline, with the number of nets that have any.
+the check's measured report. The two register groups are given as the release
+1.1 top has them (``flow/mda_top_eco1/final.def`` of run r28). The width
+counts every port or slice pin of the bus, or every launch register of a
+register group. Some ports and pins are unloaded or tied and carry no station,
+and their number is given in parentheses. Stations are the registers that
+every other bit of the bus passes. Lengths are routed wire in mm per layer,
+over all nets from the first station to the last, the hub's fan-out to its
+queues included. The last column but one gives the wire that lies over a slice
+outline, with the number of nets that have any.
 
 .. list-table::
    :header-rows: 1
@@ -137,11 +148,32 @@ lies over a slice outline, with the number of nets that have any.
      - M2 0.6, M3 0.6, M4 0.9, M5 0.5, M6 0.4, M7 0.1
      - none
      - 0
+   * - ``csr_events_north``
+     - 9
+     - north launch strip
+     - CSR
+     - north launch strip, CSR
+     - M2 0.2, M3 1.0, M4 0.3, M5 1.0, M6 0.4, M7 1.6
+     - none
+     - 0
+   * - ``csr_events_south``
+     - 9
+     - south launch strip
+     - CSR
+     - south launch strip, CSR
+     - M2 0.2, M3 0.8, M4 0.3, M5 0.8, M6 0.3, M7 0.6
+     - none
+     - 0
 
 The unloaded and tied bits are the two low bits of ``offset`` and ``length``
 on both input streams and on every slice's ``in_*`` bus, the three low bits of
 ``out_data_offset`` and ``out_meta_offset`` of every slice, and on AXI4-Lite
 the two low address bits, the unused ``wdata`` bits and ``wstrb[3:1]``.
+
+The register groups may use M2, as the AXI4-Lite bus does. Most of their wire
+is the CSR's own error counters and read multiplexer, which the event and tag
+feed. That logic is local, and much of its wire lies on M2 (42% of the host
+event line's wire in the release 1.0 top).
 
 The slice abstract blocks M1 to M5, so the top can cross a slice only on M6
 and M7, and the plan allows every bus to do so over any slice. The router
@@ -161,15 +193,22 @@ You run the check with ``make check-bus-plan``. It reads the routed top's
 DEF, the technology LEF, the standard-cell LEFs and the slice abstract, and
 the plan in ``scripts/bus_plan.json``, which holds the table above as data and
 was written by hand from the check's own ``--report`` output. It takes about
-12 s and writes the measured figures to ``build/bus/bus_measured.json``. You
+45 s and writes the measured figures to ``build/bus/bus_measured.json``. You
 can point it elsewhere with ``BUS_DEF``, ``BUS_PLAN`` and ``BUS_BUILD``.
 
 The check traces each bus from its ports or slice pins through the logic
 between registers, station by station. It sets aside the nets of the clock,
 reset and test trees, and any net with more than 32 loads, which is taken as
-control rather than bus. For every bus it then requires the following:
+control rather than bus. A register group is marked ``"registers": true`` in
+the plan instead of naming ports. Its bits are the registers of its first
+station whose logic reaches a register of its last station, and it is then
+traced from their outputs like any other bus. Scan-in pins are left out of
+this trace, because the scan chain links registers that share no data (the
+south launch strip's ``skid_valid`` reaches ``u_csr.buf_errors[31]`` that
+way). For every bus the check then requires the following:
 
-- the width and the number of unloaded or tied bits are as planned,
+- the width and the number of unloaded or tied bits are as planned, and a
+  register group is found with exactly its planned number of registers,
 - every other bit reaches every planned station,
 - wire lies only on the planned layers, except for pin access on M1 (at most
   1% of the bus's wire length) and M2 (at most 12%),
@@ -181,9 +220,35 @@ control rather than bus. For every bus it then requires the following:
 It exits with 1 on any miss and with 2 when an input is missing, a DEF
 section or line cannot be parsed or the plan is incomplete.
 
+Note that the port buses follow the scan chain into and out of their
+stations. Their figures include that wire (0.5 mm of ``host_out`` in the
+release 1.1 top), and part of the north tag lines is counted in ``buf_out``
+as well.
+
 The check was seen to fail on three bad inputs. A plan with a width of 302
 for ``host_in`` and without M7 for ``buf_out`` gave ``width 303, planned
 302`` and ``7714.7 um on M7, not planned``, with exit code 1. A copy of the
 DEF whose ``host_in_data[5]`` net had its M6 segment moved to M8 gave
 ``2.4 um on M8, not planned``, with exit code 1. A DEF cut off inside its
 NETS section gave ``NETS has no END``, with exit code 2.
+
+The register groups were checked on the release 1.1 top, where all 16 checks
+pass, and on the following bad inputs, each of which gave exit code 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Input
+     - Result
+   * - release 1.0 top, which has the event lines and no tag lines
+     - ``width 1, planned 9`` for both groups
+   * - plan with a width of 8 for ``csr_events_north``
+     - ``width 9, planned 8``, with the nine registers found
+   * - plan whose south launch strip pattern matches no register
+     - ``no register of the south launch strip in the DEF``
+   * - plan whose CSR pattern matches no register
+     - ``group not found, none of the 606 registers of the north launch strip
+       reaches the CSR``
+   * - DEF with the M7 segment of a north tag net moved to M8
+     - ``27.1 um on M8, not planned`` for ``csr_events_north`` and ``buf_out``

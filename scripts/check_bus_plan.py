@@ -10,6 +10,7 @@ import time
 from collections import defaultdict
 
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ICG|fakeram|fakeregfile)")
+SCAN_IN = {"SI"}
 START = time.time()
 
 
@@ -324,9 +325,34 @@ def trace(netlist, start_nets, forward, fanout_limit, stop):
 
 # Measurement of one bus
 
+def bus_kind(bus):
+    kinds = [key for key in ("ports", "slice_pins", "registers") if key in bus]
+    if len(kinds) != 1:
+        raise InputError("give exactly one of ports, slice_pins and registers")
+    if kinds == ["registers"] and (bus["registers"] is not True or len(bus["stations"]) < 2):
+        raise InputError("a register group takes registers: true and at least two stations")
+    return kinds[0]
+
+
+def register_bits(netlist, design, first, last, fanout_limit, is_end):
+    # Find the registers of the first station whose logic reaches the last
+    candidates, bits = 0, []
+    for inst, component in sorted(design["components"].items()):
+        master = component["master"]
+        if not first.search(inst) or not SEQUENTIAL.match(master) or master.startswith("ICG"):
+            continue
+        candidates += 1
+        outputs = [net for pin, net in netlist.inst_nets[inst].items() if netlist.direction(inst, pin) == "OUTPUT"]
+        _, ends = trace(netlist, outputs, True, fanout_limit, is_end)
+        if any(last.search(end) and pin not in SCAN_IN for end, pin in ends):
+            bits.append((inst, outputs, True))
+    return candidates, bits
+
+
 def measure(bus, netlist, design, boxes, rules, slice_master):
     fanout_limit = rules["control_fanout"]
     stations = [(station["name"], re.compile(station["registers"])) for station in bus["stations"]]
+    kind = bus_kind(bus)
 
     def is_end(inst, master):
         return master == slice_master or SEQUENTIAL.match(master) is not None
@@ -337,34 +363,43 @@ def measure(bus, netlist, design, boxes, rules, slice_master):
                 return name
         return None
 
-    starts = []
-    if "ports" in bus:
+    starts, candidates = [], None
+    if kind == "ports":
         pattern = re.compile(bus["ports"])
         for name, pin in design["pins"].items():
             if pattern.fullmatch(name):
-                starts.append((pin["net"], pin["direction"] == "INPUT"))
-    else:
+                starts.append((pin["net"], [pin["net"]], pin["direction"] == "INPUT"))
+    elif kind == "slice_pins":
         pattern = re.compile(bus["slice_pins"])
         for pin, net in netlist.inst_nets[bus["slice"]].items():
             if pattern.fullmatch(pin):
-                starts.append((net, netlist.direction(bus["slice"], pin) == "OUTPUT"))
+                starts.append((net, [net], netlist.direction(bus["slice"], pin) == "OUTPUT"))
+    else:
+        candidates, starts = register_bits(netlist, design, stations[0][1], stations[-1][1], fanout_limit, is_end)
 
     nets, reached, feedthroughs, foreign, unended, unused = set(), defaultdict(int), 0, set(), [], []
     others = defaultdict(int)
-    for start, forward in starts:
+    for start, start_nets, forward in starts:
         # Unloaded and tied bits are counted in the width and carry no station
-        terms = netlist.loads(start) if forward else netlist.drivers(start)
-        if not terms or not forward and all(netlist.master(inst).startswith("TIE") for inst, _ in terms):
-            unused.append(start)
-            continue
-        frontier, visited, hops = [start], set(), 0
+        if kind != "registers":
+            terms = netlist.loads(start) if forward else netlist.drivers(start)
+            if not terms or not forward and all(netlist.master(inst).startswith("TIE") for inst, _ in terms):
+                unused.append(start)
+                continue
+        frontier, visited, hops = list(start_nets), set(), 0
         bit_nets, bit_reached = set(), set()
+        if kind == "registers":
+            bit_reached.add(stations[0][0])
         while frontier and hops < rules["max_hops"]:
             hops += 1
             cone, ends = trace(netlist, frontier, forward, fanout_limit, is_end)
             bit_nets |= cone
             frontier = []
             for inst, pin in ends:
+                # Skip scan-in pins and the group's own station, because the scan chain links
+                # the launch registers to registers that take none of their data
+                if kind == "registers" and (pin in SCAN_IN or stations[0][1].search(inst)):
+                    continue
                 master = netlist.master(inst)
                 if master == slice_master:
                     if inst != bus.get("slice"):
@@ -406,21 +441,34 @@ def measure(bus, netlist, design, boxes, rules, slice_master):
                 middle_x, middle_y = (wire[1] + wire[3]) / 2, (wire[2] + wire[4]) / 2
                 reach = min(middle_x - box[0], box[2] - middle_x, middle_y - box[1], box[3] - middle_y) / dbu
                 depth[layer] = max(depth[layer], reach)
-    return {
+    result = {
         "width": len(starts), "nets": len(nets), "stations": dict(reached), "unended": unended,
         "lengths": dict(lengths), "over": {layer: length for layer, length in over.items() if length > 0},
         "over_by_slice": dict(over_slice), "over_depth": dict(depth), "nets_over": len(nets_over),
         "feedthroughs": feedthroughs, "foreign_slices": sorted(foreign), "unused": unused,
         "other_registers": dict(others),
     }
+    if kind == "registers":
+        result["candidates"] = candidates
+        result["registers"] = [start for start, _, _ in starts]
+    return result
 
 
 # Checks against the plan
 
 def check(bus, result, rules, layers):
     misses = []
+    if "registers" in result:
+        first, last = bus["stations"][0]["name"], bus["stations"][-1]["name"]
+        if result["candidates"] == 0:
+            misses.append(f"no register of the {first} in the DEF")
+        elif result["width"] == 0:
+            misses.append(f"group not found, none of the {result['candidates']} registers of the {first} reaches the {last}")
     if result["width"] != bus["width"]:
         misses.append(f"width {result['width']}, planned {bus['width']}")
+        if result.get("registers"):
+            names = ", ".join(result["registers"][:12])
+            misses.append(f"found {names}" + (" ..." if len(result["registers"]) > 12 else ""))
     if len(result["unused"]) != bus["unused"]:
         misses.append(f"{len(result['unused'])} unloaded or tied bits, planned {bus['unused']}")
     total = sum(result["lengths"].values())
@@ -525,7 +573,7 @@ def main():
         shares = " ".join(f"{layer} {length:.0f}" for layer, length in sorted(result["lengths"].items()))
         over = " ".join(f"{layer} {length:.0f}" for layer, length in sorted(result["over"].items())) or "none"
         status = "FAIL" if misses else "ok"
-        progress(f"{status:4} {bus['name']:14} width {result['width']:4}  {result['nets']:5} nets  {total:8.0f} um ({shares})  over slices: {over}")
+        progress(f"{status:4} {bus['name']:16} width {result['width']:4}  {result['nets']:5} nets  {total:8.0f} um ({shares})  over slices: {over}")
         for miss in misses:
             print(f"       {miss}")
         failures += bool(misses)
