@@ -34,7 +34,40 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "detached [llength $detached] macro clock pins"
+
+# Take the memories' clock gates off the clock as well
+# A gate that clocks nothing but memory pins stands in for the buffer that a
+# free-running memory pin gets below, so it is hung on the register tree the
+# same way, beside its memory, and its enable meets the leaf registers'
+# latency less one stage.
+set detached_gates {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} {
+    continue
+  }
+  set sinks {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  set memory_only [expr {[llength $sinks] > 0}]
+  foreach iterm $sinks {
+    if {[[[$iterm getInst] getMaster] getName] ni $clock_detached_masters} {
+      set memory_only 0
+    }
+  }
+  set clock_pin [$inst findITerm CLK]
+  if {$memory_only && [$clock_pin getNet] ne "NULL" && [$clock_pin getNet] in $root_nets} {
+    lappend detached_gates [list $clock_pin [lindex $sinks 0]]
+    $clock_pin disconnect
+  }
+}
+puts "detached [llength $detached] macro clock pins and [llength $detached_gates] memory clock gates"
 
 # Build the tree
 # The router's own tree options, such as its skew bound, come from the make
@@ -113,7 +146,7 @@ proc parent_net {net} {
 # parent of the leaf whose registers lie nearest, so that it sees the leaf
 # registers' latency and its wire loads no leaf.
 set leaves [leaf_nets $root_nets]
-if {[llength $detached] && ![llength $leaves]} {
+if {([llength $detached] || [llength $detached_gates]) && ![llength $leaves]} {
   error "the clock tree has no leaf net to hang the macros on"
 }
 set dbu [[$block getTech] getDbUnitsPerMicron]
@@ -136,6 +169,33 @@ foreach iterm $detached {
   insert_buffer -buffer_cell $clock_macro_buffer -load_pins [get_pins $pin] \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name macro_clock -net_name macro_clock
   puts [format "%s behind a buffer on %s, the parent of %s (registers %.1f um away)" $pin [$parent getName] [$best getName] $best_distance]
+}
+
+# Hang the memory clock gates on the register tree
+# Each gate moves beside the clock pin that it drives, is sized as the
+# buffer it replaces, and takes the parent of the nearest leaf.
+foreach entry $detached_gates {
+  lassign $entry clock_pin macro_pin
+  set gate [$clock_pin getInst]
+  set box [$macro_pin getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  set best_distance 1e9
+  foreach net $leaves {
+    set distance [sink_distance $net $x $y]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  set parent [parent_net $best]
+  $clock_pin connect $parent
+  $gate swapMaster [[ord::get_db] findMaster $clock_macro_gate]
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  puts [format "%s beside %s/%s on %s, the parent of %s (registers %.1f um away)" [$gate getName] \
+    [[$macro_pin getInst] getName] [[$macro_pin getMTerm] getName] [$parent getName] [$best getName] $best_distance]
 }
 detailed_placement
 

@@ -7,12 +7,14 @@ set place_density 0.62
 
 # Clock tree
 # Clock wires are estimated on M5, where they run. The memories' clock pins
-# leave the tree builder and are hung on the register tree after it.
+# and the clock gates that drive them leave the tree builder and are hung on
+# the register tree after it.
 set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_detached_masters {fakeram_256x64 fakeregfile_64x64}
 set clock_macro_buffer BUFx4_ASAP7_75t_L
+set clock_macro_gate ICGx4_ASAP7_75t_R
 set clock_balanced {clk}
 set clock_balance_buffer BUFx4_ASAP7_75t_L
 set clock_balance_step 15

@@ -84,6 +84,7 @@ module mda_slice_edge_store
 
     mda_ram_256x64 u_bank (
       .clk(clk),
+      .test_mode(test_mode),
       .enable(bank_enable[bank]),
       .write_enable(bank_write_enable[bank]),
       .address(bank_address[bank]),

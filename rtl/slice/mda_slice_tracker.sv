@@ -42,6 +42,7 @@ module mda_slice_tracker
   // entry memory, written at the S4/S5 edge
   mda_rf_64x64 u_entries (
     .clk(clk),
+    .test_mode(test_mode),
     .read_enable(s1_valid),
     .read_address(s1_tag),
     .read_data(macro_data),
