@@ -350,6 +350,7 @@ module mda_top
 
   mda_csr u_csr (
     .clk(clk),
+    .test_mode(test_mode),
     .core_rst_n(core_rst_n),
     .axi_clk(axi_clk),
     .axi_logic_rst_n(axi_logic_rst_n),

@@ -56,6 +56,7 @@ module mda_slice_egress
   logic [OFFSET_BITS-1:0] meta_offset;
   logic beat_valid;
   logic out_clk;
+  logic upper_clk;
 
   // unit geometry, all sizes powers of two
   assign sector_shift = s4_sector ? 4'd12 : 4'd9;
@@ -141,7 +142,7 @@ module mda_slice_egress
   );
 
   always_ff @(posedge out_clk) begin
-    out_data <= s4_slot_data;
+    out_data[127:0] <= s4_slot_data[127:0];
     out_word_kind <= word_kind & slot_valid;
     out_data_offset <= data_offset;
     out_meta_offset <= meta_offset;
@@ -152,6 +153,19 @@ module mda_slice_egress
     for (int slot = 0; slot < OUT_WORDS; slot++) begin
       out_dword_valid[2*slot +: 2] <= {2{slot_valid[slot]}};
     end
+  end
+
+  // Load word slots 2 and 3 only for a beat that fills them, since the merger
+  // reads them under their word valids alone.
+  mda_clock_gate u_upper_gate (
+    .clk(clk),
+    .enable(s4_valid & slot_valid[2]),
+    .test_mode(test_mode),
+    .gated_clk(upper_clk)
+  );
+
+  always_ff @(posedge upper_clk) begin
+    out_data[255:128] <= s4_slot_data[255:128];
   end
 
   // egress assertions

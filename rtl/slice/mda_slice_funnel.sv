@@ -126,6 +126,7 @@ module mda_slice_funnel
   logic [OFFSET_BITS-1:0] next_base_offset;
   logic [OFFSET_BITS-1:0] next_offset_addend;
   logic s4_clk;
+  logic [3:0] s4_write_clk;
 
   // S2 beat
   always_ff @(posedge clk) begin
@@ -360,7 +361,6 @@ module mda_slice_funnel
     s4_entry <= next_entry;
     s4_open <= (next_entry[63:62] != STATE_CLOSED);
     s4_write_enable <= next_write_enable;
-    s4_write_data <= next_write_data;
     s4_slot_data <= next_slot_data;
     s4_slot_count <= next_slot_count;
     s4_kind <= next_kind;
@@ -372,6 +372,21 @@ module mda_slice_funnel
     s4_unit <= unit;
     s4_unit_word <= unit_word;
     s4_skip <= write_skip;
+  end
+
+  // Load each bank's write word only for a write of that bank, since the edge
+  // store reads it under its write enable alone.
+  for (genvar bank = 0; bank < 4; bank++) begin : g_write_data
+    mda_clock_gate u_write_gate (
+      .clk(clk),
+      .enable(s3_valid & next_write_enable[bank]),
+      .test_mode(test_mode),
+      .gated_clk(s4_write_clk[bank])
+    );
+
+    always_ff @(posedge s4_write_clk[bank]) begin
+      s4_write_data[64*bank +: 64] <= next_write_data[64*bank +: 64];
+    end
   end
 
 endmodule

@@ -141,8 +141,7 @@ module mda_slice_read_convert
 
   // build slots and the next state
   always_comb begin
-    slot_data = {4{beat_word[0]}};
-    slot_data[64 +: 64] = beat_word[1];
+    slot_data = {128'd0, beat_word[1], beat_word[0]};
     slot_count = beat_two_words ? 3'd2 : 3'd1;
     slot_kind = layout ? 1'b0 : beat_kind;
     host_addend = 24'd0;

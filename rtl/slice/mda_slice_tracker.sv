@@ -39,14 +39,26 @@ module mda_slice_tracker
   logic [63:0] s3_entry_stored;
   logic s3_clk;
 
+  logic read_needed;
+  logic write_needed;
+
+  // Skip the accesses that the bypass makes useless
+  // A read is not needed when a beat of the same tag one to three ahead will
+  // be forwarded in its place, and a write is not needed when the beat right
+  // behind, of the same tag, writes the entry again on the next edge. Every
+  // later read then finds the newer entry in a bypass or in the macro.
+  assign read_needed = s1_valid & ~(s2_valid & (s2_tag == s1_tag)) & ~(s3_valid & (s3_tag == s1_tag))
+                       & ~(s4_valid & (s4_tag == s1_tag));
+  assign write_needed = s4_valid & ~(s3_valid & (s3_tag == s4_tag));
+
   // entry memory, written at the S4/S5 edge
   mda_rf_64x64 u_entries (
     .clk(clk),
     .test_mode(test_mode),
-    .read_enable(s1_valid),
+    .read_enable(read_needed),
     .read_address(s1_tag),
     .read_data(macro_data),
-    .write_enable(s4_valid),
+    .write_enable(write_needed),
     .write_address(s4_tag),
     .write_data(s4_entry)
   );
@@ -120,6 +132,24 @@ module mda_slice_tracker
 
   // forward distance 1 from S4
   assign s3_entry = s3_hit_s4 ? s4_entry : s3_entry_stored;
+
+  // skipped accesses
+  property skipped_read_forwarded;
+    @(posedge clk) disable iff (!rst_n) (s2_valid && $past(s1_valid && !read_needed)) |-> (s2_hit_s3 || s2_hit_s4 || s2_hit_s5);
+  endproperty
+
+  property skipped_write_rewritten;
+    @(posedge clk) disable iff (!rst_n) (s4_valid && !write_needed) |=> (s4_valid && (s4_tag == $past(s4_tag)));
+  endproperty
+
+  assert property (skipped_read_forwarded);
+  assert property (skipped_write_rewritten);
+
+  cover property (@(posedge clk) disable iff (!rst_n) s2_valid && $past(s1_valid && !read_needed) && s2_hit_s3);
+  cover property (@(posedge clk) disable iff (!rst_n) s2_valid && $past(s1_valid && !read_needed) && !s2_hit_s3 && s2_hit_s4);
+  cover property (@(posedge clk) disable iff (!rst_n)
+    s2_valid && $past(s1_valid && !read_needed) && !s2_hit_s3 && !s2_hit_s4 && s2_hit_s5);
+  cover property (@(posedge clk) disable iff (!rst_n) s4_valid && !write_needed);
 
   // bypass assertions, checked against the history of the write port
   logic s3_write_one;

@@ -2,6 +2,7 @@
 
 module mda_csr (
   input  logic clk,
+  input  logic test_mode,
   input  logic core_rst_n,
   input  logic axi_clk,
   input  logic axi_logic_rst_n,
@@ -67,6 +68,8 @@ module mda_csr (
   logic [31:0] host_errors;
   logic buf_clear;
   logic host_clear;
+  logic table_write;
+  logic table_clk;
   logic buf_capture_valid;
   logic [7:0] buf_capture_tag;
   logic host_capture_valid;
@@ -153,11 +156,20 @@ module mda_csr (
   assign buf_clear = write_enable && write_word == BUF_ERRORS_WORD;
   assign host_clear = write_enable && write_word == HOST_ERRORS_WORD;
 
-  // format table
-  always_ff @(posedge clk) begin
+  // format table, clocked only for a table write or in reset
+  assign table_write = write_enable && write_word[9:5] == FORMAT_PAGE;
+
+  mda_clock_gate u_table_gate (
+    .clk(clk),
+    .enable(table_write | !core_rst_n),
+    .test_mode(test_mode),
+    .gated_clk(table_clk)
+  );
+
+  always_ff @(posedge table_clk) begin
     if (!core_rst_n) begin
       format_table <= '0;
-    end else if (write_enable && write_word[9:5] == FORMAT_PAGE) begin
+    end else if (table_write) begin
       format_table[write_word[4:0]] <= {write_data[0], write_data[1], write_data[2], write_data[4:3]};
     end
   end

@@ -142,6 +142,7 @@ module mda_merger
     logic meta_follows;
     logic joinable;
     logic hold;
+    logic held_clk;
     control_t merged;
 
     assign arriving = '{
@@ -204,14 +205,20 @@ module mda_merger
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (hold) begin
-        held_direction <= slice_out_direction[s];
-        held_kind <= slice_out_word_kind[s][1:0];
-        held_data_offset <= arriving.data_offset;
-        held_meta_offset <= arriving.meta_offset;
-        held_reserved <= wide;
-      end
+    // The held half's fields change only when a half is held.
+    mda_clock_gate u_held_gate (
+      .clk(clk),
+      .enable(hold),
+      .test_mode(test_mode),
+      .gated_clk(held_clk)
+    );
+
+    always_ff @(posedge held_clk) begin
+      held_direction <= slice_out_direction[s];
+      held_kind <= slice_out_word_kind[s][1:0];
+      held_data_offset <= arriving.data_offset;
+      held_meta_offset <= arriving.meta_offset;
+      held_reserved <= wide;
     end
 
     // slots 2 and 3 take the second half of a join, else the beat's own

@@ -121,10 +121,13 @@ module mda_stream_launch
   // The tag is sampled on the edge that registers the event, so that it is
   // the tag of the beat that left and not of the one behind it. It shares
   // the launch register's gated clock, which runs on every handshake, so the
-  // flop-to-flop path sees the least skew. It follows a register that reset
-  // clears, so it needs no reset of its own.
+  // flop-to-flop path sees the least skew, and it loads only for an error
+  // beat, since the CSR reads it with the event alone. It follows a register
+  // that reset clears, so it needs no reset of its own.
   always_ff @(posedge main_clk) begin
-    error_tag <= pin_tag;
+    if (pin_error) begin
+      error_tag <= pin_tag;
+    end
   end
 
   // check the output handshake
