@@ -13,19 +13,27 @@ tag of the error beat. These lines run from register to register with no port
 in between. The buffer stream's lines cross the whole spine, from the north
 launch strip to the CSR in the south, and the plan lists them as a register
 group. The host stream's lines are listed as a short group as well. Their
-launch strip lies at the south edge, but placement has drawn the CSR's host
-capture registers 56 um to 85 um up the spine, and the lines reach 109 um
-north alongside ``u_slice0`` and ``u_slice2``.
+launch strip lies at the south edge. In the release 1.1 top, placement drew the
+CSR's host capture registers 56 um to 85 um up the spine, and the lines
+reached 109 um north alongside ``u_slice0`` and ``u_slice2``. In the release
+1.2 top those registers lie within 16 um of the south edge.
+
+The CSR also holds the namespace format table, 32 entries of 5 bits, and the
+dispatcher looks up the format of every input beat in it by the beat's
+namespace. The looked-up format is stored with the beat in the hub queues, so
+the table's 160 registers in the south reach the queue entries at the middle
+of the spine through the lookup multiplexers alone. The plan lists these lines
+as the register group ``format_table``. In the release 1.2 top the table lies
+12 um to 21 um from the south edge, and the queue entries that take the format
+lie 148 um to 189 um from it. The lines stay in the spine and cross no slice.
 
 Buses in the routed top
 -----------------------
 
-The table gives each bus as the routed top of run r25 has it
-(``build/flow/mda_top/final.def``), written by ``scripts/bus_table.py`` from
-the check's measured report. The two register groups are given as the release
-1.1 top has them (``flow/mda_top_eco1/final.def`` of run r28). The width
-counts every port or slice pin of the bus, or every launch register of a
-register group. Some ports and pins are unloaded or tied and carry no station,
+The table gives each bus as the release 1.2 routed top has it, written by
+``scripts/bus_table.py`` from the check's measured report. The width counts
+every port or slice pin of the bus, or every register of a register group's
+first station. Some ports and pins are unloaded or tied and carry no station,
 and their number is given in parentheses. Stations are the registers that
 every other bit of the bus passes. Lengths are routed wire in mm per layer,
 over all nets from the first station to the last, the hub's fan-out to its
@@ -49,31 +57,31 @@ outline, with the number of nets that have any.
      - south pins
      - hub queues
      - south capture strip, hub queue
-     - M2 6.2, M3 26.1, M4 15.8, M5 41.0, M6 10.2, M7 24.9
-     - ``u_slice0`` and ``u_slice1``, 4 nets: M6 63 um, M7 13 um
+     - M2 5.8, M3 25.4, M4 16.4, M5 41.7, M6 13.4, M7 28.8
+     - ``u_slice0``, 1 net: M6 14 um, M7 7 um
      - 0
    * - ``host_out``
      - 299
      - stream stage
      - south pins
      - south launch strip, stream stage
-     - M2 4.5, M3 8.3, M4 7.4, M5 9.2, M6 5.1, M7 4.5
-     - ``u_slice2``, 8 nets: M6 8 um, M7 7 um
+     - M2 3.8, M3 8.5, M4 6.4, M5 8.9, M6 4.3, M7 3.8
+     - none
      - 0
    * - ``buf_in``
      - 303 (4)
      - north pins
      - hub queues
      - north capture strip, hub queue
-     - M2 6.5, M3 19.2, M4 15.7, M5 26.7, M6 7.3, M7 10.1
-     - ``u_slice1``, 5 nets: M6 36 um, M7 31 um
+     - M2 6.6, M3 18.3, M4 16.6, M5 24.3, M6 8.9, M7 10.4
+     - none
      - 0
    * - ``buf_out``
      - 299
      - stream stage
      - north pins
      - north launch strip, stream stage
-     - M2 3.7, M3 16.3, M4 5.5, M5 25.8, M6 3.2, M7 12.7
+     - M2 4.8, M3 21.0, M4 6.6, M5 33.6, M6 3.5, M7 16.9
      - none
      - 0
    * - slice 0 ``in_*``
@@ -81,15 +89,15 @@ outline, with the number of nets that have any.
      - dispatch registers
      - u_slice0 pins
      - dispatch register
-     - M2 0.7, M3 4.3, M4 1.3, M5 5.7, M6 0.8, M7 3.9
-     - ``u_slice0`` and ``u_slice1``, 23 nets: M6 94 um, M7 369 um
+     - M2 0.9, M3 3.6, M4 2.2, M5 4.9, M6 1.6, M7 3.5
+     - ``u_slice0`` and ``u_slice1``, 27 nets: M6 126 um, M7 335 um
      - 0
    * - slice 0 ``out_*``
      - 326 (6)
      - u_slice0 pins
      - merger entries
      - merger entry
-     - M2 5.1, M3 12.0, M4 17.1, M5 17.0, M6 12.4, M7 8.8
+     - M2 4.3, M3 9.9, M4 12.6, M5 13.1, M6 9.9, M7 7.0
      - none
      - 0
    * - slice 1 ``in_*``
@@ -97,55 +105,55 @@ outline, with the number of nets that have any.
      - dispatch registers
      - u_slice1 pins
      - dispatch register
-     - M2 0.9, M3 3.5, M4 2.3, M5 5.1, M6 1.7, M7 2.3
-     - ``u_slice1``, 6 nets: M6 18 um, M7 85 um
+     - M2 0.9, M3 3.8, M4 2.4, M5 4.9, M6 1.7, M7 3.0
+     - ``u_slice1``, 19 nets: M6 79 um, M7 315 um
      - 0
    * - slice 1 ``out_*``
      - 326 (6)
      - u_slice1 pins
      - merger entries
      - merger entry
-     - M2 4.8, M3 13.9, M4 18.2, M5 25.2, M6 11.9, M7 13.1
-     - none
+     - M2 3.8, M3 12.3, M4 12.7, M5 22.4, M6 10.1, M7 14.2
+     - ``u_slice1``, 8 nets: M6 30 um, M7 95 um
      - 0
    * - slice 2 ``in_*``
      - 173 (4)
      - dispatch registers
      - u_slice2 pins
      - dispatch register
-     - M2 1.4, M3 4.1, M4 4.6, M5 5.1, M6 4.1, M7 4.0
-     - ``u_slice2`` and ``u_slice3``, 36 nets: M6 130 um, M7 618 um
+     - M2 0.9, M3 3.7, M4 2.6, M5 5.5, M6 2.0, M7 4.0
+     - ``u_slice2`` and ``u_slice3``, 24 nets: M6 65 um, M7 298 um
      - 0
    * - slice 2 ``out_*``
      - 326 (6)
      - u_slice2 pins
      - merger entries
      - merger entry
-     - M2 3.4, M3 11.4, M4 12.2, M5 16.8, M6 8.2, M7 8.7
-     - ``u_slice2``, 2 nets: M6 10 um, M7 5 um
+     - M2 4.4, M3 9.6, M4 13.6, M5 13.2, M6 8.6, M7 5.5
+     - none
      - 0
    * - slice 3 ``in_*``
      - 173 (4)
      - dispatch registers
      - u_slice3 pins
      - dispatch register
-     - M2 1.5, M3 3.7, M4 4.5, M5 5.3, M6 3.8, M7 3.9
-     - ``u_slice2`` and ``u_slice3``, 46 nets: M6 124 um, M7 697 um
+     - M2 1.1, M3 3.3, M4 3.0, M5 4.6, M6 2.8, M7 3.6
+     - ``u_slice3``, 25 nets: M6 79 um, M7 476 um
      - 0
    * - slice 3 ``out_*``
      - 326 (6)
      - u_slice3 pins
      - merger entries
      - merger entry
-     - M2 3.8, M3 14.7, M4 12.2, M5 22.4, M6 7.8, M7 14.4
-     - ``u_slice2`` and ``u_slice3``, 13 nets: M6 73 um, M7 210 um
+     - M2 4.1, M3 13.2, M4 13.5, M5 22.0, M6 10.0, M7 13.6
+     - ``u_slice2`` and ``u_slice3``, 26 nets: M6 102 um, M7 351 um
      - 0
    * - AXI4-Lite
      - 106 (34)
      - south pins
      - CSR
      - CSR
-     - M2 0.6, M3 0.6, M4 0.9, M5 0.5, M6 0.4, M7 0.1
+     - M2 0.6, M3 0.6, M4 0.7, M5 0.5, M6 0.3, M7 0.1
      - none
      - 0
    * - ``csr_events_north``
@@ -153,7 +161,7 @@ outline, with the number of nets that have any.
      - north launch strip
      - CSR
      - north launch strip, CSR
-     - M2 0.2, M3 1.0, M4 0.3, M5 1.0, M6 0.4, M7 1.6
+     - M2 0.2, M3 1.2, M4 0.3, M5 1.6, M6 0.1, M7 2.5
      - none
      - 0
    * - ``csr_events_south``
@@ -161,7 +169,15 @@ outline, with the number of nets that have any.
      - south launch strip
      - CSR
      - south launch strip, CSR
-     - M2 0.2, M3 0.8, M4 0.3, M5 0.8, M6 0.3, M7 0.6
+     - M2 0.2, M3 0.2, M4 0.2, M5 0.1, M6 0.1, M7 0.0
+     - none
+     - 0
+   * - ``format_table``
+     - 160
+     - CSR
+     - hub queues
+     - CSR format table, hub queue
+     - M2 0.8, M3 1.0, M4 1.1, M5 0.6, M6 0.5, M7 0.9
      - none
      - 0
 
@@ -170,10 +186,12 @@ on both input streams and on every slice's ``in_*`` bus, the three low bits of
 ``out_data_offset`` and ``out_meta_offset`` of every slice, and on AXI4-Lite
 the two low address bits, the unused ``wdata`` bits and ``wstrb[3:1]``.
 
-The register groups may use M2, as the AXI4-Lite bus does. Most of their wire
-is the CSR's own error counters and read multiplexer, which the event and tag
-feed. That logic is local, and much of its wire lies on M2 (42% of the host
-event line's wire in the release 1.0 top).
+The register groups may use M2, as the AXI4-Lite bus does. Most of the event
+and tag groups' wire is the CSR's own error counters and read multiplexer,
+which the event and tag feed. That logic is local, and much of its wire lies
+on M2 (42% of the host event line's wire in the release 1.0 top). The format
+table also feeds the CSR's read multiplexer, and 17% of its wire lies on M2
+in the release 1.2 top, above the 12% allowed for pin access.
 
 The slice abstract blocks M1 to M5, so the top can cross a slice only on M6
 and M7, and the plan allows every bus to do so over any slice. The router
@@ -225,6 +243,19 @@ stations. Their figures include that wire (0.5 mm of ``host_out`` in the
 release 1.1 top), and part of the north tag lines is counted in ``buf_out``
 as well.
 
+Each looked-up format bit loads 32 queue entries of its direction (four queues
+of eight entries), which is the control limit itself. The router's repair
+splits these nets, to at most 17 loads in the release 1.2 top, so no net of
+the format table group is set aside there. Each of its 160 registers reaches
+its 64 queue entries in all eight queues.
+
+A net set aside as control is neither measured nor followed. A register group
+fails on its width only when one of its registers reaches no register of its
+last station at all. If part of the format table's fan-out were set aside, the
+group could still pass with that part's wire left out. With the limit lowered
+to 16, the check passes the group with 4,888 um of wire instead of 5,031 um,
+although 64 of its registers then reach only four or five of the eight queues.
+
 The check was seen to fail on three bad inputs. A plan with a width of 302
 for ``host_in`` and without M7 for ``buf_out`` gave ``width 303, planned
 302`` and ``7714.7 um on M7, not planned``, with exit code 1. A copy of the
@@ -232,8 +263,9 @@ DEF whose ``host_in_data[5]`` net had its M6 segment moved to M8 gave
 ``2.4 um on M8, not planned``, with exit code 1. A DEF cut off inside its
 NETS section gave ``NETS has no END``, with exit code 2.
 
-The register groups were checked on the release 1.1 top, where all 16 checks
-pass, and on the following bad inputs, each of which gave exit code 1.
+The event and tag groups were checked on the release 1.1 top, where all 16
+checks pass. The format table group was checked on the release 1.2 top, where
+all 17 checks pass. Each of the following bad inputs gave exit code 1.
 
 .. list-table::
    :header-rows: 1
@@ -252,3 +284,10 @@ pass, and on the following bad inputs, each of which gave exit code 1.
        reaches the CSR``
    * - DEF with the M7 segment of a north tag net moved to M8
      - ``27.1 um on M8, not planned`` for ``csr_events_north`` and ``buf_out``
+   * - plan with a width of 159 for ``format_table``
+     - ``width 160, planned 159``, with the 160 registers found
+   * - plan whose CSR format table pattern matches no register
+     - ``no register of the CSR format table in the DEF``
+   * - plan whose hub queue pattern for ``format_table`` matches no register
+     - ``group not found, none of the 160 registers of the CSR format table
+       reaches the hub queue``
