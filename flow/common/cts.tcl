@@ -172,11 +172,19 @@ foreach iterm $detached {
 }
 
 # Hang the memory clock gates on the register tree
-# Each gate moves beside the clock pin that it drives, is sized as the
-# buffer it replaces, and takes the parent of the nearest leaf.
+# Each gate takes the parent of the leaf nearest its memory's clock pin and
+# stands a little into the rows beside that pin, where the rail is fed from
+# both sides. The gates of one memory go two rows apart, on rails of their
+# own, since two of them on one rail end next to the macro broke the slice's
+# IR-drop limit. They are locked while the other cells are legalized around
+# them.
+set row_ys [lsort -unique -integer [lmap row [$block getRows] { lindex [$row getOrigin] 1 }]]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set gates_placed [dict create]
 foreach entry $detached_gates {
   lassign $entry clock_pin macro_pin
   set gate [$clock_pin getInst]
+  set macro [$macro_pin getInst]
   set box [$macro_pin getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -192,12 +200,44 @@ foreach entry $detached_gates {
   set parent [parent_net $best]
   $clock_pin connect $parent
   $gate swapMaster [[ord::get_db] findMaster $clock_macro_gate]
-  $gate setLocation $x $y
-  $gate setPlacementStatus PLACED
-  puts [format "%s beside %s/%s on %s, the parent of %s (registers %.1f um away)" [$gate getName] \
-    [[$macro_pin getInst] getName] [[$macro_pin getMTerm] getName] [$parent getName] [$best getName] $best_distance]
+
+  set order [expr {[dict exists $gates_placed [$macro getName]] ? [llength [dict get $gates_placed [$macro getName]]] : 0}]
+  set index [lsearch -exact [lmap row_y $row_ys { expr {$row_y <= $y && $y < $row_y + $row_height} }] 1]
+  if {$index < 0} {
+    error "no row at the clock pin of [$macro getName]"
+  }
+  set index [expr {$index + 2 * $order < [llength $row_ys] ? $index + 2 * $order : $index - 2 * $order}]
+  set inset [expr {round($clock_gate_inset * $dbu)}]
+  set macro_box [$macro getBBox]
+  if {$x <= ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+    set gate_x [expr {[$macro_box xMin] - $inset - [[$gate getMaster] getWidth]}]
+  } else {
+    set gate_x [expr {[$macro_box xMax] + $inset}]
+  }
+  set row ""
+  foreach candidate [$block getRows] {
+    set row_box [$candidate getBBox]
+    if {[lindex [$candidate getOrigin] 1] == [lindex $row_ys $index] && [$row_box xMin] <= $gate_x && $gate_x < [$row_box xMax]} {
+      set row $candidate
+    }
+  }
+  if {$row eq ""} {
+    error "no row beside the clock pin of [$macro getName]"
+  }
+  lassign [$row getOrigin] row_x row_y
+  set site_width [[$row getSite] getWidth]
+  set gate_x [expr {$row_x + round(double($gate_x - $row_x) / $site_width) * $site_width}]
+  $gate setOrient [$row getOrient]
+  $gate setLocation $gate_x $row_y
+  $gate setPlacementStatus LOCKED
+  dict lappend gates_placed [$macro getName] $index
+  puts [format "%s beside %s/%s in row %d on %s, the parent of %s (registers %.1f um away)" [$gate getName] \
+    [$macro getName] [[$macro_pin getMTerm] getName] $index [$parent getName] [$best getName] $best_distance]
 }
 detailed_placement
+foreach entry $detached_gates {
+  [[lindex $entry 0] getInst] setPlacementStatus PLACED
+}
 
 # Read the constraints again with the tree built
 # The port delays now count from the mean clock arrival at the registers.

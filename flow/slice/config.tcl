@@ -14,7 +14,8 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_detached_masters {fakeram_256x64 fakeregfile_64x64}
 set clock_macro_buffer BUFx4_ASAP7_75t_L
-set clock_macro_gate ICGx4_ASAP7_75t_R
+set clock_macro_gate ICGx4_ASAP7_75t_L
+set clock_gate_inset 2.0
 set clock_balanced {clk}
 set clock_balance_buffer BUFx4_ASAP7_75t_L
 set clock_balance_step 15

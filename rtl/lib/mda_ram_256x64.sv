@@ -13,8 +13,8 @@ module mda_ram_256x64 (
   logic macro_clk;
 
   // The macro's clock pin costs the same energy whether it is enabled or not,
-  // so its clock runs only in cycles that access it. The read data then holds
-  // its last value while the bank is idle, as the macro holds it with ce_in low.
+  // so its clock runs only in cycles that access it. While it is held the read
+  // data keeps the word of the last access, which nothing reads.
   mda_clock_gate u_clock_gate (
     .clk(clk),
     .enable(enable),

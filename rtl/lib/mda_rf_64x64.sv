@@ -30,7 +30,9 @@ module mda_rf_64x64 (
     .gated_clk(write_clk)
   );
 
-  // A read and a write of one address on the same edge return the old contents.
+  // The two gated clocks do not keep one edge in timing, so a read and a write
+  // of one address on the same edge may return either contents. The tracker
+  // never makes such a read, since its bypass supplies that entry.
   fakeregfile_64x64 u_macro (
     .rdata_out(read_data),
     .wdata_in(write_data),
