@@ -398,6 +398,150 @@ crossing, which closes with more than 160 ps at SS) and the responses at
 every address. Byte addresses 0x019 to 0x01F answer as 0x018 and 0x01C,
 since every register ignores address bits 1 and 0.
 
+Review of the memory clock gates
+--------------------------------
+
+The memory clock gates of release 1.2 were reviewed as the plan was, by a
+reviewer who had no part in the change and had the requirements, the plan and
+the change (the RTL and the layout script). The reviewer worked the cases
+below by hand, in small benches of the wrappers with the kit's models in both
+simulators, and in timing and IR-drop runs of its own on the first layout,
+and reported only faults that could be shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 36 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - G1
+     - serious
+     - The first layout failed the slice's IR-drop limit, 0.525% against
+       0.5%, at the tracker's two clock gates. The layout script aimed both at
+       the register file's clock pins, 0.1 um apart, and the legalizer put
+       them in two rows that share one VDD rail, at its end next to the
+       macro. With one gate moved to another rail the drop was 0.49%.
+     - The layout script now places each memory gate 2 um into the rows
+       beside its macro, the gates of one memory two rows apart, and locks
+       them while the other cells are legalized.
+     - sign-off ir, runs r31 and r32 (not shown by the testbench, a layout
+       fault)
+   * - G2
+     - minor
+     - With the read and write clocks on two gates, nothing in timing keeps
+       them on one edge. With the read clock 30 ps behind the write clock, a
+       read and a write of one entry on the same edge returned the new data
+       (647 of 647 reads in the reviewer's study), against the wrapper's
+       promise of the old contents. The tracker stayed right, because the
+       distance-3 bypass replaces that read.
+     - The wrapper and the plan now say that such a read may return either
+       contents. Since the tracker skips every read that a bypass replaces,
+       it never makes one (Memory clocks).
+     - the tracker's assertion that a skipped read meets a bypass, every
+       testbench run; the pipeline model (not shown by the zero-delay
+       testbench)
+   * - G3
+     - minor
+     - The memory clock pins came 8 to 27 ps later at SS than in release
+       1.1, because the gate was an RVT ICGx4 in place of an LVT BUFx4.
+       Hold buffers ahead of the memory inputs rose from 1,174 to 1,499.
+     - The gates are LVT ICGx4, whose delay is the buffer's.
+     - sign-off hold and clocks, runs r31 and r32
+   * - G4
+     - minor
+     - The bank wrapper said that the read data holds its last value as the
+       macro holds it with ``ce_in`` low. The kit's model sets the read
+       data unknown on an edge with ``ce_in`` low and shows the old word on a
+       write edge. Nothing reads it then.
+     - The comment now says only that the read data keeps the word of the
+       last access while the clock is held, which nothing reads.
+     - none needed (a comment)
+
+The cases that found no fault were a read in the cycle after a gated idle
+stretch (the gate opens in the low phase of the S1 cycle and the macro is
+clocked on the S1/S2 edge), stale read data while a bank is idle (the write
+converter uses held pieces only on the beats that read the store, and the
+read converter staged words only at a sector end, a subset of its reads), a
+write and then a read of the same word on the next edge, both tracker ports
+on one edge at zero delay (the old contents in both simulators), a bank read
+while a posted write drains, reset and the first cycles after it (every
+enable is the AND of a register that reset clears, and the gates' enables
+come from registers only, so no gate passes a glitch), the change from shift
+to functional mode, an unknown enable at power-up (both macro models skip an
+access whose enable is unknown, and the four-state simulation passed with no
+unknown control output in 617 cycles), the timing of the enables (287 to
+294 ps of setup at SS, although their deadline is about 135 ps earlier than
+the macro pin's) and the error tag registers, which no gate touches. The
+change from shift to functional mode holds for every clock gate of the
+design: ``test_mode`` must fall while the clocks are stopped, or a gate can
+give a short pulse (Matheson-MDA integration notes, Scan).
+
+Review of the access skips and data gates
+-----------------------------------------
+
+The other power changes of release 1.2 (the tracker's skipped reads and
+writes, the S4 write words, the slice's word slots 2 and 3, the format table,
+the merger's held half and the launches' error tags) were reviewed the same
+way, by another reviewer who had no part in them. Besides working the cases by
+hand, the reviewer simulated the slice before and after the change side by
+side on the same random inputs in the four-state simulator (8 seeds, 2.1
+million cycles, with about 95,000 skipped reads at distances 1 to 3, 49,000
+skipped writes and 1,300 resets in mid-traffic), compared every valid output
+exactly and found no difference, and did the same for the top on the
+four-state check's traffic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 36 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - P5
+     - minor
+     - A mutant that loads word slots 2 and 3 on every valid beat (the upper
+       gate's enable stuck at ``s4_valid``) passes the testbench, since the
+       merger reads those pins only under their word valids, but it changes
+       the slice's ``out_data[255:128]`` on nearly every beat, so the
+       sign-off's proof would keep it as a survivor if drawn. The error tag's
+       load condition at the launches is of the same kind.
+     - None in the design. The testbench is locked, so such a survivor is
+       listed with the case that would catch it: a slice-level check that
+       the upper pins hold while slot 2 is not valid. The release 1.2 draws
+       picked neither (Surviving mutants).
+     - sign-off mutants, runs r31 and r32 (not shown by the locked
+       testbench)
+   * - P9
+     - minor
+     - The plan said that the second half of a beat never reads the tracker
+       and the first never writes it, but the hub can part a pair (in the
+       testbench, second halves left 2 to 4 or more cycles after their first
+       half 34 times over the backpressure, bypass and workload runs), that
+       stage valids move without exception, although reset clears them, and
+       quoted enable slacks from before the tag compares.
+     - The plan now says "almost always", names reset (which closes every
+       entry), and gives the slacks of the current layout. The rules do not
+       depend on pairs.
+     - none needed (the plan)
+
+The cases that found no fault were the bypass cases AA, AxA, AxxA, AxxxA and
+AxxxxA with the skipped reads and writes, a tag reused within three beats of
+a closing beat, the first beat after a reset on a tag that was open before
+it, a rewriting beat removed by reset (the same edge closes every entry), a
+rewriting beat that closes, discards or carries an error, a drain without a
+post and the forwards from S4 into S2 and S3, the read formats with four
+words (512+16, 4096+16) and three (512+8 at a sector end), a join whose
+second half has zero, one or two words, a table write and reset on one edge,
+a hold in the first cycle after reset, a stalled error beat with a
+non-error beat behind it, an error event and a clear on one edge, and the
+timing of every new enable (at least 90 ps of setup at SS and 96 ps of hold
+at FF). Scan shift of the slice passed with the new gates.
+
 Surviving mutants
 -----------------
 

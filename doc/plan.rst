@@ -162,9 +162,8 @@ Distance    Source at S3                     Reason
 ==========  ===============================  ===========================================
 1           S4 register                      The write is still one edge away.
 2           S5 register                      Written on the edge after the read.
-3           write-history register           Written on the same edge as the read. The
-                                             ``mda_rf_64x64`` wrapper returns the old
-                                             entry in that case.
+3           write-history register           Written on the same edge as the read, which
+                                             is skipped (see Memory clocks).
 4 or more   macro data                       Written before the read.
 ==========  ===============================  ===========================================
 
@@ -237,6 +236,87 @@ metadata words in a 512 + 16 or 4096 + 16 read, or three words for a write
 (a held dword joined at each end of a 16-byte beat). The egress carries four
 64-bit word slots with separate data and metadata offsets, so nothing is ever
 deferred and the slice latency stays fixed.
+
+Memory clocks
+~~~~~~~~~~~~~
+
+The macros' Liberty charges 1.345 pJ on every edge of a clock pin, rising and
+falling, whether the chip enable is high or not, so a free-running memory
+clock costs 2.69 mW a pin at 1 GHz. Since release 1.2 each memory wrapper
+gates its macro's clock with ``mda_clock_gate``, by the enable that the macro
+samples on that edge.
+
+==================  ==========  ==============================  ==================
+Wrapper             Clock pin   Gated by                        Enabled (workload)
+==================  ==========  ==============================  ==================
+``mda_ram_256x64``  ``clk``     ``enable`` (``ce_in``)          14.8% (banks 0 to
+                                                                2), 1.4% (bank 3)
+``mda_rf_64x64``    ``rclk``    ``read_enable`` (``ren_in``)    21.2%
+``mda_rf_64x64``    ``wclk``    ``write_enable`` (``wen_in``)   45.5%
+==================  ==========  ==============================  ==================
+
+The macros act on an edge only when their enable is high, so the gates change
+no value at their pins. While a bank's clock is held its read data keeps the
+last word read, as it did with ``ce_in`` low, and S2 takes the read data only
+in the cycle after a read. Test mode forces each gate open, so scan shift
+clocks the macros as before. The macros are in no chain.
+
+The tracker reads its entry at S1 only when no beat of the same local tag is
+one to three beats ahead (at S2, S3 or S4), because the bypass then replaces
+the macro's data at S2 or S3 (see Tracker bypass). It writes the entry at S4
+only when the beat right behind (at S3) has another tag or is not valid,
+because that beat otherwise writes the same entry on the next edge. Stage
+valids move one stage an edge, so such a beat always writes unless a reset
+comes between, and that reset closes every entry. A read that is still made finds the newest entry in the macro. The
+youngest beat of the same tag ahead of it is then four or more beats ahead,
+so the beat right behind that one has another tag or is a bubble, and its
+write was made. The two halves of a 32-byte beat
+almost always follow each other, so the second half seldom reads and the
+first half seldom writes. The rules do not depend on it: a pair that the hub
+parts by two cycles or more (for ``in_hold`` or a wide credit) makes both
+accesses. Two assertions hold the rules in every run of the testbench (a
+skipped read always meets a bypass hit, and a skipped write is always
+followed by a write of the same tag), each with a cover, and the pipeline
+model checks them (see Models).
+
+The gates move three things in timing. The enable now meets the gate's clock
+pin instead of the macro's, and that pin is one stage ahead of the leaf
+registers. The layout flow takes each memory gate off the clock before the
+tree is built and hangs it afterwards on the parent of the register leaf
+nearest its memory, beside the memory's clock pin and sized as ICGx4. The
+gate thus takes the place of the buffer that a free memory clock pin had in
+release 1.0, and the macro keeps its insertion delay and its skew to the S1
+registers that launch its inputs (hold at the macro pins) and to the S2/S3
+registers that capture its read data, so the residue bypass and the read data
+keep their single cycle. The gates' enables are decoded from S1 to S4 flops.
+With the tracker's tag compares the read gate's enable keeps 236 ps of setup
+at SS and 131 ps of hold at FF, and the banks' about 290 ps and 200 ps. The
+tracker's two gates hang on one parent net, two rows apart, so ``rclk`` and
+``wclk`` differ by well under a picosecond, but no timing check holds them
+together. The design therefore never depends on their order: a read is never
+made on the edge that writes the same entry, because the beat that writes it
+is then at S4 and the read is skipped.
+
+Other registers that are loaded although nothing reads them are now clocked
+only when used:
+
+==================================  ==============================================
+Registers                           Clocked or loaded only
+==================================  ==============================================
+S4 write word of each bank          for a write of that bank, since the edge store
+(``u_funnel``)                      reads it under its write enable alone
+``out_data`` slots 2 and 3          for a beat whose slot 2 is valid, since the
+(``u_egress``)                      merger reads them under their word valids.
+                                    Slots 2 and 3 of a read beat default to zero.
+format table (``u_csr``)            for a table write, or in reset
+held half (``u_merger``)            while a first half is held
+error tags (launch strips)          for an error beat, since the CSR reads them
+                                    with the error event alone
+==================================  ==============================================
+
+Note that the slice's ``out_data`` slots 2 and 3 now keep the last words of a
+beat that filled them, and after reset they are unknown until such a beat
+has left. Nothing reads them while their word valids are low.
 
 Entry layouts
 ~~~~~~~~~~~~~
@@ -517,11 +597,12 @@ counter read does, so that a capture read and a count read on one edge agree.
 
 The change costs 34 flops: eight at each launch for the tag, and nine in the
 CSR for each capture. The buffer stream's tag crosses the die from the north
-strip to the CSR in the south, beside its existing error event. Both paths
-are ``clk`` to ``clk`` from a register, and the CSR's read path to
-``axi_rdata`` has the same ``clk`` to ``axi_clk`` timing as the counters'.
-Release 1.0 has no spare cells, so the change is a functional ECO on its
-routed top (ECO flow below), not a metal-only one.
+strip to the CSR in the south, beside its existing error event, and both
+are in the bus plan. Both paths are ``clk`` to ``clk`` from a register, and
+the CSR's read path to ``axi_rdata`` has the same ``clk`` to ``axi_clk``
+timing as the counters'. Release 1.1 added the captures as a functional ECO
+on release 1.0's routed top (Release 1.1 ECO below). Since release 1.2 they
+are part of the RTL, and both levels are built from synthesis with them.
 
 Resets
 ~~~~~~
@@ -694,7 +775,10 @@ M5 and M7, turning on M4 and M6. Only the nets next to a slice cross its
 outline, on M6 or M7 and at most 12 um inside it, and no bus passes through a
 slice. The Matheson-MDA bus plan gives each bus's width, stations, layers and
 wire over the slices as routed, and ``make check-bus-plan`` holds the routed
-top to it.
+top to it. Three groups of lines between registers run along the spine as
+well and are in the bus plan: the buffer stream's error event and tag from the
+north launch strip to the CSR, the host stream's from the south launch strip,
+and the format table from the CSR to the hub queues.
 
 Power
 ~~~~~
@@ -703,6 +787,23 @@ The static IR-drop limit of 3% per rail is shared as 2.5% at the top and 0.5%
 in the slice, because the drops of the two levels add. The analysis counts
 1.5 mW per 256x64 macro and 1.0 mW per 64x64 macro. The top is fed at its real
 feed points on M8 and M9.
+
+Power is judged on the testbench's workload at TT, as the sign-off's power
+check measures it. The top counts each slice at its own run's figure, so the
+slice's power counts four times. Release 1.2 sets targets below release 1.1's
+figures, as goals in the sign-off configurations of both levels:
+
+=====  ==========================  ==============
+Level  Release 1.1 (workload)      Release 1.2
+=====  ==========================  ==============
+slice  31.9 mW                     at most 24.0 mW
+top    175.3 mW, slices included   at most 140.0 mW
+=====  ==========================  ==============
+
+The slice target follows from the memory clocks alone (see Memory clocks):
+the banks' clock pins, at 14.8% and 1.4% of cycles, save about 9.5 mW of
+their 10.8, which leaves about 22 mW with 2 mW in hand. The top's follows
+from four such slices and the spine's 47.6 mW.
 
 Budgets and sizes
 -----------------
@@ -793,10 +894,11 @@ fault.
 ======================  ======================================================  ===========  ======  ======
 Model                   Size                                                    States       Time    Result
 ======================  ======================================================  ===========  ======  ======
-``edge_store.m``        one command of 4 words, beats of 1 to 4 dwords in any   6,389,939    30 s    pass
+``edge_store.m``        one command of 4 words, beats of 1 to 4 dwords in any   6,389,939    46 s    pass
                         order, 3 slots, skid, posted writes, egress
-``tracker_pipeline.m``  2 commands of 2 words in one slice, 4 piece orders,     25,653,836   200 s   pass
-                        bubbles, S1 to S5, skid and ``in_hold``
+``tracker_pipeline.m``  2 commands of 2 words in one slice, 4 piece orders,     23,924,492   274 s   pass
+                        bubbles, S1 to S5, skid and ``in_hold``, skipped
+                        tracker accesses
 ======================  ======================================================  ===========  ======  ======
 
 The message model checks that each dword waits in at most one place and
@@ -811,11 +913,22 @@ error. The pipeline model checks every beat at S3 against a reference
 updated at issue, for the tracker entry and every held slot, and then the
 words at S5, the skid, the posted writes and a bounded hold-back.
 
+The pipeline model also has the tracker's skipped accesses. The macro is read
+at S1 only when no valid beat of the same tag is at S2, S3 or S4, because the
+bypass supplies that beat's entry at S3, and it is written at S4 only when
+the valid beat at S3 is of another tag, because that beat writes the entry
+again on the next edge. A skipped read leaves the beat's tracker data
+undefined, and a skipped write undefines the macro entry, so a beat that uses
+either fails. Every read that is made is checked at S1 against the reference
+entry.
+
 With the planted faults both models fail. Without forwarding from the posted
 writes the message model reads a slot whose hold has not reached the array.
-Without the distance-2 bypass the pipeline model finds a beat that sees a
-stale tracker entry. Removing the S4 or the write-history source fails in the
-same way.
+Without the distance-2 bypass the pipeline model finds a beat that uses the
+data of its skipped read. Removing the S4 or the write-history source fails
+in the same way. A read skipped also for a beat of the tag at S5 is used at
+distance 4, and a write skipped for the beat ahead at S5 instead of the one
+behind at S3 leaves an undefined entry that a later read finds.
 
 The models found one fault in the first form of the design. When the posted
 writes are looked up at S3, as first planned, a join beat reads bank 0 at S1
@@ -829,8 +942,17 @@ Writing the models also settled rules that the sections above state: the
 posted snapshot taken at S1, slots taken after the beat's joins, a run's
 trailing dword counted as a boundary only when the run ends, the hold-back
 at S1 for full posted-write buffers, and ``in_hold`` driven by the ingress
-skid. The times are on 15 threads of a loaded machine, and the pipeline model
-needs about 7 GB.
+skid. Adding the skips settled three more points. The macro's held read data
+is modelled as undefined rather than as a copy of the last read, which is the
+stronger check and also has fewer states than the model before the skips
+(25,653,836). The write skip has more margin than the design uses, since a
+rewriting beat at S2 or S1 keeps every read of the tag skipped until it
+writes, and the model passes with those skips as well. A write skipped for a
+beat two behind is therefore no fault, and the planted write fault compares
+with the wrong neighbour instead.
+
+The times are on 8 threads of a loaded machine, where the pipeline model
+comes within about 30 s of the limit and needs about 6 GB.
 
 The models leave out the read direction's staged metadata line, which uses
 the same forwarding paths as a held piece, the formats and funnels, the
@@ -845,8 +967,10 @@ fourth-boundary path is covered by the message model alone.
 Release 1.1 ECO
 ---------------
 
-Release 1.0 is handed off, so release 1.1 is made as a functional ECO on its
-routed top. The release's RTL, bench and scripts stay as they are, and make
+This section describes how release 1.1 was built, and the method stands for
+the next ECO on release 1.2: its scripts are in ``flow/eco``, and the guide
+ECOs on the routed top says how to set one up. Release 1.0 is handed off, so
+release 1.1 is made as a functional ECO on its routed top. The release's RTL, bench and scripts stay as they are, and make
 rebuilds the release database, which is the ECO's start. The RTL change and
 the bench change are patches that make applies to a copy of ``rtl/`` and
 ``tb/``. The ECO level is ``mda_top_eco1``. The slice does not change.

@@ -39,3 +39,8 @@ reason = "scan chains are stitched after the first global placement"
 what = "unread_input"
 names = ["in_length[0]", "in_length[1]", "in_offset[0]", "in_offset[1]"]
 reason = "slice beats move whole dwords, so offset and length bits 1:0 are zero by the interface contract"
+
+# Release 1.2 power target on the workload, with the memories' clocks gated
+[[goal]]
+figure = "power_mw"
+max = 24.0

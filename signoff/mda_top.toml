@@ -55,3 +55,8 @@ scheme = "reset"
 from = ["rst_n", "axi_rst_n"]
 modes = ["func"]
 reason = "outside pins; each reset is sampled by a two-stage synchronizer in its own clock domain"
+
+# Release 1.2 power target on the workload, the four slices included
+[[goal]]
+figure = "power_mw"
+max = 140.0
