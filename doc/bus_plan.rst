@@ -15,22 +15,23 @@ launch strip to the CSR in the south, and the plan lists them as a register
 group. The host stream's lines are listed as a short group as well. Their
 launch strip lies at the south edge. In the release 1.1 top, placement drew the
 CSR's host capture registers 56 um to 85 um up the spine, and the lines
-reached 109 um north alongside ``u_slice0`` and ``u_slice2``. In the release
-1.2 top those registers lie within 16 um of the south edge.
+reached 109 um north alongside ``u_slice0`` and ``u_slice2``. In the first
+release 1.2 layouts those registers lay within 16 um of the south edge.
 
 The CSR also holds the namespace format table, 32 entries of 5 bits, and the
 dispatcher looks up the format of every input beat in it by the beat's
 namespace. The looked-up format is stored with the beat in the hub queues, so
 the table's 160 registers in the south reach the queue entries at the middle
 of the spine through the lookup multiplexers alone. The plan lists these lines
-as the register group ``format_table``. In the release 1.2 top the table lies
-12 um to 21 um from the south edge, and the queue entries that take the format
-lie 148 um to 189 um from it. The lines stay in the spine and cross no slice.
+as the register group ``format_table``. In the first release 1.2 layouts the
+table lay 12 um to 21 um from the south edge, and the queue entries that take
+the format 148 um to 189 um from it. The lines stay in the spine and cross no
+slice.
 
 Buses in the routed top
 -----------------------
 
-The table gives each bus as the release 1.2 routed top has it, written by
+The table gives each bus as the release 1.2 routed top of run r31 has it, written by
 ``scripts/bus_table.py`` from the check's measured report. The width counts
 every port or slice pin of the bus, or every register of a register group's
 first station. Some ports and pins are unloaded or tied and carry no station,
@@ -57,31 +58,31 @@ outline, with the number of nets that have any.
      - south pins
      - hub queues
      - south capture strip, hub queue
-     - M2 5.8, M3 25.4, M4 16.4, M5 41.7, M6 13.4, M7 28.8
-     - ``u_slice0``, 1 net: M6 14 um, M7 7 um
+     - M2 5.7, M3 25.5, M4 14.0, M5 37.7, M6 7.2, M7 20.8
+     - ``u_slice0`` and ``u_slice1``, 6 nets: M6 90 um, M7 35 um
      - 0
    * - ``host_out``
      - 299
      - stream stage
      - south pins
      - south launch strip, stream stage
-     - M2 3.8, M3 8.5, M4 6.4, M5 8.9, M6 4.3, M7 3.8
-     - none
+     - M2 3.7, M3 9.0, M4 5.9, M5 11.5, M6 3.8, M7 4.7
+     - ``u_slice2``, 8 nets: M6 14 um, M7 8 um
      - 0
    * - ``buf_in``
      - 303 (4)
      - north pins
      - hub queues
      - north capture strip, hub queue
-     - M2 6.6, M3 18.3, M4 16.6, M5 24.3, M6 8.9, M7 10.4
-     - none
+     - M2 5.5, M3 20.5, M4 13.0, M5 28.6, M6 5.7, M7 14.1
+     - ``u_slice0``, 1 net: M6 2 um, M7 1 um
      - 0
    * - ``buf_out``
      - 299
      - stream stage
      - north pins
      - north launch strip, stream stage
-     - M2 4.8, M3 21.0, M4 6.6, M5 33.6, M6 3.5, M7 16.9
+     - M2 3.7, M3 15.3, M4 5.8, M5 23.1, M6 3.2, M7 11.5
      - none
      - 0
    * - slice 0 ``in_*``
@@ -89,15 +90,15 @@ outline, with the number of nets that have any.
      - dispatch registers
      - u_slice0 pins
      - dispatch register
-     - M2 0.9, M3 3.6, M4 2.2, M5 4.9, M6 1.6, M7 3.5
-     - ``u_slice0`` and ``u_slice1``, 27 nets: M6 126 um, M7 335 um
+     - M2 0.7, M3 4.2, M4 1.9, M5 6.1, M6 1.0, M7 3.3
+     - ``u_slice0`` and ``u_slice1``, 9 nets: M6 28 um, M7 142 um
      - 0
    * - slice 0 ``out_*``
      - 326 (6)
      - u_slice0 pins
      - merger entries
      - merger entry
-     - M2 4.3, M3 9.9, M4 12.6, M5 13.1, M6 9.9, M7 7.0
+     - M2 5.0, M3 14.5, M4 18.3, M5 21.8, M6 14.2, M7 12.3
      - none
      - 0
    * - slice 1 ``in_*``
@@ -105,55 +106,55 @@ outline, with the number of nets that have any.
      - dispatch registers
      - u_slice1 pins
      - dispatch register
-     - M2 0.9, M3 3.8, M4 2.4, M5 4.9, M6 1.7, M7 3.0
-     - ``u_slice1``, 19 nets: M6 79 um, M7 315 um
+     - M2 0.8, M3 4.2, M4 1.8, M5 5.7, M6 1.1, M7 2.4
+     - ``u_slice0`` and ``u_slice1``, 14 nets: M6 70 um, M7 150 um
      - 0
    * - slice 1 ``out_*``
      - 326 (6)
      - u_slice1 pins
      - merger entries
      - merger entry
-     - M2 3.8, M3 12.3, M4 12.7, M5 22.4, M6 10.1, M7 14.2
-     - ``u_slice1``, 8 nets: M6 30 um, M7 95 um
+     - M2 4.9, M3 15.9, M4 18.4, M5 24.0, M6 12.4, M7 15.2
+     - none
      - 0
    * - slice 2 ``in_*``
      - 173 (4)
      - dispatch registers
      - u_slice2 pins
      - dispatch register
-     - M2 0.9, M3 3.7, M4 2.6, M5 5.5, M6 2.0, M7 4.0
-     - ``u_slice2`` and ``u_slice3``, 24 nets: M6 65 um, M7 298 um
+     - M2 1.6, M3 3.8, M4 5.3, M5 4.9, M6 5.1, M7 3.8
+     - ``u_slice2`` and ``u_slice3``, 46 nets: M6 135 um, M7 775 um
      - 0
    * - slice 2 ``out_*``
      - 326 (6)
      - u_slice2 pins
      - merger entries
      - merger entry
-     - M2 4.4, M3 9.6, M4 13.6, M5 13.2, M6 8.6, M7 5.5
-     - none
+     - M2 3.7, M3 14.1, M4 11.2, M5 20.8, M6 5.9, M7 12.8
+     - ``u_slice2``, 22 nets: M6 141 um, M7 280 um
      - 0
    * - slice 3 ``in_*``
      - 173 (4)
      - dispatch registers
      - u_slice3 pins
      - dispatch register
-     - M2 1.1, M3 3.3, M4 3.0, M5 4.6, M6 2.8, M7 3.6
-     - ``u_slice3``, 25 nets: M6 79 um, M7 476 um
+     - M2 1.6, M3 3.7, M4 5.2, M5 5.5, M6 5.8, M7 4.5
+     - ``u_slice2`` and ``u_slice3``, 43 nets: M6 100 um, M7 709 um
      - 0
    * - slice 3 ``out_*``
      - 326 (6)
      - u_slice3 pins
      - merger entries
      - merger entry
-     - M2 4.1, M3 13.2, M4 13.5, M5 22.0, M6 10.0, M7 13.6
-     - ``u_slice2`` and ``u_slice3``, 26 nets: M6 102 um, M7 351 um
+     - M2 3.4, M3 15.8, M4 11.6, M5 24.0, M6 6.4, M7 15.0
+     - ``u_slice3``, 10 nets: M6 34 um, M7 145 um
      - 0
    * - AXI4-Lite
      - 106 (34)
      - south pins
      - CSR
      - CSR
-     - M2 0.6, M3 0.6, M4 0.7, M5 0.5, M6 0.3, M7 0.1
+     - M2 0.6, M3 0.7, M4 1.0, M5 0.5, M6 0.5, M7 0.1
      - none
      - 0
    * - ``csr_events_north``
@@ -161,7 +162,7 @@ outline, with the number of nets that have any.
      - north launch strip
      - CSR
      - north launch strip, CSR
-     - M2 0.2, M3 1.2, M4 0.3, M5 1.6, M6 0.1, M7 2.5
+     - M2 0.2, M3 1.1, M4 0.2, M5 2.3, M6 0.0, M7 2.0
      - none
      - 0
    * - ``csr_events_south``
@@ -169,7 +170,7 @@ outline, with the number of nets that have any.
      - south launch strip
      - CSR
      - south launch strip, CSR
-     - M2 0.2, M3 0.2, M4 0.2, M5 0.1, M6 0.1, M7 0.0
+     - M2 0.2, M3 0.2, M4 0.1, M5 0.0, M6 0.0, M7 0.0
      - none
      - 0
    * - ``format_table``
@@ -177,7 +178,7 @@ outline, with the number of nets that have any.
      - CSR
      - hub queues
      - CSR format table, hub queue
-     - M2 0.8, M3 1.0, M4 1.1, M5 0.6, M6 0.5, M7 0.9
+     - M2 0.8, M3 1.0, M4 1.1, M5 0.4, M6 0.3, M7 0.1
      - none
      - 0
 
