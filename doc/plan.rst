@@ -277,7 +277,7 @@ parts by two cycles or more (for ``in_hold`` or a wide credit) makes both
 accesses. Two assertions hold the rules in every run of the testbench (a
 skipped read always meets a bypass hit, and a skipped write is always
 followed by a write of the same tag), each with a cover, and the pipeline
-model checks them (see Models).
+model checks the skipped accesses themselves (see Models).
 
 The gates move three things in timing. The enable now meets the gate's clock
 pin instead of the macro's, and that pin is one stage ahead of the leaf
@@ -896,7 +896,7 @@ Model                   Size                                                    
 ======================  ======================================================  ===========  ======  ======
 ``edge_store.m``        one command of 4 words, beats of 1 to 4 dwords in any   6,389,939    46 s    pass
                         order, 3 slots, skid, posted writes, egress
-``tracker_pipeline.m``  2 commands of 2 words in one slice, 4 piece orders,     23,924,492   274 s   pass
+``tracker_pipeline.m``  2 commands of 2 words in one slice, 4 piece orders,     23,924,492   281 s   pass
                         bubbles, S1 to S5, skid and ``in_hold``, skipped
                         tracker accesses
 ======================  ======================================================  ===========  ======  ======
@@ -918,17 +918,19 @@ at S1 only when no valid beat of the same tag is at S2, S3 or S4, because the
 bypass supplies that beat's entry at S3, and it is written at S4 only when
 the valid beat at S3 is of another tag, because that beat writes the entry
 again on the next edge. A skipped read leaves the beat's tracker data
-undefined, and a skipped write undefines the macro entry, so a beat that uses
-either fails. Every read that is made is checked at S1 against the reference
-entry.
+undefined, and a skipped write undefines the macro entry. A read on the edge
+that writes its entry is undefined as well, since the wrapper may return
+either contents. A beat that uses any of these fails. Every read that is made
+is checked at S1 against the reference entry.
 
 With the planted faults both models fail. Without forwarding from the posted
 writes the message model reads a slot whose hold has not reached the array.
 Without the distance-2 bypass the pipeline model finds a beat that uses the
 data of its skipped read. Removing the S4 or the write-history source fails
-in the same way. A read skipped also for a beat of the tag at S5 is used at
-distance 4, and a write skipped for the beat ahead at S5 instead of the one
-behind at S3 leaves an undefined entry that a later read finds.
+in the same way, for a tracker entry or a held slot. A read skipped also for
+a beat of the tag at S5 is used at distance 4, and a write skipped for the
+beat ahead at S5 instead of the one behind at S3 leaves an undefined entry
+that a later read finds.
 
 The models found one fault in the first form of the design. When the posted
 writes are looked up at S3, as first planned, a join beat reads bank 0 at S1
@@ -952,7 +954,7 @@ beat two behind is therefore no fault, and the planted write fault compares
 with the wrong neighbour instead.
 
 The times are on 8 threads of a loaded machine, where the pipeline model
-comes within about 30 s of the limit and needs about 6 GB.
+comes within about 20 s of the limit and needs about 6 GB.
 
 The models leave out the read direction's staged metadata line, which uses
 the same forwarding paths as a held piece, the formats and funnels, the

@@ -20,6 +20,15 @@ const
   -- 1 takes posted writes with the read at S1, 0 looks them up at S3
   FORWARD_POSTED_AT_S1: 1;
 
+  -- 1 skips the tracker accesses that the bypass makes useless
+  SKIP_ACCESSES: 1;
+
+  -- 1 skips a read for a beat of its tag at S2 to S4, 0 also at S5
+  READ_SKIP_TO_S4: 1;
+
+  -- 1 skips a write for a beat of its tag behind at S3, 0 for one ahead at S5
+  WRITE_SKIP_BEHIND: 1;
+
 type
   tag_t: scalarset(2);
   dword_t: 0..DWORDS-1;
@@ -199,6 +208,11 @@ begin
     end;
   end;
   return true;
+end;
+
+function holds_tag(stage: stage_t; tag: tag_t): boolean;
+begin
+  return stage.valid & stage.beat.tag = tag;
 end;
 
 function write_matches(stage: stage_t; tag: tag_t; k: slot_t): boolean;
@@ -482,6 +496,7 @@ var
   reference_result: result_t;
   expect_entry: entry_t;
   youngest: -1..POSTED_DEPTH-1;
+  tag: tag_t;
 begin
   -- outputs and S3 work of this cycle
   if s5.valid then
@@ -492,13 +507,38 @@ begin
     stage3(result);
   end;
 
-  -- tracker read at S1 returns the old entry on a same-edge write
+  -- Read the tracker at S1. A skipped read holds the last read data, and a
+  -- read on the edge that writes its entry may return either contents, so
+  -- both are left undefined here.
   next_s2 := s1;
   if s1.valid then
-    next_s2.tracker_data := tracker[s1.beat.tag];
+    tag := s1.beat.tag;
+    if SKIP_ACCESSES = 1 & (holds_tag(s2, tag) | holds_tag(s3, tag) | holds_tag(s4, tag) |
+                            (READ_SKIP_TO_S4 = 0 & holds_tag(s5, tag))) then
+      cover true "tracker read skipped";
+      undefine next_s2.tracker_data;
+    else
+      if SKIP_ACCESSES = 1 then
+        assert same_entry(tracker[tag], s1.expect_entry) "tracker read finds a stale entry";
+      end;
+      next_s2.tracker_data := tracker[tag];
+      if holds_tag(s4, tag) then
+        undefine next_s2.tracker_data;
+      end;
+    end;
   end;
+
+  -- A skipped write leaves the older entry in the macro. Undefine it instead,
+  -- so that any use before the rewrite fails.
   if s4.valid then
-    tracker[s4.beat.tag] := s4.result.entry;
+    tag := s4.beat.tag;
+    if SKIP_ACCESSES = 1 & ((WRITE_SKIP_BEHIND = 1 & holds_tag(s3, tag)) |
+                            (WRITE_SKIP_BEHIND = 0 & holds_tag(s5, tag))) then
+      cover true "tracker write skipped";
+      undefine tracker[tag];
+    else
+      tracker[tag] := s4.result.entry;
+    end;
   end;
 
   -- edge store banks: one access each, posted writes on a conflict
