@@ -7,33 +7,31 @@ between the PCIe transaction layer to the south and the buffer manager to the
 north. The ports and registers are specified in the Matheson-MDA interface
 specification, and the design behind them in the Matheson-MDA plan.
 
-Release 1.1
+Release 1.2
 -----------
 
-Release 1.1 adds the error tag registers BUF_ERROR_TAG (0x018) and
-HOST_ERROR_TAG (0x01C) and sets ID's version byte to 0x02 (Matheson-MDA
-interface, Register map and Error tag capture). It is a functional ECO on
-the routed release 1.0 top, so everything you see from outside stays as it
-was: the ports, their pins, pin order and shapes, the outline and the
-abstract. ``make views`` (or ``make views-eco1`` alone) writes the ECO'd
-top's views and fails unless its LEF equals release 1.0's byte for byte, and the sign-off of the ECO holds ports,
-pins, pin order and outline to release 1.0's layout (its [frozen] table).
-The port budgets, the clocks and the latency do not change. The slice does
-not change.
+Release 1.2 has the function, ports, registers and port budgets of release
+1.1, at less power. Each memory's clock is gated by the enable it samples,
+the tracker skips the accesses that its bypass makes useless, and registers
+that nothing reads in a cycle are no longer loaded in it (Matheson-MDA plan,
+Memory clocks). Both levels are built anew from synthesis, so the top's
+views, parasitics and clock figures are new, while the slice outline, the
+slice's pins and the top's floorplan, pins and bus plan are release 1.0's.
 
-The ECO'd top's views are the same set as the top's below, under
-``build/flow/mda_top_eco1/`` in place of ``build/flow/mda_top/``. Timing views
-must be taken from that folder, since the ECO'd layout has its own
-parasitics and clock-to-output figures.
+The new clock gates are inside the slices, one integrated clock gate in
+front of each memory clock pin (``u_edge_store.g_bank[b].u_bank.u_clock_gate``,
+``u_tracker.u_entries.u_read_gate`` and ``u_write_gate``), and in the spine
+for the format table (``u_csr.u_table_gate``) and the merger's held halves
+(``u_merger.g_slice[s].u_held_gate``). Like every clock gate of the design
+they are forced open by ``test_mode``.
+
+Releases 1.1 and 1.0 are rebuilt from their own commits (see the README).
 
 Views
 -----
 
 ``make views`` writes the hand-off views of both levels from the routed
-databases, and those of the release 1.1 top (``mda_top_eco1``) from the
-ECO's routed database, under ``build/flow/mda_top_eco1/`` with the same
-file names as the release 1.0 top's (``final.gds``, ``final.spef`` and
-``views/``). Paths are relative to the repository.
+databases. Paths are relative to the repository.
 
 =====================  ============================================================  =====================================
 View                   Slice                                                         Top
@@ -62,7 +60,7 @@ constraints drop their drivers when ``MDA_VIEW_SDC`` is set. The top's view
 session removes the ``set_driving_cell`` line from a copy of
 ``constraints/mda_top.sdc``. The top's Liberty gives the insertion delay of
 ``clk`` and ``axi_clk`` as clock tree paths, which you can balance your tree
-against. In the views of run r25 the top's rising clock tree path (the
+against. In the views of run r25 (release 1.0) the top's rising clock tree path (the
 largest, at the smallest input slew) is 371, 283 and 234 ps for ``clk`` and
 387, 286 and 226 ps for ``axi_clk`` in the SS, TT and FF views, so each view
 carries its own corner's delays. The slice's SS view gives 228 ps for
@@ -222,48 +220,64 @@ Scan
 The top has 24 chains, ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 15 run
 from the top's pins to the slice pins with no spine flop between. Shift both
 clocks at 100 MHz with ``scan_en`` and ``test_mode`` high. ``test_mode``
-forces every clock gate open and bypasses the reset synchronizers.
+forces every clock gate open and bypasses the reset synchronizers. Change
+``test_mode`` only while the clocks are stopped, because a clock gate takes
+its test enable without a latch and can pass a short pulse when it changes
+near a clock edge.
 
 ====================  ====================================  ===========  ==========
 Chains                Registers                             Clock        Flops
 ====================  ====================================  ===========  ==========
 0 to 15               slice *s* holds 4\ *s* to 4\ *s* + 3  ``clk``      800 each
-16 to 18, 20 and 21   spine                                 ``clk``      6,077 each
-19 and 22             spine                                 ``clk``      6,078 each
+16 to 21              spine                                 ``clk``      6,082 each
+22                    spine                                 ``clk``      6,083
 23                    spine, AXI4-Lite slave                ``axi_clk``  65
 ====================  ====================================  ===========  ==========
 
-In release 1.1 chain 16 holds 6,103 flops (26 more: the 18 capture flops and
-the host launch's 8 tag flops) and chain 22 holds 6,086 (8 more: the buffer
-launch's tag flops), and no other chain changes. Both stay of the same
-parity, so the polarities below hold for both releases, and the longest
-chain then takes 6,103 cycles, 61.03 us.
-
-The longest chain of release 1.0 takes 6,078 shift cycles, 60.78 us at 100 MHz. The scan
+The longest chain takes 6,083 shift cycles, 60.83 us at 100 MHz. The scan
 flops have only an inverted output, and the chains have no other inverter, so
 each flop inverts once. The bit at ``scan_out`` is the bit shifted in as many
 cycles earlier as the chain has flops, inverted when that count is odd
-(chains 16, 17, 18, 20, 21 and 23). The flop at position *k* from
-``scan_in`` holds the shifted-in bit inverted *k* − 1 times. ``make
-scan-shift-top`` traces each chain of the stitched netlist and shifts a
-pattern through it with these lengths and polarities. The lengths follow from
-the register counts. Which spine registers each chain holds follows the
-placement, because the spine's flops are ordered by the clock net that
-drives them and then by location.
+(chains 22 and 23). The flop at position *k* from ``scan_in`` holds the
+shifted-in bit inverted *k* − 1 times. ``make scan-shift-top`` traces each
+chain of the stitched netlist and shifts a pattern through it with these
+lengths and polarities. The lengths follow from the register counts, and the
+spine's 42,640 flops are those of release 1.1. Which spine registers each
+chain holds follows the placement, because the spine's flops are ordered by
+the clock net that drives them and then by location. Release 1.0 had chains
+of 6,077 and 6,078 flops and release 1.1 chains 16 and 22 of 6,103 and 6,086,
+so a test program of those releases does not fit release 1.2.
 
 Power
 -----
 
+On the testbench's workload at TT, the top draws 114.76 mW, the four slices
+included, and each slice 16.85 mW (run r31), against 175.3 and 31.9 mW in
+release 1.1. The slice's figure counts the specification's fixed 7.0 mW for
+its five macros (1.5 mW for each 256x64 edge-store bank and 1.0 mW for the
+64x64 tracker macro), and the top counts each slice at its own run's figure.
+
+========================  ===========  ===========  ==========================
+Group                     Slice (mW)   Top (mW)     What changed
+========================  ===========  ===========  ==========================
+memory clock pins         3.03         (slices)     gated, from 16.14
+memory fixed figures      7.64         (slices)     unchanged
+clock tree                1.25         5.64         the new gates included
+registers                 3.01         15.63
+logic and buffers         1.89         26.10
+hardened slices           n/a          67.40        4 x 16.85
+total                     16.85        114.76
+========================  ===========  ===========  ==========================
+
 The static IR-drop limit of 3% of the supply is shared as 2.5% in the top and
-0.5% in each slice, because the drops of the two levels add. The analysis
-counts 1.5 mW for each 256x64 edge-store bank and 1.0 mW for each 64x64
-tracker macro, 7.0 mW a slice, and the top counts each slice at its own run's
-power (31.9 mW, run r25).
+0.5% in each slice, because the drops of the two levels add, and the analysis
+counts the same fixed macro figures.
 
 The top's supply pins are vertical M9 straps, 1.6 um wide and the full
 height of the die, VDD and VSS alternating with one of each every 10.8 um.
 The top's sign-off feeds the grid over the whole of each M9 strap, so connect
-every strap from your grid. Its drop of 1.30% (run r25) assumes that feed, and
+every strap from your grid. Its drop of 2.05% (run r31; 1.30% in release 1.1)
+assumes that feed, and
 the drop of your own grid comes on top of it. The grid's ends on M1, M2, M6
 and M8 at the die edges are pins too, but they are not meant as feed points.
 
@@ -280,22 +294,19 @@ What was estimated
 Figures that follow the layout
 ------------------------------
 
-These figures of the top come from run r25 and change with the spine's
-layout, while the slice's stay as they are. Read them again from the views,
-or from the record in the Matheson-MDA runs of the run that signs off a new
-layout.
+These figures of the top come from run r31 and change with the spine's
+layout. Releases 1.0 and 1.1 were 263.952 um wide. Read them again from the views, or from the record in the
+Matheson-MDA runs of the run that signs off a new layout.
 
 =================================  ====================  =================================
-Figure                             Value in run r25      Where to read it again
+Figure                             Value in run r31      Where to read it again
 =================================  ====================  =================================
-Top outline                        263.952 x 326.16 um   ``SIZE`` in the top's LEF
+Top outline                        263.52 x 326.16 um    ``SIZE`` in the top's LEF
 Pin positions                      by edge, above        the top's LEF
-M9 strap count                     24 VDD and 25 VSS     ``PIN VDD`` and ``PIN VSS`` in the
-                                                         top's LEF
-Top clock latency, SS              371 ps ``clk``,       clock tree paths in the top's
-                                   387 ps ``axi_clk``    Liberty, the runs' records
-Top IR drop                        1.30%                 the runs' records
-Top power                          175.2 mW              the runs' records
+Top clock latency, SS              424 ps mean at the    clock tree paths in the top's
+                                   registers             Liberty, the runs' records
+Top IR drop                        2.05%                 the runs' records
+Top power                          114.76 mW             the runs' records
 Reference registers of the SDC     by mode               the mode SDC files
 Spine registers of each chain      by placement          ``make scan-shift-top``
 =================================  ====================  =================================

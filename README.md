@@ -8,7 +8,86 @@ metadata buffers, in both directions, at the line rate of a Gen6 x4 link. It is
 built on ASAP7 at 1.0 GHz as a spine (`mda_top`) around four hardened slices
 (`mda_slice`), each with a 64x64 tracker macro and four 256x64 edge-store banks.
 
-![Routed top: the spine between the four slices, host pins south and buffer pins north (run r25, drawn by make picture-top-routed)](doc/images/mda_top.png)
+![Routed top: the spine between the four slices, host pins south and buffer pins north (release 1.2, run r31, drawn by make picture-top-routed)](doc/images/mda_top.png)
+
+## Release 1.2
+
+Release 1.2 has the function of release 1.1 (the same ports, registers, ID
+version and port budgets) at less power. Each memory's clock is gated by the
+enable it samples, the tracker skips the reads and writes that its bypass
+makes useless, and registers that nothing reads in a cycle are no longer
+loaded in it (Matheson-MDA plan, Memory clocks). Release 1.1's error tag
+captures are part of the RTL, and both levels are built from synthesis with
+the flow of release 1.0. The slice outline, the slice's pins and abstract,
+the top's floorplan and the bus plan stay, and the bus plan now lists the
+three register groups that run along the spine (the CSR's event and tag
+lines from each launch strip and the format table).
+
+Release 1.2's RTL, bench, constraints and layout scripts are those of
+commit be848a9, with the pipeline model's update after it. On the layouts
+built from them, run r31 gave SIGNOFF PASS at both levels (`signoff run
+... --record`, which wrote `runs/signoff.csv`), with every project check
+passing (`runs/README.rst`, records r30 and r31). The release run, `make
+signoff THREADS=8 SIGNOFF_FLAGS=--release` from a clean checkout (run r32),
+has not yet ended, so release 1.2 is not yet signed off with the release
+bars.
+
+- mda_slice (r31): SIGNOFF PASS, 28 checks. Power 16.85 mW (goal at most
+  24.0), setup +53.8 ps, hold +13.1 ps, IR drop 0.272%, clock slew 33.1 ps
+  at TT, lines and branches 100%, mutants 86.7% and 90%.
+- mda_top (r31): SIGNOFF PASS, 29 checks, judged on the slice's run. Power
+  114.76 mW with the four slices (goal at most 140.0), setup +39.1 ps, hold
+  +10.4 ps, IR drop 2.05%, clock slew 32.6 ps, port register skew 9.5 ps,
+  lines 100% and branches 99.4%, mutants 90% and 100%.
+- Project checks on r31's layouts: the floorplan checks of both levels
+  (strips, channel 4.34 um, no SLVT, 24 chains with 42,640 spine flops), the
+  bus plan (17 of 17), flat timing (func SS +53.1 ps, func FF +9.8 ps, shift
+  SS +7,720.1 ps, shift FF +9.8 ps), scan shift through the slice's 4
+  chains, the four-state simulation (no unknown output in 617 cycles) and
+  equivalence of the slice's placed netlist. The top's scan shift through
+  its 24 chains is part of the release run.
+
+Excerpts: `runs/reports/r31_mda_slice_signoff.txt`,
+`runs/reports/r31_mda_top_signoff.txt`, `runs/reports/r31_flat_timing.rpt`,
+`runs/reports/r31_power_breakdown_slice.txt` and `_top.txt` (power by group,
+unit and memory clock pin).
+
+What is closed, on r31's layouts: the power targets at both levels (slice
+16.85 mW against 24.0, top 114.76 mW against 140.0) with every target of
+releases 1.0 and 1.1 held, on the locked testbench (the power of each change
+against its expectation in records r30 and r31); the memory
+clock gates and the access skips, reviewed (Matheson-MDA design review,
+Review of the memory clock gates, Review of the access skips and data gates)
+and model-checked (Matheson-MDA plan, Models); the hand-off views of both
+levels.
+
+What is open:
+
+- The top's three surviving mutants are release 1.0's (1, 4 and 22) and the
+  slice's six are release 1.0's (renumbered 5, 6, 8, 19, 97 and 100 in this
+  draw), each argued equivalent at the ports (Matheson-MDA design review,
+  Surviving mutants). No survivor lies in the new enables.
+- The testbench is locked, so two cases that review found it cannot show
+  stay unshown: that the slice's word slots 2 and 3 hold while their valid
+  is low (a mutant loading them on every beat would survive if drawn, P5),
+  and a same-edge read and write of one tracker entry with the two gated
+  clocks apart in timing (G2), which the design never makes. Each needs a
+  testbench change, which was not made.
+- The top's worst static drop moved from the slices (9.1 mV, 1.30%, in
+  release 1.1) to hold buffers in the bottom row of the south strip
+  (14.3 mV, 2.05%), still within the top's 2.5%.
+- The project's own equivalence run at the top was not run on release 1.2;
+  it was inconclusive on both earlier releases (run r29). The top rests on
+  the sign-off's equiv and rtl checks, which passed.
+- The pipeline model with the access skips takes 246 to 281 s on 8 threads,
+  near its five-minute limit in `make model`.
+- The top's outline is 263.52 x 326.16 um, one 0.432 um step narrower than
+  release 1.1's, because the floorplan sizes the spine from its synthesized
+  cells (72,961 against 73,312). The slice outline, its pins and abstract
+  and the top's pin order and bus plan are as before.
+- `make signoff` takes about three hours, because the top's sign-off and the
+  build of its scan shift bench each need much of the machine's memory and
+  run in turn.
 
 ## Release 1.1
 
@@ -18,13 +97,14 @@ stream since its error counter was cleared, and sets the ID register's
 version to 0x02 (Matheson-MDA interface, Error tag capture). Release 1.0 is
 handed off, so the change is a functional ECO on its routed top, at level
 `mda_top_eco1`: the frozen RTL and bench are patched in a copy
-(`eco/eco1/`), and a script adds the patch to the routed release database
-(`flow/eco1/`, Matheson-MDA plan, Release 1.1 ECO). The slice does not
+(`eco/eco1/` of that release's commit), and a script adds the patch to the
+routed release database (`flow/eco1/` there, now `flow/eco`; Matheson-MDA
+plan, Release 1.1 ECO). The slice does not
 change, and the ports, pins, outline and abstract are release 1.0's.
 
 ![ECO'd top with the 276 cells that the ECO added in green: the capture logic beside the CSR in the south, and the buffered tag of the buffer stream running up the spine from the north strip (run r27, drawn by make picture-eco1; r28's layout is the same byte for byte)](doc/images/mda_top_eco1.png)
 
-Release 1.1 is commit 2ae7f5a (tag `v1.1`). It was signed off by run r28:
+Release 1.1 is commit 2ae7f5a. It was signed off by run r28:
 `make signoff THREADS=8 SIGNOFF_FLAGS=--release` from a clean checkout of
 that commit, which rebuilt every level from synthesis to GDS (release 1.0's
 slice and top, and the ECO on the rebuilt release top) and their views, ran
@@ -91,7 +171,7 @@ What is open:
 
 ## Release 1.0
 
-Release 1.0 is commit 47497c0 (tag `v1.0`). It was signed off by run r25:
+Release 1.0 is commit 47497c0. It was signed off by run r25:
 `make signoff THREADS=8 SIGNOFF_FLAGS=--release` from a clean checkout of
 that commit, which rebuilt both levels from synthesis to GDS and their views,
 ran the sign-off command with its release bars at both levels, and then the
@@ -147,6 +227,25 @@ What is open, and was released with it:
 - The checks' own limits, listed below under What the checks left out
   (sampled DRC windows, no LVS deck in the kit, typical-only memory timing).
 
+## Rebuilding releases 1.0 and 1.1
+
+No tag is in the repository, so each release is named by its commit, and it
+is rebuilt from a checkout of that commit with its own `make signoff`:
+
+| Release | Commit | Signed off by | What its `make signoff` builds |
+|---|---|---|---|
+| 1.0 | 47497c0 | run r25 | slice and top from synthesis to GDS, their views, the sign-off of both levels and the project's checks |
+| 1.1 | 2ae7f5a | run r28 | release 1.0's slice and top, then the ECO (level `mda_top_eco1`) on the routed release top, with the ECO's own sign-off |
+| 1.2 | be848a9 and later | runs r31 and r32 | slice and top from synthesis to GDS, their views, the sign-off of both levels and the project's checks |
+
+The layouts of those commits rebuild byte for byte (r28 rebuilt release 1.0
+from release 1.1's commit). Their sign-off runs now stop at the lock check,
+because the sign-off compares `tb/` with the locked testbench, which since
+release 1.2 is release 1.1's bench with its patch applied, while those
+commits keep release 1.0's bench in `tb/` (release 1.1's patch was applied to
+a copy). The next ECO on release 1.2 starts from this commit's routed top with
+the generic ECO flow (`eco/README.rst`, `flow/eco`, `tools/`).
+
 ## Design history
 
 The RTL was reopened after run r17, because the workload of 256-byte runs of
@@ -160,40 +259,40 @@ the testbench, the flow, the documents and the records, and never the RTL.
 
 ## Targets and results
 
-The release 1.1 column is from run r28, the release run (`make signoff` from
-a clean checkout of commit 2ae7f5a; the ECO'd top, with the slice of the
-same run); the release 1.0 column is from run r25, the release run (`make
-signoff` from a clean checkout of commit 47497c0), unless a row names another
-run. The last column names the check or script that measured it.
+The release 1.2 column is from run r31 (both levels signed off on the
+working tree with the release 1.2 sources); the release 1.1 column from run
+r28 and the release 1.0 column from run r25, the release runs (`make signoff`
+from clean checkouts of commits 2ae7f5a and 47497c0), unless a row names
+another run. The last column names the check or script that measured it.
 `runs/README.rst` has the table of runs and a record of each,
 `runs/signoff.csv` the sign-off's figures and `runs/reports/` excerpts of the
 reports.
 
-| Target | Specification | Release 1.1 (r28) | Release 1.0 (r25) | Measured by |
-|---|---|---|---|---|
-| Throughput, beat-interleaved workload | at least 62.7 bytes/ns | 63.98 | 63.98 | bench workload |
-| Throughput, 256-byte runs of one command | at least 62.7 bytes/ns | 63.19 | 63.19 (21.31 in r17) | bench workload |
-| Latency, host pin to buffer pin and back | at most 13 cycles | 13 | 13 | bench latency |
-| Latency spread between slices | 0 | 0 | 0 | bench latency |
-| Setup slack, SS, func | at least 0 | top +32.5 ps, flat +41.0 ps | slice +55.6 ps, top +32.2 ps, flat +40.6 ps | sign-off slack, flat timing (`runs/reports/r28_flat_timing_eco1.rpt`, `runs/reports/flat_timing.rpt`) |
-| Hold slack, FF, func | at least 0 | top +10.7 ps, flat +10.8 ps | slice +12.8 ps, top +10.7 ps, flat +10.8 ps | sign-off slack, flat timing |
-| Clock slew at TT | at most 60 ps | top 49.4 ps | slice 33.3 ps, top 33.8 ps | sign-off clocks |
-| Port register skew from the mean | 5% of the period (50 ps on clk) | top 12.7 ps | slice 19.2 ps, top 13.0 ps | sign-off clocks |
-| Static IR drop, worst rail | 0.5% slice, 2.5% top (3% in all) | top 1.30% | 0.465%, 1.30% (2.57% in r23) | sign-off ir |
-| Power, workload at 1.0 GHz | recorded | top 175.3 mW | slice 31.9 mW, top 175.2 mW (the four slices included) | sign-off power |
-| DRC, LVS | clean | clean (sampled windows) | clean at both levels (sampled windows) | sign-off drc, lvs |
-| Slice outline | 11,000 to 11,700 um², about 1:2, 48% | unchanged | 73.9 x 151.2 um (11,169 um²), 2.05, 47.8% at placement | sign-off goals, check-slice |
-| Slice cells | 26,000 planned, 39,000 allowed | unchanged | 13,156 | sign-off size |
-| Top cells (spine) | 80,000 planned, 120,000 allowed | 73,312 synthesized | 73,194 | sign-off size |
-| ECO cells added, removed, moved, resized | at most 320, 80, 0, 0 (the ECO's targets) | 276, 69, 0, 0 | n/a | sign-off frozen, goals |
-| ECO nets rerouted | at most 800 (the ECO's target) | 705 | n/a | sign-off frozen, goals |
-| SLVT share | at most 28% | 0% | 0% at both levels | check-eco1, check-slice, check-top |
-| Channel between slices | at most 10 um | 4.34 um | 4.34 um | check-eco1, check-top |
-| Spine buses | as planned | 14 of 14 pass | 14 of 14 pass | check-bus-plan |
-| Lines and branches covered | at least 90% | top 100%, 99.7% | top 100%, 99.7%; slice 100%, 100% | sign-off coverage |
-| Mutants caught, all and control | 85% of 30, 70% of 20 | top 90%, 100% | top 90%, 100%; slice 86.7%, 90% | sign-off mutants |
-| Scan chains shifted | every chain | 24 of 24 in the top | 4 of 4 in the slice, 24 of 24 in the top | scan-shift-eco1, scan-shift-top, scan-shift-slice |
-| Control outputs known after reset | every one | no unknown in 617 cycles | no unknown in 617 cycles | xcheck-eco1, xcheck-top |
+| Target | Specification | Release 1.2 (r31) | Release 1.1 (r28) | Release 1.0 (r25) | Measured by |
+|---|---|---|---|---|---|
+| Power, workload at 1.0 GHz | slice at most 24.0 mW, top at most 140.0 mW (release 1.2's goals) | slice 16.85 mW, top 114.76 mW | top 175.3 mW | slice 31.9 mW, top 175.2 mW (the four slices included) | sign-off power, goals |
+| Throughput, beat-interleaved workload | at least 62.7 bytes/ns | 63.98 | 63.98 | 63.98 | bench workload |
+| Throughput, 256-byte runs of one command | at least 62.7 bytes/ns | 63.19 | 63.19 | 63.19 (21.31 in r17) | bench workload |
+| Latency, host pin to buffer pin and back | at most 13 cycles | 13 | 13 | 13 | bench latency |
+| Latency spread between slices | 0 | 0 | 0 | 0 | bench latency |
+| Setup slack, SS, func | at least 0 | slice +53.8 ps, top +39.1 ps, flat +53.1 ps | top +32.5 ps, flat +41.0 ps | slice +55.6 ps, top +32.2 ps, flat +40.6 ps | sign-off slack, flat timing (`runs/reports/r31_flat_timing.rpt`, `runs/reports/r28_flat_timing_eco1.rpt`, `runs/reports/flat_timing.rpt`) |
+| Hold slack, FF, func | at least 0 | slice +13.1 ps, top +10.4 ps, flat +9.8 ps | top +10.7 ps, flat +10.8 ps | slice +12.8 ps, top +10.7 ps, flat +10.8 ps | sign-off slack, flat timing |
+| Clock slew at TT | at most 60 ps | slice 33.1 ps, top 32.6 ps | top 49.4 ps | slice 33.3 ps, top 33.8 ps | sign-off clocks |
+| Port register skew from the mean | 5% of the period (50 ps on clk) | slice 21.9 ps, top 9.5 ps | top 12.7 ps | slice 19.2 ps, top 13.0 ps | sign-off clocks |
+| Static IR drop, worst rail | 0.5% slice, 2.5% top (3% in all) | 0.272%, 2.05% | top 1.30% | 0.465%, 1.30% (2.57% in r23) | sign-off ir |
+| DRC, LVS | clean | clean at both levels (sampled windows) | clean (sampled windows) | clean at both levels (sampled windows) | sign-off drc, lvs |
+| Slice outline | 11,000 to 11,700 um², about 1:2, 48% | 73.9 x 151.2 um, as before | unchanged | 73.9 x 151.2 um (11,169 um²), 2.05, 47.8% at placement | sign-off goals, check-slice |
+| Slice cells | 26,000 planned, 39,000 allowed | 13,165 | unchanged | 13,156 | sign-off size |
+| Top cells (spine) | 80,000 planned, 120,000 allowed | 72,961 | 73,312 synthesized | 73,194 | sign-off size |
+| ECO cells added, removed, moved, resized | at most 320, 80, 0, 0 (release 1.1's targets) | n/a | 276, 69, 0, 0 | n/a | sign-off frozen, goals |
+| ECO nets rerouted | at most 800 (release 1.1's target) | n/a | 705 | n/a | sign-off frozen, goals |
+| SLVT share | at most 28% | 0% at both levels | 0% | 0% at both levels | check-slice, check-top-final |
+| Channel between slices | at most 10 um | 4.34 um | 4.34 um | 4.34 um | check-top-final |
+| Spine buses | as planned | 17 of 17 pass (3 register groups added) | 14 of 14 pass | 14 of 14 pass | check-bus-plan |
+| Lines and branches covered | at least 90% | top 100%, 99.4%; slice 100%, 100% | top 100%, 99.7% | top 100%, 99.7%; slice 100%, 100% | sign-off coverage |
+| Mutants caught, all and control | 85% of 30, 70% of 20 | top 90%, 100%; slice 86.7%, 90% | top 90%, 100% | top 90%, 100%; slice 86.7%, 90% | sign-off mutants |
+| Scan chains shifted | every chain | 4 of 4 in the slice; the top's 24 in the release run | 24 of 24 in the top | 4 of 4 in the slice, 24 of 24 in the top | scan-shift-slice, scan-shift-top |
+| Control outputs known after reset | every one | no unknown in 617 cycles | no unknown in 617 cycles | no unknown in 617 cycles | xcheck-top |
 
 ## What the checks left out
 
@@ -209,13 +308,16 @@ The sign-off notes these limits of its checks, and they stand as written:
   pins.
 - The memories' timing views are typical only, so paths through them are
   estimates, and their power is what their Liberty states.
-- The slice's netlist-to-RTL comparison is not a full proof: 41 of its 10,362
+- The slice's netlist-to-RTL comparison is not a full proof: 44 of its 10,368
   compare points (the divider's estimate registers) rest on 20,000 random
-  cycles. Equivalence and the RTL comparison were run with scan_en and
+  cycles (41 of 10,362 in release 1.0). Equivalence and the RTL comparison were run with scan_en and
   test_mode at 0 only; the scan paths are covered by the scan shift
   simulation instead.
 - Power comes from a zero-delay simulation of the workload, so glitch power
-  is left out, and the top counts each slice at its own run's 31.9 mW.
+  is left out, and the top counts each slice at its own run's figure (16.85
+  mW in r31). The memories' power is what their Liberty and the
+  specification's fixed figures state, so the saving of the memory clock
+  gates rests on the Liberty's clock-pin energy.
 - The reset synchronizers' inputs are timed by set_max_delay alone.
 
 ## Using the repository
@@ -226,24 +328,23 @@ The test command, which CI runs, is
 
 It runs the reference model's tests, the testbench and mutants through the
 sign-off command at both levels, the slice's flow through placement with its
-checks, equivalence and early sign-off, the top's synthesis and early
-sign-off, and release 1.1's bench and early sign-off on the patched sources.
-Other targets:
+checks, equivalence and early sign-off, and the top's synthesis and early
+sign-off. Other targets:
 
 | Target | What it does |
 |---|---|
 | `make bench` | testbench at both levels |
 | `make place-slice`, `make place-top` | synthesis to placement repair |
 | `make gds-slice`, `make gds-top` | clock tree, routing, fill and GDS |
-| `make views` | hand-off views of both levels and of the release 1.1 top (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode); fails unless the ECO'd top's LEF equals release 1.0's |
+| `make views` | hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode) |
 | `make flat-timing` | flat timing of the top with its four slices, SS and FF, both modes |
-| `make check-slice`, `make check-top`, `make check-bus-plan` | floorplan, SLVT, channel, scan and bus plan targets |
+| `make check-slice`, `make check-top`, `make check-top-final`, `make check-bus-plan` | floorplan, SLVT, channel, scan and bus plan targets, on the placed layouts and on the routed top |
 | `make scan-shift-slice`, `make scan-shift-top`, `make xcheck-top` | scan shift through every chain, four-state simulation after reset |
-| `make eco1-src`, `make bench-eco1` | release 1.1's patched copy of `rtl/` and `tb/` in `build/eco1/src`, and its bench |
-| `make grt-eco1`, `make gds-eco1`, `make views-eco1` | the ECO on the routed release 1.0 top, to global route (for judging) or to GDS, and its views, whose LEF must equal release 1.0's |
-| `make checks-eco1`, `make picture-eco1` | the floorplan, bus plan, flat timing, scan shift and four-state checks on the ECO'd top, and its picture with the ECO's cells highlighted |
+| `make checks-top` | the routed top's floorplan check, bus plan, flat timing, scan shift and four-state simulation |
+| `make power-breakdown` | power by group, unit and memory clock pin from the sign-off's power check |
+| `make eco-src`, `make gds-eco`, ... with `ECO=NAME` | a functional ECO on the routed top (`eco/README.rst`) |
 | `make model` | the Murphi models of the edge store and the tracker pipeline (outside CI) |
-| `make signoff` | every level from a clean checkout to GDS, release 1.1's ECO included, the sign-off command on the slice, the release top and the ECO'd top in turn, then the slice's checks and those on the ECO'd top (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
+| `make signoff` | both levels from a clean checkout to GDS, the sign-off command on the slice and then the top, then the project's checks and the power breakdown (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
 
 The project needs the installed `signoff` command (the sign-off), Verilator,
 OpenROAD, OpenSTA, KLayout, rumur (for `make model`) and the synthesis,
