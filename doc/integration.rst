@@ -60,11 +60,11 @@ constraints drop their drivers when ``MDA_VIEW_SDC`` is set. The top's view
 session removes the ``set_driving_cell`` line from a copy of
 ``constraints/mda_top.sdc``. The top's Liberty gives the insertion delay of
 ``clk`` and ``axi_clk`` as clock tree paths, which you can balance your tree
-against. In the views of run r25 (release 1.0) the top's rising clock tree path (the
-largest, at the smallest input slew) is 371, 283 and 234 ps for ``clk`` and
-387, 286 and 226 ps for ``axi_clk`` in the SS, TT and FF views, so each view
-carries its own corner's delays. The slice's SS view gives 228 ps for
-``clk``.
+against. In the views of run r31 the top's rising clock tree path (the
+largest, at the smallest input slew) is 398, 302 and 249 ps for ``clk`` and
+423, 313 and 247 ps for ``axi_clk`` in the SS, TT and FF views (371, 283 and
+234 ps and 387, 286 and 226 ps in release 1.0), so each view carries its own
+corner's delays. The slice's SS view gives 232 ps for ``clk``.
 
 The SDC of each mode is the sign-off's constraints as read on the routed
 layout with ``SIGNOFF_MODE`` set, drivers included. Every port delay in it
@@ -163,8 +163,8 @@ ps of uncertainty, the host ports have 320 ps, the buffer ports 520 ps and the
 AXI4-Lite ports 1,170 ps, and each such bit is captured or launched by a
 register at its pin. Your registers on these paths must be clocked at the
 mean arrival at the top's registers, which is close to the clock tree path
-that the top's Liberty gives for the port's clock (at SS in run r25, 371 ps
-for ``clk`` and 387 ps for ``axi_clk``).
+that the top's Liberty gives for the port's clock (at SS in run r31, 398 ps
+for ``clk`` and 423 ps for ``axi_clk``).
 A difference between the two comes out of the budget.
 
 Slice
@@ -185,7 +185,7 @@ Port group                                Clock     ``func``    ``shift``
 The budget is half the period outside the slice, which leaves 470 ps inside
 in ``func``. It is derived in the Matheson-MDA plan (Budgets and sizes,
 Timing). The delays count from the mean clock arrival at the slice's
-registers, 182 ps after its ``clk`` pin at SS (run r25), so they assume that
+registers, 187 ps after its ``clk`` pin at SS (run r31), so they assume that
 the top's tree reaches the slice's ``clk`` pin that much earlier than the hub
 registers. The top's clock tree balances the
 spine against the insertion delay in the slice's Liberty to keep this.
