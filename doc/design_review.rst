@@ -549,7 +549,7 @@ The draws on the RTL of release 1.2 (run r31) left the top's three survivors
 of release 1.0 (1, 4 and 22 below) and the slice's six (numbered 5, 6, 8, 19,
 97 and 100 in that draw, release 1.0's 4, 5, 7, 18, 97 and 100 below), and
 none in the new logic. Every new enable that the draws picked was caught: the
-tracker's read and write enables inverted (by the bypass and pieces runs),
+tracker's read and write enables inverted (caught in the pieces and axi runs),
 the write-word gates' enables stuck or inverted, and a memory gate's clock
 stuck at 0. A mutant that loads the slice's word slots 2 and 3 on every beat
 would survive, since the locked testbench reads those pins only under their
