@@ -19,7 +19,8 @@ makes useless, and registers that nothing reads in a cycle are no longer
 loaded in it (Matheson-MDA plan, Memory clocks). Release 1.1's error tag
 captures are part of the RTL, and both levels are built from synthesis with
 the flow of release 1.0. The slice outline, the slice's pins and abstract,
-the top's floorplan and the bus plan stay, and the bus plan now lists the
+the top's floorplan rules and pin order and the bus plan stay, and the bus
+plan now lists the
 three register groups that run along the spine (the CSR's event and tag
 lines from each launch strip and the format table).
 
