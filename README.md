@@ -8,7 +8,7 @@ metadata buffers, in both directions, at the line rate of a Gen6 x4 link. It is
 built on ASAP7 at 1.0 GHz as a spine (`mda_top`) around four hardened slices
 (`mda_slice`), each with a 64x64 tracker macro and four 256x64 edge-store banks.
 
-![Routed top: the spine between the four slices, host pins south and buffer pins north (release 1.2, run r31, drawn by make picture-top-routed)](doc/images/mda_top.png)
+![Routed top: the spine between the four slices, host pins south and buffer pins north (release 1.2, run r31, drawn by make picture-top-routed; r32 rebuilt the same layout)](doc/images/mda_top.png)
 
 ## Release 1.2
 
@@ -24,36 +24,36 @@ plan now lists the
 three register groups that run along the spine (the CSR's event and tag
 lines from each launch strip and the format table).
 
-Release 1.2's RTL, bench, constraints and layout scripts are those of
-commit be848a9, with the pipeline model's update after it. On the layouts
-built from them, run r31 gave SIGNOFF PASS at both levels (`signoff run
-... --record`, which wrote `runs/signoff.csv`), with every project check
-passing (`runs/README.rst`, records r30 and r31). The release run, `make
-signoff THREADS=8 SIGNOFF_FLAGS=--release` from a clean checkout (run r32),
-has not yet ended, so release 1.2 is not yet signed off with the release
-bars.
+Release 1.2 is commit 403ebcc. Its release run, r32, is `make signoff
+THREADS=8 SIGNOFF_FLAGS=--release` from a clean checkout of that commit
+(`runs/README.rst`, records r30 to r32), which rebuilt both levels from
+synthesis to GDS byte for byte as run r31 had built them on the working
+tree. Commits after it change only the records and the documents.
 
-- mda_slice (r31): SIGNOFF PASS, 28 checks. Power 16.85 mW (goal at most
-  24.0), setup +53.8 ps, hold +13.1 ps, IR drop 0.272%, clock slew 33.1 ps
-  at TT, lines and branches 100%, mutants 86.7% and 90%.
-- mda_top (r31): SIGNOFF PASS, 29 checks, judged on the slice's run. Power
-  114.76 mW with the four slices (goal at most 140.0), setup +39.1 ps, hold
-  +10.4 ps, IR drop 2.05%, clock slew 32.6 ps, port register skew 9.5 ps,
-  lines 100% and branches 99.4%, mutants 90% and 100%.
-- Project checks on r31's layouts: the floorplan checks of both levels
-  (strips, channel 4.34 um, no SLVT, 24 chains with 42,640 spine flops), the
-  bus plan (17 of 17), flat timing (func SS +53.1 ps, func FF +9.8 ps, shift
-  SS +7,720.1 ps, shift FF +9.8 ps), scan shift through the slice's 4
-  chains, the four-state simulation (no unknown output in 617 cycles) and
-  equivalence of the slice's placed netlist. The top's scan shift through
-  its 24 chains is part of the release run.
+- mda_slice (r32): SIGNOFF PASS, release bars included, 29 checks (nothing
+  pending, 25 of 25 recorded figures matched r31's). Power 16.85 mW (goal at
+  most 24.0), setup +53.8 ps, hold +13.1 ps, IR drop 0.272%, clock slew
+  33.1 ps at TT, lines and branches 100%, mutants 86.7% and 90%.
+- mda_top (r32): SIGNOFF PASS, release bars included, 30 checks (nothing
+  pending, 26 of 26 recorded figures matched), judged on the slice's
+  sign-off of the same run. Power 114.76 mW with the four slices (goal at
+  most 140.0), setup +39.1 ps, hold +10.4 ps, IR drop 2.05%, clock slew
+  32.6 ps, port register skew 9.5 ps, lines 100% and branches 99.4%,
+  mutants 90% and 100%.
+- Project checks of r32: the floorplan checks of both levels (strips,
+  channel 4.34 um, no SLVT, 24 chains with 42,640 spine flops), the bus plan
+  (17 of 17), flat timing (func SS +53.1 ps, func FF +9.8 ps, shift SS
+  +7,720.1 ps, shift FF +9.8 ps) and the slice's scan shift (4 of 4 chains)
+  passed. The top's scan shift through its 24 chains, the four-state simulation
+  and the power breakdown were still running when this was written, and
+  release 1.2 is not signed off until they end.
 
-Excerpts: `runs/reports/r31_mda_slice_signoff.txt`,
-`runs/reports/r31_mda_top_signoff.txt`, `runs/reports/r31_flat_timing.rpt`,
-`runs/reports/r31_power_breakdown_slice.txt` and `_top.txt` (power by group,
-unit and memory clock pin).
+Excerpts: `runs/reports/r32_mda_slice_signoff.txt`,
+`runs/reports/r32_mda_top_signoff.txt`, `runs/reports/r32_flat_timing.rpt`,
+and run r31's power breakdowns, `runs/reports/r31_power_breakdown_slice.txt`
+and `_top.txt` (power by group, unit and memory clock pin, the same figures).
 
-What is closed, on r31's layouts: the power targets at both levels (slice
+What is closed: the power targets at both levels (slice
 16.85 mW against 24.0, top 114.76 mW against 140.0) with every target of
 releases 1.0 and 1.1 held, on the locked testbench (the power of each change
 against its expectation in records r30 and r31); the memory
@@ -237,7 +237,7 @@ is rebuilt from a checkout of that commit with its own `make signoff`:
 |---|---|---|---|
 | 1.0 | 47497c0 | run r25 | slice and top from synthesis to GDS, their views, the sign-off of both levels and the project's checks |
 | 1.1 | 2ae7f5a | run r28 | release 1.0's slice and top, then the ECO (level `mda_top_eco1`) on the routed release top, with the ECO's own sign-off |
-| 1.2 | be848a9 and later | runs r31 and r32 | slice and top from synthesis to GDS, their views, the sign-off of both levels and the project's checks |
+| 1.2 | 403ebcc | run r32 | slice and top from synthesis to GDS, their views, the sign-off of both levels and the project's checks |
 
 The layouts of those commits rebuild byte for byte (r28 rebuilt release 1.0
 from release 1.1's commit). Their sign-off runs now stop at the lock check,
@@ -260,23 +260,23 @@ the testbench, the flow, the documents and the records, and never the RTL.
 
 ## Targets and results
 
-The release 1.2 column is from run r31 (both levels signed off on the
-working tree with the release 1.2 sources); the release 1.1 column from run
-r28 and the release 1.0 column from run r25, the release runs (`make signoff`
-from clean checkouts of commits 2ae7f5a and 47497c0), unless a row names
-another run. The last column names the check or script that measured it.
+The release 1.2 column is from run r32, the release run (`make signoff`
+from a clean checkout of commit 403ebcc, whose figures equal those of run
+r31 on the working tree); the release 1.1 column from run r28 and the release
+1.0 column from run r25, the release runs (`make signoff` from clean
+checkouts of commits 2ae7f5a and 47497c0), unless a row names another run. The last column names the check or script that measured it.
 `runs/README.rst` has the table of runs and a record of each,
 `runs/signoff.csv` the sign-off's figures and `runs/reports/` excerpts of the
 reports.
 
-| Target | Specification | Release 1.2 (r31) | Release 1.1 (r28) | Release 1.0 (r25) | Measured by |
+| Target | Specification | Release 1.2 (r32) | Release 1.1 (r28) | Release 1.0 (r25) | Measured by |
 |---|---|---|---|---|---|
 | Power, workload at 1.0 GHz | slice at most 24.0 mW, top at most 140.0 mW (release 1.2's goals) | slice 16.85 mW, top 114.76 mW | top 175.3 mW | slice 31.9 mW, top 175.2 mW (the four slices included) | sign-off power, goals |
 | Throughput, beat-interleaved workload | at least 62.7 bytes/ns | 63.98 | 63.98 | 63.98 | bench workload |
 | Throughput, 256-byte runs of one command | at least 62.7 bytes/ns | 63.19 | 63.19 | 63.19 (21.31 in r17) | bench workload |
 | Latency, host pin to buffer pin and back | at most 13 cycles | 13 | 13 | 13 | bench latency |
 | Latency spread between slices | 0 | 0 | 0 | 0 | bench latency |
-| Setup slack, SS, func | at least 0 | slice +53.8 ps, top +39.1 ps, flat +53.1 ps | top +32.5 ps, flat +41.0 ps | slice +55.6 ps, top +32.2 ps, flat +40.6 ps | sign-off slack, flat timing (`runs/reports/r31_flat_timing.rpt`, `runs/reports/r28_flat_timing_eco1.rpt`, `runs/reports/flat_timing.rpt`) |
+| Setup slack, SS, func | at least 0 | slice +53.8 ps, top +39.1 ps, flat +53.1 ps | top +32.5 ps, flat +41.0 ps | slice +55.6 ps, top +32.2 ps, flat +40.6 ps | sign-off slack, flat timing (`runs/reports/r32_flat_timing.rpt`, `runs/reports/r28_flat_timing_eco1.rpt`, `runs/reports/flat_timing.rpt`) |
 | Hold slack, FF, func | at least 0 | slice +13.1 ps, top +10.4 ps, flat +9.8 ps | top +10.7 ps, flat +10.8 ps | slice +12.8 ps, top +10.7 ps, flat +10.8 ps | sign-off slack, flat timing |
 | Clock slew at TT | at most 60 ps | slice 33.1 ps, top 32.6 ps | top 49.4 ps | slice 33.3 ps, top 33.8 ps | sign-off clocks |
 | Port register skew from the mean | 5% of the period (50 ps on clk) | slice 21.9 ps, top 9.5 ps | top 12.7 ps | slice 19.2 ps, top 13.0 ps | sign-off clocks |
