@@ -44,9 +44,14 @@ tree. Commits after it change only the records and the documents.
   channel 4.34 um, no SLVT, 24 chains with 42,640 spine flops), the bus plan
   (17 of 17), flat timing (func SS +53.1 ps, func FF +9.8 ps, shift SS
   +7,720.1 ps, shift FF +9.8 ps) and the slice's scan shift (4 of 4 chains)
-  passed. The top's scan shift through its 24 chains, the four-state simulation
-  and the power breakdown were still running when this was written, and
-  release 1.2 is not signed off until they end.
+  passed. The top's scan shift through its 24 chains had not ended when the
+  session stopped: its bench's C++ build was still compiling two units
+  after 67 minutes that took 7 in release 1.1's run, and the four-state
+  simulation and the power breakdown, which `make signoff` runs after it,
+  did not run in r32. So `make signoff` did not end, and release 1.2 is not
+  signed off by it, although both levels gave SIGNOFF PASS with the release
+  bars. The four-state simulation passed on the same RTL on the working
+  tree, and r31's power breakdown is of the same layouts.
 
 Excerpts: `runs/reports/r32_mda_slice_signoff.txt`,
 `runs/reports/r32_mda_top_signoff.txt`, `runs/reports/r32_flat_timing.rpt`,
@@ -64,6 +69,12 @@ levels.
 
 What is open:
 
+- The top's scan shift through its 24 chains in the release run, and the
+  four-state simulation and power breakdown behind it (above). The chains
+  were traced (24 chains, 42,640 spine flops, as planned) but not shifted
+  on release 1.2's top. The next step is `make scan-shift-top` on the
+  release layout, then `make xcheck-top power-breakdown`, or a whole `make
+  signoff` from a clean checkout of 403ebcc.
 - The top's three surviving mutants are release 1.0's (1, 4 and 22) and the
   slice's six are release 1.0's (renumbered 5, 6, 8, 19, 97 and 100 in this
   draw), each argued equivalent at the ports (Matheson-MDA design review,
@@ -292,7 +303,7 @@ reports.
 | Spine buses | as planned | 17 of 17 pass (3 register groups added) | 14 of 14 pass | 14 of 14 pass | check-bus-plan |
 | Lines and branches covered | at least 90% | top 100%, 99.4%; slice 100%, 100% | top 100%, 99.7% | top 100%, 99.7%; slice 100%, 100% | sign-off coverage |
 | Mutants caught, all and control | 85% of 30, 70% of 20 | top 90%, 100%; slice 86.7%, 90% | top 90%, 100% | top 90%, 100%; slice 86.7%, 90% | sign-off mutants |
-| Scan chains shifted | every chain | 4 of 4 in the slice; the top's 24 in the release run | 24 of 24 in the top | 4 of 4 in the slice, 24 of 24 in the top | scan-shift-slice, scan-shift-top |
+| Scan chains shifted | every chain | 4 of 4 in the slice; the top's 24 traced, shift not finished (r32) | 24 of 24 in the top | 4 of 4 in the slice, 24 of 24 in the top | scan-shift-slice, scan-shift-top |
 | Control outputs known after reset | every one | no unknown in 617 cycles | no unknown in 617 cycles | no unknown in 617 cycles | xcheck-top |
 
 ## What the checks left out
