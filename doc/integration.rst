@@ -94,6 +94,8 @@ Clock         ``func``  ``shift``  Drive
 In shift both clocks run at 10 ns with their rising edges together.
 The constraints time the two clocks as one synchronous pair, so there is no
 synchronizer between them and the phase relation must hold at the pins.
+Both clocks may be stopped together between rising edges and restarted in the
+same phase, and the block keeps its state.
 
 Resets
 ------

@@ -122,9 +122,11 @@ Tag bits [1:0] select the slice that converts the command, so commands whose
 tags differ in those bits are converted in parallel.
 
 The tag space is shared by the two directions. While a tag is open in one
-direction, a beat of that tag on the other stream is a fault: the command is
-discarded from then on (see Errors) and the fault is reported on the stream
-of each later ``last`` beat of that tag.
+direction, a beat of that tag on the other stream is a fault: the open command
+is discarded from then on, and may also lose the words of beats taken before
+the fault, from any beat on (see Errors). The fault is reported on the stream
+of each later ``last`` beat of that tag. When beats of a closed tag arrive on
+both streams on one edge, either may open its command first.
 
 Formats
 ~~~~~~~
@@ -164,11 +166,13 @@ The host may send a command in several pieces (descriptors), each an in-order
 run of beats, in any order of pieces. A boundary between two pieces that falls
 inside a word (at an offset that is 4 mod 8) leaves a dword that waits for
 the other piece. The host keeps at most three such boundaries of one command
-unjoined at a time. Boundaries are counted dword by dword in address order.
-The last dword of a run that ends inside a word counts only when the next
-beat of the command does not continue the run, and it is counted before that
-beat's own dwords. A dword that would be a fourth is discarded, and the beat
-in which it is counted leaves with ``error``. A dword still waiting when the
+unjoined at a time. A beat is converted as two halves, bytes 0 to 15 and then
+16 to 31. In each half the joins are made first, and then the half's
+boundaries are counted: first the waiting last dword of a run that the half
+does not continue, then the half's own dword that found no partner. A dword
+that would be a fourth is discarded, and the words of the half in which it is
+counted leave with ``error``, one beat for each kind, or one empty beat if
+that half formed no word. A dword still waiting when the
 command's ``last`` beat has been converted is discarded, and the command's
 final ``buf_out`` beat carries ``error``.
 
@@ -194,14 +198,18 @@ and offset, regrouped into beats of up to 32 bytes.
 
 A metadata line that arrives anywhere but at its place, or a data beat that
 starts sector *k*+1 before the metadata of sector *k* has arrived, breaks the
-order: the command is discarded from that beat on (see Errors).
+order: the command is discarded from that beat on (see Errors). When the new
+sector starts in bytes 16 to 31 of that data beat, the words of its bytes 0 to
+15 still leave.
 
 Output order and packing
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Beats of one command leave in the order of their bytes' arrival. Beats of
-different commands may interleave in any order. A ``*_out`` beat carries
-adjacent words of one command and one kind. ``last`` is set on exactly one
+different commands may interleave in any order, except that the commands of
+one tag on one stream leave in the order in which they opened. A ``*_out``
+beat carries adjacent words of one command and one kind, and the words of one
+kind from one input beat leave in address order. ``last`` is set on exactly one
 beat of each command, the final one, which may be an empty beat (length 0)
 with ``error``. A beat with ``error`` is never merged with another, and it is
 empty when the input that caused it formed no word. The offset and kind of an
@@ -216,12 +224,12 @@ Case                                          Outcome
 Namespace entry not VALID when the command     Every beat of the command is accepted and
 opens                                          discarded. The ``last`` beat is answered by one
                                                empty output beat with ``error`` and ``last``.
-A fourth unjoined boundary                     The dword is discarded; the beat in which it is
-                                               counted leaves with ``error``, empty if it
-                                               formed no word.
+A fourth unjoined boundary                     The dword is discarded; the words of the half in
+                                               which it is counted leave with ``error`` (see
+                                               Write commands).
 Dwords still waiting after ``last``            Discarded; the final beat carries ``error``.
-Broken read metadata order                     The command is discarded from that beat on; its
-                                               ``last`` is answered by an empty beat with
+Broken read metadata order                     The command is discarded as Read commands says;
+                                               its ``last`` is answered by an empty beat with
                                                ``error`` and ``last``.
 One tag open on both streams                   As broken order, for that tag.
 ============================================  ==================================================
@@ -248,6 +256,7 @@ A table write to a namespace that a command uses      The command keeps the form
                                                       opened after the write's B response uses the new entry;
                                                       one opened between the W transfer and the B response
                                                       may use either.
+A table read on the edge of a write to its entry      The read returns the entry before the write.
 A counter read and an error beat on one edge          The read returns the count before that edge.
 A counter write (clear) and an error beat on one      The clear wins; that error is not counted.
 edge
@@ -269,10 +278,11 @@ Latency
 ~~~~~~~
 
 A word's latency is the number of ``clk`` edges from the edge that captures
-the input beat holding the last byte that the word needs to the edge at which
-the output beat that carries it is taken, with no backpressure, no other
-command in its slice and no piece boundary inside a word in the beats ahead
-of it. It is at most 13 and the same for every slice.
+the input beat holding the last byte that the word needs (for a metadata word
+staged from a line, the data beat that ends its sector) to the edge at which
+the output beat that carries it is taken. With no backpressure, no other
+command and no earlier beat waiting in its slice, and no piece boundary inside
+a word in the beats ahead of it, it is at most 13 and the same for every slice.
 
 AXI4-Lite slave
 ---------------

@@ -572,11 +572,12 @@ Clock        Period   Use
                       block, its rising edges on every other ``clk`` edge
 ===========  =======  ======================================================
 
-The two clocks are synchronous, and the SDC declares ``axi_clk`` as generated
-from ``clk``. Paths between them are timed, and no synchronizer sits between
-them. The format table and the error counters belong to the core domain. A
-table write takes effect on the ``clk`` edge that completes both the AW and
-the W handshake, so an AXI reset never leaves a write half done.
+The two clocks are synchronous. The SDC declares ``axi_clk`` as a clock of its
+own at its own port, with that phase, so that paths between the two are timed
+as synchronous, and no synchronizer sits between them. The format table and
+the error counters belong to the core domain. A table write takes effect on
+the ``clk`` edge that completes both the AW and the W handshake, so an AXI
+reset never leaves a write half done.
 
 Error tag capture
 ~~~~~~~~~~~~~~~~~

@@ -266,8 +266,9 @@ a third of line rate. The hub's queues now hold eight beats a slice and
 direction, the merger has nine join credits and six wide credits a slice and
 direction, and each pair of halves takes one wide credit (Matheson-MDA plan,
 Queues and Merger and credits; design review, R15 and Q1 to Q5). The second
-RTL freeze is commit 6c3d578, the last change to `rtl/`. Later commits change
-the testbench, the flow, the documents and the records, and never the RTL.
+RTL freeze is commit 6c3d578, whose `rtl/` releases 1.0 and 1.1 keep (release
+1.1 patches a copy). Release 1.2 changed `rtl/` in commits 29226e3, 4d64815,
+1ce5241 and be848a9.
 
 ## Targets and results
 
