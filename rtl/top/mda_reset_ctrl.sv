@@ -72,8 +72,11 @@ module mda_reset_ctrl (
     core_axi_late <= core_logic;
   end
 
-  // hold the AXI slave in reset by either reset
-  assign axi_logic_rst_n = axi_logic & core_logic;
+  // Hold the AXI slave in reset by either reset. The core reset reaches it
+  // through an axi_clk register, so that the slave is cleared no earlier
+  // than the axi_clk edge after its ready registers fall and a request
+  // taken on that edge is still answered.
+  assign axi_logic_rst_n = axi_logic & core_axi_late;
 
   // The AXI ready registers fall on the first axi_clk edge after the core
   // synchronizer's last stage falls, at most two clk edges later, and rise
