@@ -99,7 +99,12 @@ module mda_top
   logic [OFFSET_BITS-1:0] host_beat_offset;
   logic [LENGTH_BITS-1:0] host_beat_length;
   logic host_beat_kind;
-  logic [NSID_BITS-1:0] host_beat_nsid;
+  logic host_capture_valid;
+  logic host_capture_fresh;
+  logic [TAG_BITS-1:0] host_capture_tag;
+  logic [NSID_BITS-1:0] host_capture_nsid;
+  logic host_spare_valid;
+  logic host_spare_load;
   logic host_beat_last;
   logic buf_take;
   logic buf_beat_valid;
@@ -108,7 +113,12 @@ module mda_top
   logic [OFFSET_BITS-1:0] buf_beat_offset;
   logic [LENGTH_BITS-1:0] buf_beat_length;
   logic buf_beat_kind;
-  logic [NSID_BITS-1:0] buf_beat_nsid;
+  logic buf_capture_valid;
+  logic buf_capture_fresh;
+  logic [TAG_BITS-1:0] buf_capture_tag;
+  logic [NSID_BITS-1:0] buf_capture_nsid;
+  logic buf_spare_valid;
+  logic buf_spare_load;
   logic buf_beat_last;
 
   // hub to launch, stream 0 to buf_out and stream 1 to host_out
@@ -203,8 +213,13 @@ module mda_top
     .in_beat_offset(host_beat_offset),
     .in_beat_length(host_beat_length),
     .in_beat_kind(host_beat_kind),
-    .in_beat_nsid(host_beat_nsid),
     .in_beat_last(host_beat_last),
+    .in_capture_valid(host_capture_valid),
+    .in_capture_fresh(host_capture_fresh),
+    .in_capture_tag(host_capture_tag),
+    .in_capture_nsid(host_capture_nsid),
+    .in_spare_valid(host_spare_valid),
+    .in_spare_load(host_spare_load),
     .out_beat_valid(out_beat_valid[1]),
     .out_beat_taken(out_beat_taken[1]),
     .out_beat_data(out_beat_data[1]),
@@ -250,8 +265,13 @@ module mda_top
     .in_beat_offset(buf_beat_offset),
     .in_beat_length(buf_beat_length),
     .in_beat_kind(buf_beat_kind),
-    .in_beat_nsid(buf_beat_nsid),
     .in_beat_last(buf_beat_last),
+    .in_capture_valid(buf_capture_valid),
+    .in_capture_fresh(buf_capture_fresh),
+    .in_capture_tag(buf_capture_tag),
+    .in_capture_nsid(buf_capture_nsid),
+    .in_spare_valid(buf_spare_valid),
+    .in_spare_load(buf_spare_load),
     .out_beat_valid(out_beat_valid[0]),
     .out_beat_taken(out_beat_taken[0]),
     .out_beat_data(out_beat_data[0]),
@@ -282,8 +302,13 @@ module mda_top
     .host_offset(host_beat_offset),
     .host_length(host_beat_length),
     .host_kind(host_beat_kind),
-    .host_nsid(host_beat_nsid),
     .host_last(host_beat_last),
+    .host_capture_valid(host_capture_valid),
+    .host_capture_fresh(host_capture_fresh),
+    .host_capture_tag(host_capture_tag),
+    .host_capture_nsid(host_capture_nsid),
+    .host_spare_valid(host_spare_valid),
+    .host_spare_load(host_spare_load),
     .host_take(host_take),
     .buf_valid(buf_beat_valid),
     .buf_data(buf_beat_data),
@@ -291,8 +316,13 @@ module mda_top
     .buf_offset(buf_beat_offset),
     .buf_length(buf_beat_length),
     .buf_kind(buf_beat_kind),
-    .buf_nsid(buf_beat_nsid),
     .buf_last(buf_beat_last),
+    .buf_capture_valid(buf_capture_valid),
+    .buf_capture_fresh(buf_capture_fresh),
+    .buf_capture_tag(buf_capture_tag),
+    .buf_capture_nsid(buf_capture_nsid),
+    .buf_spare_valid(buf_spare_valid),
+    .buf_spare_load(buf_spare_load),
     .buf_take(buf_take),
     .format_table(format_table),
     .credit_return(credit_return),

@@ -15,7 +15,10 @@ module mda_beat_queue #(
 
   input  logic pop,
   output logic head_valid,
-  output logic [WIDTH-1:0] head_data
+  output logic [WIDTH-1:0] head_data,
+  output logic [DEPTH-1:0] entry_valid,
+  output logic [DEPTH-1:0][WIDTH-1:0] entry_data,
+  output logic [$clog2(DEPTH + 1)-1:0] occupancy
 );
 
   localparam int POINTER_BITS = (DEPTH > 1) ? $clog2(DEPTH) : 1;
@@ -80,6 +83,17 @@ module mda_beat_queue #(
   end
 
   assign head_data = entry[read_pointer];
+  assign occupancy = count;
+
+  // every entry with its place behind the head
+  for (genvar e = 0; e < DEPTH; e++) begin : g_view
+    logic [POINTER_BITS:0] place;
+
+    assign place = (e >= read_pointer) ? (POINTER_BITS + 1)'(e - read_pointer)
+                                       : (POINTER_BITS + 1)'(e + DEPTH - read_pointer);
+    assign entry_valid[e] = place < (POINTER_BITS + 1)'(count);
+    assign entry_data[e] = entry[e];
+  end
 
   // check occupancy
   no_overflow: assert property (@(posedge clk) disable iff (!check_rst_n) !(write && full));

@@ -20,8 +20,13 @@ module mda_dispatcher
   input  logic [OFFSET_BITS-1:0] host_offset,
   input  logic [LENGTH_BITS-1:0] host_length,
   input  logic host_kind,
-  input  logic [NSID_BITS-1:0] host_nsid,
   input  logic host_last,
+  input  logic host_capture_valid,
+  input  logic host_capture_fresh,
+  input  logic [TAG_BITS-1:0] host_capture_tag,
+  input  logic [NSID_BITS-1:0] host_capture_nsid,
+  input  logic host_spare_valid,
+  input  logic host_spare_load,
   output logic host_take,
 
   input  logic buf_valid,
@@ -30,8 +35,13 @@ module mda_dispatcher
   input  logic [OFFSET_BITS-1:0] buf_offset,
   input  logic [LENGTH_BITS-1:0] buf_length,
   input  logic buf_kind,
-  input  logic [NSID_BITS-1:0] buf_nsid,
   input  logic buf_last,
+  input  logic buf_capture_valid,
+  input  logic buf_capture_fresh,
+  input  logic [TAG_BITS-1:0] buf_capture_tag,
+  input  logic [NSID_BITS-1:0] buf_capture_nsid,
+  input  logic buf_spare_valid,
+  input  logic buf_spare_load,
   output logic buf_take,
 
   input  logic [31:0][4:0] format_table,
@@ -87,11 +97,24 @@ module mda_dispatcher
   logic [1:0] capture_first_wide;
   logic [1:0] capture_second_wide;
 
+  logic [1:0] arrival_valid;
+  logic [1:0] arrival_fresh;
+  logic [1:0][TAG_BITS-1:0] arrival_tag;
+  logic [1:0][NSID_BITS-1:0] arrival_nsid;
+  logic [1:0] spare_valid;
+  logic [1:0] spare_load;
+  logic [1:0][4:0] beat_format;
+  logic [1:0][3:0] arrival_count;
+  logic [1:0] beat_waits;
+
   logic [3:0][1:0] queue_write;
   logic [3:0][1:0] queue_full;
   logic [3:0][1:0] queue_pop;
   logic [3:0][1:0] queue_head_valid;
   logic [3:0][1:0][ENTRY_BITS-1:0] queue_head;
+  logic [3:0][1:0][QUEUE_DEPTH-1:0] queue_entry_valid;
+  logic [3:0][1:0][QUEUE_DEPTH-1:0][ENTRY_BITS-1:0] queue_entry;
+  logic [3:0][1:0][$clog2(QUEUE_DEPTH + 1)-1:0] queue_occupancy;
   logic [3:0][1:0] half;
 
   logic [3:0][1:0][CREDIT_BITS-1:0] credit;
@@ -118,6 +141,137 @@ module mda_dispatcher
   assign capture_tag = {buf_tag, host_tag};
   assign host_take = take[0];
   assign buf_take = take[1];
+  assign arrival_valid = {buf_capture_valid, host_capture_valid};
+  assign arrival_fresh = {buf_capture_fresh, host_capture_fresh};
+  assign arrival_tag = {buf_capture_tag, host_capture_tag};
+  assign arrival_nsid = {buf_capture_nsid, host_capture_nsid};
+  assign spare_valid = {buf_spare_valid, host_spare_valid};
+  assign spare_load = {buf_spare_load, host_spare_load};
+
+  function automatic logic [3:0] count_down(input logic [3:0] count, input logic step);
+    return (step && count != 4'd0) ? count - 4'd1 : count;
+  endfunction
+
+  // Formats as the table stood at each beat's arrival
+  // A beat looks its format up in the cycle after the pins take it, and keeps
+  // that format while it waits in the skid, however long the queue stays full.
+  for (genvar d = 0; d < 2; d++) begin : g_format
+    logic [4:0] lookup;
+    logic [4:0] arrival_format;
+    logic [4:0] held_format;
+    logic [4:0] spare_format;
+
+    assign lookup = format_table[arrival_nsid[d]];
+    assign held_format = arrival_fresh[d] ? lookup : arrival_format;
+
+    always_ff @(posedge clk) begin
+      if (arrival_fresh[d]) begin
+        arrival_format <= lookup;
+      end
+      if (spare_load[d]) begin
+        spare_format <= held_format;
+      end
+    end
+
+    assign beat_format[d] = spare_valid[d] ? spare_format : held_format;
+  end
+
+  // Order of one tag across the two streams
+  // The slice judges a command's state in the order in which it takes beats,
+  // so a beat must not reach it ahead of a beat of the same tag that arrived
+  // earlier on the other stream. On arrival, a beat that finds such a beat
+  // counts the other stream's beats for its slice up to the youngest of its
+  // tag (all of that queue when the match is queued), and it stays in the
+  // skid until that many have left the queue. Of two beats of one tag that
+  // arrive on the same edge, the write goes first.
+  for (genvar d = 0; d < 2; d++) begin : g_order
+    localparam int OTHER = 1 - d;
+
+    logic [1:0] slice;
+    logic [LOCAL_TAG_BITS-1:0] local_tag;
+    logic [3:0] slice_match;
+    logic queue_match;
+    logic [3:0] queued;
+    logic spare_same_slice;
+    logic spare_match;
+    logic arrival_match;
+    logic [3:0] arrival_wait;
+    logic [3:0] held_wait;
+    logic [3:0] spare_wait;
+    logic arrival_step;
+    logic spare_step;
+
+    assign slice = arrival_tag[d][1:0];
+    assign local_tag = arrival_tag[d][TAG_BITS-1:2];
+
+    // look for the tag in each slice's queue of the other stream
+    for (genvar s = 0; s < 4; s++) begin : g_match
+      logic [QUEUE_DEPTH-1:0] entry_match;
+
+      for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_entry
+        entry_t entry;
+
+        assign entry = queue_entry[s][OTHER][e];
+        assign entry_match[e] = queue_entry_valid[s][OTHER][e] & (entry.tag == local_tag);
+      end
+
+      assign slice_match[s] = |entry_match;
+    end
+
+    assign queue_match = slice_match[slice];
+    assign queued = 4'(queue_occupancy[slice][OTHER]);
+
+    // The other stream's skid holds its spare entry ahead of its capture
+    // register, and its head tag is the spare's while the spare is valid.
+    assign spare_same_slice = spare_valid[OTHER] & (capture_tag[OTHER][1:0] == slice);
+    assign spare_match = spare_valid[OTHER] & (capture_tag[OTHER] == arrival_tag[d]);
+    assign arrival_match = arrival_valid[OTHER] & (arrival_tag[OTHER] == arrival_tag[d])
+                         & ((d == 1) | !arrival_fresh[OTHER]);
+
+    always_comb begin
+      if (arrival_match) begin
+        arrival_count[d] = queued + {3'd0, spare_same_slice} + 4'd1;
+      end else if (spare_match) begin
+        arrival_count[d] = queued + 4'd1;
+      end else if (queue_match) begin
+        arrival_count[d] = queued;
+      end else begin
+        arrival_count[d] = 4'd0;
+      end
+    end
+
+    // count down with the other stream's departures from the beat's slice
+    assign held_wait = arrival_fresh[d] ? arrival_count[d] : arrival_wait;
+    assign arrival_step = queue_pop[slice][OTHER];
+    assign spare_step = queue_pop[capture_tag[d][1:0]][OTHER];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        arrival_wait <= 4'd0;
+        spare_wait <= 4'd0;
+      end else begin
+        arrival_wait <= count_down(held_wait, arrival_step);
+        spare_wait <= spare_load[d] ? count_down(held_wait, arrival_step) : count_down(spare_wait, spare_step);
+      end
+    end
+
+    // The fresh beat's test is kept short: any match at all holds it.
+    assign beat_waits[d] = spare_valid[d] ? (spare_wait != 4'd0)
+                         : arrival_fresh[d] ? (arrival_match | spare_match | queue_match)
+                         : (arrival_wait != 4'd0);
+
+    // A waiting beat has beats of its slice ahead of it on the other stream.
+    logic [1:0] head_slice;
+
+    assign head_slice = capture_tag[d][1:0];
+
+    wait_has_cause: assert property (@(posedge clk) disable iff (!check_rst_n)
+      capture_valid[d] && beat_waits[d] |-> queue_head_valid[head_slice][OTHER]
+        || (spare_valid[OTHER] && capture_tag[OTHER][1:0] == head_slice)
+        || (arrival_valid[OTHER] && arrival_tag[OTHER][1:0] == head_slice));
+    wait_cover: cover property (@(posedge clk) disable iff (!check_rst_n)
+      capture_valid[d] && beat_waits[d]);
+  end
 
   // A slice beat yields more than two words only when it is a write of
   // four dwords from an odd dword, with a held dword joined at each end,
@@ -145,13 +299,13 @@ module mda_dispatcher
   assign capture_first_wide[1] = !buf_kind & capture_first_end[1][7];
   assign capture_second_wide[1] = !buf_kind & capture_second_end[1][7] & !capture_first_end[1][7];
 
-  // build the entries with the format lookup
+  // build the entries
   assign capture_entry[0] = '{
     pair: capture_pair[0],
     first_wide: capture_first_wide[0],
     second_wide: capture_second_wide[0],
     last: host_last,
-    format: format_table[host_nsid],
+    format: beat_format[0],
     kind: host_kind,
     dwords: host_length[LENGTH_BITS-1:2],
     offset: host_offset[OFFSET_BITS-1:2],
@@ -164,7 +318,7 @@ module mda_dispatcher
     first_wide: capture_first_wide[1],
     second_wide: capture_second_wide[1],
     last: buf_last,
-    format: format_table[buf_nsid],
+    format: beat_format[1],
     kind: buf_kind,
     dwords: buf_length[LENGTH_BITS-1:2],
     offset: buf_offset[OFFSET_BITS-1:2],
@@ -172,9 +326,9 @@ module mda_dispatcher
     data: buf_data
   };
 
-  // take the captured beat when its queue has a free entry
+  // take the captured beat when its queue has a free entry and it need not wait
   for (genvar d = 0; d < 2; d++) begin : g_direction
-    assign take[d] = capture_valid[d] & !queue_full[capture_tag[d][1:0]][d];
+    assign take[d] = capture_valid[d] & !queue_full[capture_tag[d][1:0]][d] & !beat_waits[d];
   end
 
   // queues, one per slice and direction
@@ -198,7 +352,10 @@ module mda_dispatcher
         .full(queue_full[s][d]),
         .pop(queue_pop[s][d]),
         .head_valid(queue_head_valid[s][d]),
-        .head_data(queue_head[s][d])
+        .head_data(queue_head[s][d]),
+        .entry_valid(queue_entry_valid[s][d]),
+        .entry_data(queue_entry[s][d]),
+        .occupancy(queue_occupancy[s][d])
       );
 
       // A beat of more than 16 bytes leaves as two slice beats, and the entry

@@ -37,8 +37,13 @@ module mda_south_port
   output logic [OFFSET_BITS-1:0] in_beat_offset,
   output logic [LENGTH_BITS-1:0] in_beat_length,
   output logic in_beat_kind,
-  output logic [NSID_BITS-1:0] in_beat_nsid,
   output logic in_beat_last,
+  output logic in_capture_valid,
+  output logic in_capture_fresh,
+  output logic [TAG_BITS-1:0] in_capture_tag,
+  output logic [NSID_BITS-1:0] in_capture_nsid,
+  output logic in_spare_valid,
+  output logic in_spare_load,
 
   input  logic out_beat_valid,
   output logic out_beat_taken,
@@ -78,8 +83,13 @@ module mda_south_port
     .beat_offset(in_beat_offset),
     .beat_length(in_beat_length),
     .beat_kind(in_beat_kind),
-    .beat_nsid(in_beat_nsid),
-    .beat_last(in_beat_last)
+    .beat_last(in_beat_last),
+    .capture_valid(in_capture_valid),
+    .capture_fresh(in_capture_fresh),
+    .capture_tag(in_capture_tag),
+    .capture_nsid(in_capture_nsid),
+    .spare_valid(in_spare_valid),
+    .spare_load(in_spare_load)
   );
 
   // launch host reads

@@ -27,14 +27,18 @@ module mda_stream_capture
   output logic [OFFSET_BITS-1:0] beat_offset,
   output logic [LENGTH_BITS-1:0] beat_length,
   output logic beat_kind,
-  output logic [NSID_BITS-1:0] beat_nsid,
-  output logic beat_last
+  output logic beat_last,
+
+  output logic capture_valid,
+  output logic capture_fresh,
+  output logic [TAG_BITS-1:0] capture_tag,
+  output logic [NSID_BITS-1:0] capture_nsid,
+  output logic spare_valid,
+  output logic spare_load
 );
 
-  localparam int FIELD_BITS = 256 + TAG_BITS + OFFSET_BITS + LENGTH_BITS + 1 + NSID_BITS + 1;
+  localparam int FIELD_BITS = 256 + TAG_BITS + OFFSET_BITS + LENGTH_BITS + 1 + 1;
 
-  logic capture_valid;
-  logic spare_valid;
   logic capture_valid_next;
   logic spare_valid_next;
   logic capture_taken;
@@ -60,9 +64,11 @@ module mda_stream_capture
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       capture_valid <= 1'b0;
+      capture_fresh <= 1'b0;
       spare_valid <= 1'b0;
     end else begin
       capture_valid <= capture_valid_next;
+      capture_fresh <= pin_valid & pin_ready;
       spare_valid <= spare_valid_next;
     end
   end
@@ -84,9 +90,15 @@ module mda_stream_capture
     .gated_clk(capture_clk)
   );
 
+  // The namespace stays with the capture register alone: the hub looks the
+  // format up while the beat is fresh and keeps it from then on.
   always_ff @(posedge capture_clk) begin
-    capture_fields <= {pin_data, pin_tag, pin_offset, pin_length, pin_kind, pin_nsid, pin_last};
+    capture_fields <= {pin_data, pin_tag, pin_offset, pin_length, pin_kind, pin_last};
+    capture_nsid <= pin_nsid;
   end
+
+  assign capture_tag = capture_fields[FIELD_BITS-257 -: TAG_BITS];
+  assign spare_load = move;
 
   // move an untaken beat into the spare entry
   mda_clock_gate u_spare_gate (
@@ -103,7 +115,7 @@ module mda_stream_capture
   // present the older beat first
   assign head_fields = spare_valid ? spare_fields : capture_fields;
   assign beat_valid = capture_valid | spare_valid;
-  assign {beat_data, beat_tag, beat_offset, beat_length, beat_kind, beat_nsid, beat_last} = head_fields;
+  assign {beat_data, beat_tag, beat_offset, beat_length, beat_kind, beat_last} = head_fields;
 
   // check the port against reset and overflow
   no_accept_in_reset: assert property (@(posedge clk) disable iff (!pin_rst_n) !(!rst_n && pin_valid && pin_ready));
