@@ -227,6 +227,28 @@ set crossing [find_timing_paths -path_delay $check -through $boundary -group_pat
 list_paths "worst $check_name paths across the slice boundary" $crossing
 note "listed the paths"
 
+# Measure the paths between the two clocks at this corner
+# Both checks are read in every session, since the skew that a chip may
+# leave between the clk and axi_clk pins follows from the setup and the hold
+# slack of these paths in each direction.
+if {$mode eq "func"} {
+  foreach pair {{clk axi_clk} {axi_clk clk}} {
+    lassign $pair from to
+    foreach pair_check {max min} {
+      set pair_ends [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $pair_check \
+                       -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+      if {![llength $pair_ends]} {
+        fail "no [dict get {max setup min hold} $pair_check] paths from $from to $to"
+      }
+      set pair_end [lindex $pair_ends 0]
+      lappend report_lines [format "between clocks %s > %s %s: worst slack %.1f ps, %s -> %s" $from $to \
+        [dict get {max setup min hold} $pair_check] [get_property $pair_end slack] \
+        [get_full_name [get_property $pair_end startpoint]] [get_full_name [get_property $pair_end endpoint]]]
+    }
+  }
+  note "measured the paths between the clocks"
+}
+
 # Write the worst paths in full
 report_checks -path_delay $check -group_path_count 5 -endpoint_path_count 1 -sort_by_slack \
   -format full_clock_expanded -fields {slew capacitance fanout} -digits 1 > $paths_file
