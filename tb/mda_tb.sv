@@ -434,12 +434,21 @@ module mda_tb;
                        commands[key].describe()));
       record = new(command_count, beat.tag, direction, table_shadow[beat.nsid], edge_index);
       command_count++;
-      record.fault();
       record.stray = 1;
       record.stray_last = beat.last;
       commands[key] = record;
-      commands[key].input_beat(beat.offset, beat.length, beat.kind, beat.data, beat.last,
-                               edge_index);
+
+      // First beats of a closed tag on both streams on one edge may open either command
+      // first, so this beat's words may leave as well.
+      if (commands[other].open_cycle == edge_index && commands[other].beats_in == 1) begin
+        commands[key].input_beat(beat.offset, beat.length, beat.kind, beat.data, beat.last,
+                                 edge_index);
+        commands[key].fault();
+      end else begin
+        commands[key].fault();
+        commands[key].input_beat(beat.offset, beat.length, beat.kind, beat.data, beat.last,
+                                 edge_index);
+      end
       note_slice_beat(key, beat, waited);
       return;
     end
@@ -555,7 +564,7 @@ module mda_tb;
     end
 
     // a beat whose halves join leaves whole, one output beat per kind
-    if (!record.aborted) begin
+    if (!record.aborted && !record.lossy) begin
       int carried [longint];
       foreach (keys[i])
         if (record.expect_order.exists(keys[i]))
@@ -615,9 +624,14 @@ module mda_tb;
       record.retired = 1;
       if (record.aborted)
         return;
-      if (record.received != record.expected)
+      if (record.lossy) begin
+        if (!record.kept_in_order())
+          fail($sformatf("%s: %s kept words of beats after one that it lost", where,
+                         record.describe()));
+      end else if (record.received != record.expected) begin
         fail($sformatf("%s: last with %0d of %0d words of %s", where, record.received,
                        record.expected, record.describe()));
+      end
       if (record.ambiguous)
         return;
       if (record.empty_last && (length != 0 || !error))

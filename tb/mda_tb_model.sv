@@ -297,6 +297,7 @@ package mda_tb_model;
     bit empty_last;
     bit error_at_last;
     bit ambiguous;
+    bit lossy;
     bit aborted;
     bit last_in;
     bit retired;
@@ -304,6 +305,7 @@ package mda_tb_model;
     bit stray_last;
     int beats_in;
     int open_cycle;
+    int last_cycle;
     logic [63:0] expect_data [longint];
     int expect_stamp [longint];
     int expect_order [longint];
@@ -330,6 +332,7 @@ package mda_tb_model;
       empty_last = !format_value[0];
       error_at_last = 0;
       ambiguous = 0;
+      lossy = 0;
       aborted = 0;
       last_in = 0;
       retired = 0;
@@ -337,6 +340,7 @@ package mda_tb_model;
       stray_last = 0;
       beats_in = 0;
       open_cycle = cycle;
+      last_cycle = -1;
       expected = 0;
       received = 0;
       out_beats = 0;
@@ -391,8 +395,10 @@ package mda_tb_model;
           expected++;
         end
       end
-      if (last)
+      if (last) begin
         last_in = 1;
+        last_cycle = cycle;
+      end
     endfunction
 
     // The hub issues a beat of more than 16 bytes as two halves, the second right
@@ -420,9 +426,27 @@ package mda_tb_model;
     // discard from now on (one tag on both streams)
     function automatic void fault();
       empty_last = 1;
+      lossy = 1;
       writer.waiting.delete();
       writer.residue_valid = 0;
       reader.staged.delete();
+    endfunction
+
+    // A faulted command may lose the words of its earlier beats from any beat on, so
+    // the words that left must come from beats ahead of every word that did not.
+    function automatic bit kept_in_order();
+      int last_kept;
+      int first_lost;
+      last_kept = -1;
+      first_lost = 32'h3fff_ffff;
+      foreach (expect_order[key])
+        if (seen.exists(key)) begin
+          if (expect_order[key] > last_kept)
+            last_kept = expect_order[key];
+        end else if (expect_order[key] < first_lost) begin
+          first_lost = expect_order[key];
+        end
+      return last_kept <= first_lost;
     endfunction
 
     function automatic string describe();

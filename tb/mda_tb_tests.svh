@@ -908,6 +908,115 @@
     turns_after_stall();
     stall_one_direction(1);
     stall_one_direction(0);
+    formats_at_arrival();
+  endtask
+
+  // Format at the first beat's arrival
+  // A command takes its format from the table when its first beat is taken at the pins.
+  // That beat is held in the input skid behind a full slice while its entry is rewritten,
+  // with the W transfer long after the beat and the B response before it moves on.
+  localparam int ARRIVAL_SLICE = 2;
+  localparam int ARRIVAL_NSID = 7;
+  localparam int QUIET_CYCLES = 40;
+
+  function automatic beat_list_t build_command(int direction, logic [7:0] tag, int nsid,
+                                               logic [5:0] format, int sectors);
+    if (direction == 0)
+      return build_write(tag, nsid, format, sectors, 0);
+    return build_read(tag, nsid, format, sectors, 0);
+  endfunction
+
+  // wait until the stream has taken no beat for a while
+  task automatic wait_quiet(int direction);
+    int taken;
+    int still;
+    taken = bytes_in[direction];
+    still = 0;
+    while (still < QUIET_CYCLES) begin
+      wait_cycles(1);
+      if (bytes_in[direction] != taken) begin
+        taken = bytes_in[direction];
+        still = 0;
+      end else begin
+        still++;
+      end
+    end
+  endtask
+
+  function automatic bit input_ready(int direction);
+    return direction ? buf_in_ready === 1'b1 : host_in_ready === 1'b1;
+  endfunction
+
+  // count the beats that the slice takes behind a stalled output
+  task automatic arrival_depth(int direction, output int depth);
+    logic [7:0] tag;
+    tag = new_tag(direction, ARRIVAL_SLICE);
+    ready_mode[direction] = READY_NEVER;
+    send(direction, build_command(direction, tag, 0, format_code(0, 4096, 0), 1));
+    wait_quiet(direction);
+    depth = commands[command_key(direction, tag)].beats_in;
+    ready_mode[direction] = READY_ALWAYS;
+    drain($sformatf("backpressure: %s takes %0d beats of one slice behind a stall",
+                    direction ? "buf_in" : "host_in", depth), 4000);
+  endtask
+
+  task automatic format_at_arrival(int direction, int depth, logic [5:0] opening,
+                                   logic [5:0] written);
+    string label;
+    logic [7:0] filler_tag;
+    logic [7:0] tag;
+    beat_t filler [$];
+    beat_t held [$];
+    int key;
+    int taken;
+    label = $sformatf("backpressure: %s opened as %s, entry rewritten to %s behind its first beat",
+                      direction ? "read" : "write", format_name(opening), format_name(written));
+    $display("%s", label);
+    set_format(ARRIVAL_NSID, opening);
+    filler_tag = new_tag(direction, ARRIVAL_SLICE);
+    tag = new_tag(direction, ARRIVAL_SLICE);
+    key = command_key(direction, tag);
+
+    // fill the slice to one beat short, then the first beat of the command
+    ready_mode[direction] = READY_NEVER;
+    filler = build_command(direction, filler_tag, 0, format_code(0, 4096, 0), 1);
+    held = build_command(direction, tag, ARRIVAL_NSID, format_code(1, 512, 8), 1);
+    for (int i = 0; i < depth - 1; i++)
+      source_push(direction, filler.pop_front());
+    source_push(direction, held.pop_front());
+    wait_quiet(direction);
+    if (!commands.exists(key) || commands[key].beats_in != 1 || input_ready(direction)) begin
+      fail($sformatf("%s: the first beat is not held behind a full slice", label));
+    end else begin
+      taken = bytes_in[direction];
+      $display("  first beat taken at edge %0d, table write from edge %0d", commands[key].open_cycle,
+               cycle + 1);
+      set_format(ARRIVAL_NSID, written);
+      if (bytes_in[direction] != taken || input_ready(direction))
+        fail($sformatf("%s: the slice moved ahead of the B response", label));
+    end
+
+    // the rest of both commands
+    send(direction, held);
+    send(direction, filler);
+    ready_mode[direction] = READY_ALWAYS;
+    drain(label, 4000);
+  endtask
+
+  task automatic formats_at_arrival();
+    int depth [2];
+    logic [5:0] opening [3];
+    logic [5:0] written [3];
+    opening = '{format_code(1, 512, 8), format_code(1, 512, 8), 6'h00};
+    written = '{format_code(0, 512, 16), 6'h00, format_code(1, 512, 8)};
+    set_format(0, format_code(0, 4096, 0));
+    for (int direction = 0; direction < 2; direction++)
+      arrival_depth(direction, depth[direction]);
+    for (int change = 0; change < 3; change++)
+      for (int direction = 0; direction < 2; direction++)
+        format_at_arrival(direction, depth[direction], opening[change], written[change]);
+    set_format(0, format_of(0));
+    set_format(ARRIVAL_NSID, format_of(ARRIVAL_NSID));
   endtask
 
   // One output is held off until its direction's queues and credits are full, while
@@ -1734,6 +1843,167 @@
     program_formats();
   endtask
 
+  // AXI4-Lite requests across a core reset
+  // The core reset is held for its minimum, with E1, the second edge that samples it
+  // low, on an axi_clk edge or between two, and a request is raised 0 to 2 axi_clk cycles
+  // after E1. The core is in reset from E3, so the slave must take no transfer on an
+  // axi_clk edge from E3 to the fifth edge after the release. A request taken wholly
+  // before E3 or after the reset must be answered while the master's ready is high. A
+  // write with AW taken before E3 and W after the reset was in flight, so it may be lost.
+  localparam int ANSWER_SLOTS = 16;
+  localparam int REQUEST_SLOTS = 40;
+
+  function automatic bit all_taken(int edges [3]);
+    return edges[0] >= 0 && edges[1] >= 0 && edges[2] >= 0;
+  endfunction
+
+  function automatic int last_taken(int edges [3]);
+    int latest;
+    latest = -1;
+    foreach (edges[i])
+      if (edges[i] > latest)
+        latest = edges[i];
+    return latest;
+  endfunction
+
+  // kind 0: read, 1: write with AW and W together, 2: write with AW, then W a cycle later
+  task automatic request_across_reset(int phase, int kind, int delay, output bit lost);
+    string label;
+    string request;
+    int second_low;
+    int reset_edge;
+    int first_edge;
+    int edges [3];
+    int earliest;
+    int latest;
+    int answer_edge;
+    bit valid [3];
+    bit ready [3];
+    bit fire [3];
+    bit answer;
+    case (kind)
+      0: request = "read";
+      1: request = "write, AW and W together";
+      default: request = "write, AW then W";
+    endcase
+    label = $sformatf("resets: %s raised %0d axi_clk cycles after E1, E1 %s", request, delay,
+                      phase ? "between axi_clk edges" : "on an axi_clk edge");
+    lost = 0;
+    axi_idle();
+    axi_awaddr = 12'h000;
+    axi_araddr = 12'h000;
+    axi_wdata = 32'h0;
+    axi_wstrb = 4'hf;
+
+    // place the reset against axi_clk
+    axi_slot();
+    if (phase)
+      wait_cycles(1);
+    second_low = cycle + 3;
+    fork
+      begin
+        assert_core();
+        repeat (3)
+          @(negedge clk);
+        release_core();
+      end
+      begin
+        while (cycle < second_low || axi_clk !== 1'b0)
+          @(negedge clk);
+        axi_slot_time = $realtime;
+        repeat (delay)
+          axi_slot();
+        first_edge = cycle + 1;
+        axi_bready = 1;
+        axi_rready = 1;
+
+        // AW, W and AR, with edge 0 for a channel that the request does not use
+        valid = '{kind != 0, kind == 1, kind == 0};
+        foreach (edges[i])
+          edges[i] = valid[i] || (kind == 2 && i == 1) ? -1 : 0;
+        answer_edge = -1;
+        for (int slot = 0; slot < REQUEST_SLOTS && answer_edge < 0; slot++) begin
+          if (kind == 2 && slot == 1)
+            valid[1] = edges[1] < 0;
+          axi_awvalid = valid[0];
+          axi_wvalid = valid[1];
+          axi_arvalid = valid[2];
+          ready = '{axi_awready === 1'b1, axi_wready === 1'b1, axi_arready === 1'b1};
+          foreach (fire[i])
+            fire[i] = valid[i] && ready[i];
+          answer = kind == 0 ? axi_rvalid === 1'b1 : axi_bvalid === 1'b1;
+          if (answer) begin
+            if (!all_taken(edges))
+              fail($sformatf("%s: response before the request was taken", label));
+            else if (kind == 0 && (axi_rresp !== 2'b00 || axi_rdata !== ID_VALUE))
+              fail($sformatf("%s: read response %0d data 0x%08h", label, axi_rresp, axi_rdata));
+            else if (kind != 0 && axi_bresp !== 2'b00)
+              fail($sformatf("%s: write response %0d", label, axi_bresp));
+            answer_edge = cycle + 1;
+          end
+          foreach (fire[i])
+            if (fire[i]) begin
+              edges[i] = cycle + 1;
+              valid[i] = 0;
+            end
+          axi_slot();
+          if (all_taken(edges) && cycle + 1 > last_taken(edges) + 2 * ANSWER_SLOTS)
+            break;
+        end
+        axi_idle();
+      end
+    join
+    if (second_low != core_assert_edge + 1)
+      fail($sformatf("%s: E1 at edge %0d, planned %0d", label, core_assert_edge + 1, second_low));
+
+    // judge the transfer edges against the first axi_clk edge in reset
+    reset_edge = core_assert_edge + (phase ? 4 : 3);
+    earliest = INFINITE;
+    foreach (edges[i])
+      if (edges[i] > 0 && edges[i] < earliest)
+        earliest = edges[i];
+    latest = last_taken(edges);
+    $display("  %s: reset low at edges %0d to %0d, raised for %0d, transfers at %0d to %0d, answer at %0d",
+             label, core_assert_edge, core_release_edge - 1, first_edge, earliest, latest,
+             answer_edge);
+    foreach (edges[i])
+      if (edges[i] >= reset_edge && edges[i] <= core_release_edge + 4)
+        fail($sformatf("%s: %s taken at edge %0d, in reset from %0d, released at %0d", label,
+                       i == 0 ? "AW" : i == 1 ? "W" : "AR", edges[i], reset_edge,
+                       core_release_edge));
+    if (!all_taken(edges)) begin
+      fail($sformatf("%s: the request was never taken", label));
+      lost = 1;
+    end else if (answer_edge < 0) begin
+      lost = 1;
+      if (earliest < reset_edge && latest > core_release_edge + 4)
+        $display("  %s: the write was in flight across the reset and is lost", label);
+      else
+        fail($sformatf("%s: taken by edge %0d and never answered", label, latest));
+    end
+  endtask
+
+  task automatic requests_across_resets();
+    bit lost;
+    $display("resets: AXI4-Lite requests raised during a minimum core reset");
+    for (int phase = 0; phase < 2; phase++)
+      for (int kind = 0; kind < 3; kind++)
+        for (int delay = 0; delay < 3; delay++) begin
+          request_across_reset(phase, kind, delay, lost);
+
+          // An AXI reset clears a half-taken write, so that the next case starts clean.
+          if (lost) begin
+            reset_axi_for_minimum();
+            axi_idle();
+          end
+        end
+
+    // the slave and the table after the resets
+    read_register(12'h000, ID_VALUE);
+    set_format(3, format_of(3));
+    read_register(12'h10c, {26'd0, format_of(3)});
+  endtask
+
   task automatic test_resets();
     $display("resets: random start, then both at minimum length");
     rst_n = 1;
@@ -1798,6 +2068,7 @@
     resets_in_transfers();
 
     resets_error_tags();
+    requests_across_resets();
 
     program_formats();
     $display("resets: traffic after all resets");
@@ -1919,7 +2190,80 @@
     read_register(12'h014, 0);
     check_error_registers("errors: after the clears");
 
+    errors_tag_reuse();
     test_error_tags();
+  endtask
+
+  // Tag reused on the other stream
+  // A tag closes after its last beat, so a beat of it on the other stream opens a new
+  // command there, which is no fault. The second command's first beat follows the first
+  // command's last beat by 1 to 20 edges, on an idle block with both outputs ready.
+  localparam int REUSE_SLICE = 1;
+  localparam int REUSE_FILL = 4;
+
+  task automatic reuse_pair(int first, int distance, bit filled, string label);
+    int second;
+    int gap;
+    int key_first;
+    int key_second;
+    int reached;
+    logic [7:0] tag;
+    beat_t leading [$];
+    beat_t trailing [$];
+    beat_t filler [$];
+    second = 1 - first;
+    tag = new_tag(first, REUSE_SLICE);
+    key_first = command_key(first, tag);
+    key_second = command_key(second, tag);
+    if (first == 0) begin
+      leading = build_write(tag, 0, format_of(0), 1, 0);
+      trailing = build_read(tag, 0, format_of(0), 1, 0);
+    end else begin
+      leading = build_read(tag, 0, format_of(0), 1, 0);
+      trailing = build_write(tag, 0, format_of(0), 1, 0);
+    end
+
+    // The sources start together, so the gap places the second command's first beat.
+    // The filler is a short command on another tag of the same slice, sent on the second
+    // stream right ahead of that beat. Four beats leave the first stream unstalled.
+    gap = leading.size() - 1 + distance;
+    if (filled) begin
+      if (second == 0)
+        filler = build_write(new_tag(0, REUSE_SLICE), 0, format_of(0), 1, 0);
+      else
+        filler = build_read(new_tag(1, REUSE_SLICE), 0, format_of(0), 1, 0);
+      filler = filler[0 : REUSE_FILL - 1];
+      finish_command(filler);
+      filler[0].gap = gap - REUSE_FILL;
+      gap = 0;
+    end
+    trailing[0].gap = gap;
+    send(first, leading);
+    send(second, filler);
+    send(second, trailing);
+    drain(label, 2000);
+
+    // the distance actually reached
+    reached = commands[key_second].open_cycle - commands[key_first].last_cycle;
+    if (reached != distance)
+      fail($sformatf("%s: first beat %0d edges after the last, %0d planned", label, reached,
+                     distance));
+  endtask
+
+  task automatic errors_tag_reuse();
+    string label;
+    string order;
+    $display("errors: tag reused on the other stream after its last beat");
+    for (int first = 0; first < 2; first++)
+      for (int filled = 0; filled < 2; filled++)
+        for (int distance = 1; distance <= 20; distance++) begin
+          order = first ? "read then write" : "write then read";
+          label = $sformatf("errors: %s on one tag, %0d edges apart%s", order, distance,
+                            filled ? ", other tags between" : "");
+          reuse_pair(first, distance, filled, label);
+        end
+    expect_errors(0, 0, 0, "errors: after the tag reuses");
+    expect_errors(1, 0, 0, "errors: after the tag reuses");
   endtask
 
   // Error tag capture
