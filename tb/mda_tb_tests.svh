@@ -2935,6 +2935,145 @@
     end
   endtask
 
+  // Format rates
+  // The traffic contract's workload in each format of the table: both directions at
+  // once, eight lanes per direction on slice lane % 4, beats sent one per lane in turn,
+  // and commands of 8 sectors in aligned 32-byte beats. Every entry holds the format.
+  localparam int RATE_WARMUP = 1000;
+  localparam int RATE_WINDOW = 3000;
+  localparam int RATE_SECTORS = 8;
+
+  function automatic string rate_name(logic [5:0] format);
+    return $sformatf("%s%0d+%0d", format[1] ? "ext" : "sep", sector_bytes(format),
+                     meta_bytes(format));
+  endfunction
+
+  // whole commands per lane, enough for the window and some to spare
+  function automatic void fill_format(int direction, logic [5:0] format, int beats);
+    for (int l = 0; l < 8; l++) begin
+      lane[l].delete();
+      while (lane[l].size() < beats / 8) begin
+        beat_t command [$];
+        command = build_command(direction, new_tag(direction, l % 4), l, format, RATE_SECTORS);
+        foreach (command[i])
+          lane[l].push_back(command[i]);
+      end
+    end
+    mix_lanes(direction, 8, 1);
+  endfunction
+
+  // +known_miss=NAME:FLOOR,... names formats allowed below the goal, down to FLOOR
+  function automatic void parse_known_misses(ref real floors [string]);
+    string list;
+    string item;
+    int start;
+    int colon;
+    floors.delete();
+    if (!$value$plusargs("known_miss=%s", list))
+      return;
+    start = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == ",") begin
+        item = list.substr(start, i - 1);
+        start = i + 1;
+        colon = -1;
+        for (int k = 0; k < item.len(); k++)
+          if (item[k] == ":")
+            colon = k;
+        if (colon <= 0 || colon == item.len() - 1)
+          fail($sformatf("format_rates: known miss '%s' is not NAME:FLOOR", item));
+        else
+          floors[item.substr(0, colon - 1)] = item.substr(colon + 1, item.len() - 1).atoreal();
+      end
+  endfunction
+
+  task automatic test_format_rates();
+    logic [5:0] formats [$];
+    real floors [string];
+    real write_rate;
+    real read_rate;
+    real total;
+    int write_bytes;
+    int read_bytes;
+    int start_cycle;
+    int met;
+    string name;
+    string verdict;
+    string note;
+    string misses;
+    watchdog_cycles = 1000000;
+    parse_known_misses(floors);
+    power_on();
+
+    // every valid entry code
+    for (int layout = 0; layout < 2; layout++)
+      for (int sector = 0; sector < 2; sector++)
+        for (int meta = 0; meta < 4; meta++)
+          formats.push_back({2'(meta), 1'b0, 1'(sector), 1'(layout), 1'b1});
+    foreach (floors[known]) begin
+      bit found;
+      found = 0;
+      foreach (formats[f])
+        if (rate_name(formats[f]) == known)
+          found = 1;
+      if (!found)
+        fail($sformatf("format_rates: known miss %s names no format", known));
+    end
+    $display("format_rates: %0d formats, %0d cycles after %0d of warm-up, goal %0.2f bytes/ns",
+             formats.size(), RATE_WINDOW, RATE_WARMUP, RATE_FLOOR);
+
+    met = 0;
+    misses = "";
+    foreach (formats[f]) begin
+      name = rate_name(formats[f]);
+      for (int n = 0; n < 32; n++)
+        set_format(n, formats[f]);
+      fill_format(0, formats[f], RATE_WARMUP + RATE_WINDOW + 400);
+      fill_format(1, formats[f], RATE_WARMUP + RATE_WINDOW + 400);
+      wait_cycles(RATE_WARMUP);
+
+      // measure the window
+      write_bytes = bytes_in[0];
+      read_bytes = bytes_in[1];
+      start_cycle = cycle;
+      wait_cycles(RATE_WINDOW);
+      if (source_size(0) == 0 || source_size(1) == 0)
+        fail($sformatf("format_rates: %s: a stream ran dry inside the window", name));
+      write_rate = real'(bytes_in[0] - write_bytes) / (real'(cycle - start_cycle) * period_ns);
+      read_rate = real'(bytes_in[1] - read_bytes) / (real'(cycle - start_cycle) * period_ns);
+      total = write_rate + read_rate;
+
+      // judge against the goal and the known misses
+      if (total >= RATE_FLOOR) begin
+        met++;
+        verdict = floors.exists(name) ? "meets the goal, listed as a known miss" : "meets the goal";
+      end else if (!floors.exists(name)) begin
+        verdict = "MISSES the goal";
+        fail($sformatf("format_rates: %s at %0.2f bytes/ns misses the goal of %0.2f", name, total,
+                       RATE_FLOOR));
+      end else if (total < floors[name]) begin
+        verdict = $sformatf("MISSES the goal and its known-miss floor of %0.2f", floors[name]);
+        fail($sformatf("format_rates: %s at %0.2f bytes/ns is below its known-miss floor of %0.2f",
+                       name, total, floors[name]));
+      end else begin
+        verdict = $sformatf("misses the goal, known miss with floor %0.2f", floors[name]);
+      end
+      if (total < RATE_FLOOR) begin
+        note = floors.exists(name) ? $sformatf("known, floor %0.2f", floors[name]) : "not listed";
+        misses = {misses, misses == "" ? "" : ", ", $sformatf("%s %0.2f (%s)", name, total, note)};
+      end
+      $display("format_rates: %-10s host_in %5.2f + buf_in %5.2f = %5.2f bytes/ns, %s", name,
+               write_rate, read_rate, total, verdict);
+      drain($sformatf("format_rates: %s", name), 20000);
+    end
+
+    // summary
+    $display("format_rates: %0d of %0d formats meet %0.2f bytes/ns", met, formats.size(),
+             RATE_FLOOR);
+    if (misses != "")
+      $display("format_rates: below the goal: %s", misses);
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
@@ -2947,6 +3086,7 @@
       "resets": test_resets();
       "errors": test_errors();
       "random": test_random();
+      "format_rates": test_format_rates();
       default: begin
         fail($sformatf("unknown test %s", test_name));
       end
