@@ -10,6 +10,7 @@ include tools/tools.mk
 include model/model.mk
 include tools/xcheck.mk
 include tools/eco.mk
+include tools/bench.mk
 include scripts/scan.mk
 include scripts/flat.mk
 include scripts/bus.mk
