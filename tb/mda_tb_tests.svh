@@ -947,6 +947,12 @@
     return direction ? buf_in_ready === 1'b1 : host_in_ready === 1'b1;
   endfunction
 
+  function automatic string input_name(int direction);
+    if (direction)
+      return "buf_in";
+    return "host_in";
+  endfunction
+
   // count the beats that the slice takes behind a stalled output
   task automatic arrival_depth(int direction, output int depth);
     logic [7:0] tag;
@@ -957,7 +963,7 @@
     depth = commands[command_key(direction, tag)].beats_in;
     ready_mode[direction] = READY_ALWAYS;
     drain($sformatf("backpressure: %s takes %0d beats of one slice behind a stall",
-                    direction ? "buf_in" : "host_in", depth), 4000);
+                    input_name(direction), depth), 4000);
   endtask
 
   task automatic format_at_arrival(int direction, int depth, logic [5:0] opening,
@@ -969,8 +975,9 @@
     beat_t held [$];
     int key;
     int taken;
-    label = $sformatf("backpressure: %s opened as %s, entry rewritten to %s behind its first beat",
-                      direction ? "read" : "write", format_name(opening), format_name(written));
+    label = $sformatf("backpressure: %s on %s opened as %s, entry rewritten to %s behind its first beat",
+                      direction ? "read" : "write", input_name(direction), format_name(opening),
+                      format_name(written));
     $display("%s", label);
     set_format(ARRIVAL_NSID, opening);
     filler_tag = new_tag(direction, ARRIVAL_SLICE);
@@ -1005,16 +1012,21 @@
 
   task automatic formats_at_arrival();
     int depth [2];
-    logic [5:0] opening [3];
-    logic [5:0] written [3];
-    opening = '{format_code(1, 512, 8), format_code(1, 512, 8), 6'h00};
-    written = '{format_code(0, 512, 16), 6'h00, format_code(1, 512, 8)};
+    logic [5:0] extended;
+    logic [5:0] separate;
+    extended = format_code(1, 512, 8);
+    separate = format_code(0, 512, 16);
     set_format(0, format_code(0, 4096, 0));
     for (int direction = 0; direction < 2; direction++)
       arrival_depth(direction, depth[direction]);
-    for (int change = 0; change < 3; change++)
-      for (int direction = 0; direction < 2; direction++)
-        format_at_arrival(direction, depth[direction], opening[change], written[change]);
+
+    // another format, then invalid, then valid from invalid
+    for (int direction = 0; direction < 2; direction++)
+      format_at_arrival(direction, depth[direction], extended, separate);
+    for (int direction = 0; direction < 2; direction++)
+      format_at_arrival(direction, depth[direction], extended, 6'h00);
+    for (int direction = 0; direction < 2; direction++)
+      format_at_arrival(direction, depth[direction], 6'h00, extended);
     set_format(0, format_of(0));
     set_format(ARRIVAL_NSID, format_of(ARRIVAL_NSID));
   endtask
@@ -1881,13 +1893,21 @@
     bit ready [3];
     bit fire [3];
     bit answer;
+    string channels [3];
+    channels[0] = "AW";
+    channels[1] = "W";
+    channels[2] = "AR";
     case (kind)
       0: request = "read";
       1: request = "write, AW and W together";
       default: request = "write, AW then W";
     endcase
-    label = $sformatf("resets: %s raised %0d axi_clk cycles after E1, E1 %s", request, delay,
-                      phase ? "between axi_clk edges" : "on an axi_clk edge");
+    if (phase)
+      label = $sformatf("resets: %s raised %0d axi_clk cycles after E1, E1 between axi_clk edges",
+                        request, delay);
+    else
+      label = $sformatf("resets: %s raised %0d axi_clk cycles after E1, E1 on an axi_clk edge",
+                        request, delay);
     lost = 0;
     axi_idle();
     axi_awaddr = 12'h000;
@@ -1918,7 +1938,9 @@
         axi_rready = 1;
 
         // AW, W and AR, with edge 0 for a channel that the request does not use
-        valid = '{kind != 0, kind == 1, kind == 0};
+        valid[0] = kind != 0;
+        valid[1] = kind == 1;
+        valid[2] = kind == 0;
         foreach (edges[i])
           edges[i] = valid[i] || (kind == 2 && i == 1) ? -1 : 0;
         answer_edge = -1;
@@ -1928,7 +1950,9 @@
           axi_awvalid = valid[0];
           axi_wvalid = valid[1];
           axi_arvalid = valid[2];
-          ready = '{axi_awready === 1'b1, axi_wready === 1'b1, axi_arready === 1'b1};
+          ready[0] = axi_awready === 1'b1;
+          ready[1] = axi_wready === 1'b1;
+          ready[2] = axi_arready === 1'b1;
           foreach (fire[i])
             fire[i] = valid[i] && ready[i];
           answer = kind == 0 ? axi_rvalid === 1'b1 : axi_bvalid === 1'b1;
@@ -1969,8 +1993,7 @@
     foreach (edges[i])
       if (edges[i] >= reset_edge && edges[i] <= core_release_edge + 4)
         fail($sformatf("%s: %s taken at edge %0d, in reset from %0d, released at %0d", label,
-                       i == 0 ? "AW" : i == 1 ? "W" : "AR", edges[i], reset_edge,
-                       core_release_edge));
+                       channels[i], edges[i], reset_edge, core_release_edge));
     if (!all_taken(edges)) begin
       fail($sformatf("%s: the request was never taken", label));
       lost = 1;
@@ -3046,7 +3069,9 @@
       // judge against the goal and the known misses
       if (total >= RATE_FLOOR) begin
         met++;
-        verdict = floors.exists(name) ? "meets the goal, listed as a known miss" : "meets the goal";
+        verdict = "meets the goal";
+        if (floors.exists(name))
+          verdict = "meets the goal, listed as a known miss";
       end else if (!floors.exists(name)) begin
         verdict = "MISSES the goal";
         fail($sformatf("format_rates: %s at %0.2f bytes/ns misses the goal of %0.2f", name, total,
@@ -3059,8 +3084,12 @@
         verdict = $sformatf("misses the goal, known miss with floor %0.2f", floors[name]);
       end
       if (total < RATE_FLOOR) begin
-        note = floors.exists(name) ? $sformatf("known, floor %0.2f", floors[name]) : "not listed";
-        misses = {misses, misses == "" ? "" : ", ", $sformatf("%s %0.2f (%s)", name, total, note)};
+        note = "not listed";
+        if (floors.exists(name))
+          note = $sformatf("known, floor %0.2f", floors[name]);
+        if (misses != "")
+          misses = {misses, ", "};
+        misses = {misses, $sformatf("%s %0.2f (%s)", name, total, note)};
       end
       $display("format_rates: %-10s host_in %5.2f + buf_in %5.2f = %5.2f bytes/ns, %s", name,
                write_rate, read_rate, total, verdict);
