@@ -1858,10 +1858,11 @@
   // AXI4-Lite requests across a core reset
   // The core reset is held for its minimum, with E1, the second edge that samples it
   // low, on an axi_clk edge or between two, and a request is raised 0 to 2 axi_clk cycles
-  // after E1. The core is in reset from E3, so the slave must take no transfer on an
-  // axi_clk edge from E3 to the fifth edge after the release. A request taken wholly
-  // before E3 or after the reset must be answered while the master's ready is high. A
-  // write with AW taken before E3 and W after the reset was in flight, so it may be lost.
+  // after E1. The slave is cleared from the second axi_clk edge after E2 (E5 or E6),
+  // so it must take no transfer on an axi_clk edge from then to the fifth edge after
+  // the release. A request taken wholly before that edge or after the reset must be
+  // answered while the master's ready is high. A write with AW taken before the reset
+  // and W after it was in flight, so it may be lost.
   localparam int ANSWER_SLOTS = 16;
   localparam int REQUEST_SLOTS = 40;
 
@@ -1980,8 +1981,8 @@
     if (second_low != core_assert_edge + 1)
       fail($sformatf("%s: E1 at edge %0d, planned %0d", label, core_assert_edge + 1, second_low));
 
-    // judge the transfer edges against the first axi_clk edge in reset
-    reset_edge = core_assert_edge + (phase ? 4 : 3);
+    // judge the transfer edges against the first axi_clk edge at which the slave is cleared
+    reset_edge = core_assert_edge + (phase ? 6 : 5);
     earliest = INFINITE;
     foreach (edges[i])
       if (edges[i] > 0 && edges[i] < earliest)
@@ -1992,7 +1993,7 @@
              answer_edge);
     foreach (edges[i])
       if (edges[i] >= reset_edge && edges[i] <= core_release_edge + 4)
-        fail($sformatf("%s: %s taken at edge %0d, in reset from %0d, released at %0d", label,
+        fail($sformatf("%s: %s taken at edge %0d, slave cleared from %0d, released at %0d", label,
                        channels[i], edges[i], reset_edge, core_release_edge));
     if (!all_taken(edges)) begin
       fail($sformatf("%s: the request was never taken", label));
