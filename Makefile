@@ -84,7 +84,7 @@ signoff:
 	status=0; \
 	$(SIGNOFF) run signoff/mda_slice.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/mda_slice || status=1; \
 	$(SIGNOFF) run signoff/mda_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/mda_top || status=1; \
-	$(MAKE) -k check-slice scan-shift-slice checks-top power-breakdown || status=1; \
+	$(MAKE) -k check-slice scan-shift-slice checks-top power-breakdown format-rates || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: a level or a check failed"; fi; \
 	exit $$status
 

@@ -25,10 +25,11 @@ step() {
 
 mkdir -p build/ci
 
-# function: reference model, then bench and mutants at both levels
+# function: reference model, bench and format rates, then mutants at both levels
 step model make model-test
 step bench-slice make bench-slice
 step bench-top make bench-top
+step format-rates make format-rates
 step coverage make coverage
 step mutants-slice make mutants-slice
 step mutants-top make mutants-top
