@@ -542,6 +542,61 @@ non-error beat behind it, an error event and a clear on one edge, and the
 timing of every new enable (at least 90 ps of setup at SS and 96 ps of hold
 at FF). Scan shift of the slice passed with the new gates.
 
+Faults at the ports in release 1.2
+----------------------------------
+
+Three faults of release 1.2 broke the interface specification in legal
+traffic. Each was mended where it arose, and the testbench has a case for
+each that fails on release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 36 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - F1
+     - serious
+     - A tag closes on one stream and opens on the other a few edges later
+       (a 512-byte read on tag 217 and a write on tag 217 two edges after its
+       last beat). The slice serves its two queues alternately, so the
+       write's first beat reached the tracker while the read's last beat was
+       still queued, and both commands were lost as a conflict. Beats taken
+       before a real conflict could be lost the same way.
+     - The hub keeps arrival order between the streams for each tag (plan,
+       Order across the streams).
+     - bench run errors (a tag reused on the other stream 1 to 20 edges
+       after its last beat, in both orders, behind a short command of
+       another tag of the slice), assertion that a waiting beat has beats of
+       its slice ahead of it on the other stream, cover of a wait
+   * - F2
+     - serious
+     - A command's first beat waits in the capture skid behind a full queue
+       while a table write to its namespace completes. The beat took the new
+       entry when it left the skid, so the command converted in a format it
+       had not opened with, or was discarded or converted against the VALID
+       bit it opened with.
+     - The format is looked up in the cycle after the pins take the beat and
+       kept beside the skid entry (plan, Spine).
+     - bench run backpressure (a first beat held in the skid behind a full
+       slice while its entry is rewritten to another format, to invalid and
+       from invalid, on ``host_in`` and ``buf_in``)
+   * - F3
+     - serious
+     - A core reset whose second synchronizer edge E1 falls on an ``axi_clk``
+       edge. The AXI readies fall only on E3, where the slave was already
+       cleared by the spine's reset, so a request taken at E3 was never
+       answered (review case R7 at the AXI4-Lite port).
+     - The slave takes the spine's reset through an ``axi_clk`` register, so
+       it clears from the second ``axi_clk`` edge after E2 and answers a
+       transfer taken as its readies fall (plan, Resets).
+     - bench run resets (a read and a write, AW and W together or apart,
+       raised 0 to 2 ``axi_clk`` cycles after E1, with E1 on an ``axi_clk``
+       edge and between two)
+
 Surviving mutants
 -----------------
 

@@ -7,6 +7,18 @@ between the PCIe transaction layer to the south and the buffer manager to the
 north. The ports and registers are specified in the Matheson-MDA interface
 specification, and the design behind them in the Matheson-MDA plan.
 
+Release 1.3
+-----------
+
+Release 1.3 has the ports, registers, port budgets and power targets of
+release 1.2, and repairs three faults at its ports: a tag reused on the other
+stream right after its last beat, a command whose first beat waits in the
+input skid while its table entry is rewritten, and an AXI4-Lite request taken
+as a core reset begins (see Resets for the slave's reset timing). The slice's
+layout is release 1.2's, unchanged. The top is built anew from synthesis, so
+its views, parasitics and clock figures are new, and so is the skew allowed
+between the two clock pins (see Clocks).
+
 Release 1.2
 -----------
 
@@ -25,7 +37,7 @@ for the format table (``u_csr.u_table_gate``) and the merger's held halves
 (``u_merger.g_slice[s].u_held_gate``). Like every clock gate of the design
 they are forced open by ``test_mode``.
 
-Releases 1.1 and 1.0 are rebuilt from their own commits (see the README).
+Releases 1.2, 1.1 and 1.0 are rebuilt from their own commits (see the README).
 
 Views
 -----
@@ -60,10 +72,10 @@ constraints drop their drivers when ``MDA_VIEW_SDC`` is set. The top's view
 session removes the ``set_driving_cell`` line from a copy of
 ``constraints/mda_top.sdc``. The top's Liberty gives the insertion delay of
 ``clk`` and ``axi_clk`` as clock tree paths, which you can balance your tree
-against. In the views of run r31 the top's rising clock tree path (the
-largest, at the smallest input slew) is 398, 302 and 249 ps for ``clk`` and
-423, 313 and 247 ps for ``axi_clk`` in the SS, TT and FF views (371, 283 and
-234 ps and 387, 286 and 226 ps in release 1.0), so each view carries its own
+against (see Clocks). In the views of run r33 the top's largest rising
+clock tree path (``max_clock_tree_path``, at the smallest input slew) is
+381.6, 289.0 and 236.3 ps for ``clk`` and 426.4, 314.7 and 248.4 ps for
+``axi_clk`` in the SS, TT and FF views, so each view carries its own
 corner's delays. The slice's SS view gives 232 ps for ``clk``.
 
 The SDC of each mode is the sign-off's constraints as read on the routed
@@ -93,7 +105,28 @@ Clock         ``func``  ``shift``  Drive
 
 In shift both clocks run at 10 ns with their rising edges together.
 The constraints time the two clocks as one synchronous pair, so there is no
-synchronizer between them and the phase relation must hold at the pins.
+synchronizer between them and the phase relation must hold at the pins. The
+skew that you may leave between the two pins follows from the flat timing of
+the paths between the clocks on the routed layout (release 1.3, run r33),
+which assumes that both pins switch together:
+
+=========  ============================  ============================
+Corner     ``axi_clk`` later than        ``axi_clk`` earlier than
+           ``clk`` by at most (ps)       ``clk`` by at most (ps)
+=========  ============================  ============================
+SS         36.3 (hold, ``clk`` to        125.9 (hold, ``axi_clk`` to
+           ``axi_clk``)                  ``clk``)
+FF         12.7 (hold, ``clk`` to        49.1 (hold, ``axi_clk`` to
+           ``axi_clk``)                  ``clk``)
+=========  ============================  ============================
+
+Each figure is the worst slack of the check named, in ``func`` with the
+sign-off's clock uncertainty. The setup checks leave more: 169.1 ps at SS
+and 535.3 ps at FF from ``clk`` to ``axi_clk``, 125.1 and 551.0 ps from
+``axi_clk`` to ``clk``. You may balance each pin against the largest rising clock tree path of
+its own clock in the top's Liberty views (see Views), which drives
+``axi_clk`` 44.8 ps early at SS, 25.7 ps at TT and 12.1 ps at FF, within the
+table. Balancing both pins to one arrival serves as well.
 Both clocks may be stopped together between rising edges and restarted in the
 same phase, and the block keeps its state.
 
@@ -117,8 +150,12 @@ Reset                  Ports
                        are low while the core is in reset. ``axi_awready``,
                        ``axi_wready`` and ``axi_arready`` fall on the first ``axi_clk``
                        edge after E1 and stay low until the core has left reset. The
+                       slave's handshake state is cleared from the second ``axi_clk``
+                       edge after E2, so a transfer taken on the edge at which the
+                       readies fall gets its R or B response on the next ``axi_clk``
+                       edge, and is lost only if the master is not ready there. The
                        stream readies rise after R4, and the first beat is accepted
-                       at R5. Beats and AXI4-Lite transfers in flight are lost. The
+                       at R5. Other beats and transfers in flight are lost. The
                        format table and the error counters are cleared.
 ``axi_rst_n`` alone    The AXI4-Lite readies fall after A2 and the handshake state is
                        cleared from A3. A transfer in progress is dropped without a

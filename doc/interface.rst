@@ -31,9 +31,12 @@ Reset                  What it does
 ``rst_n`` alone        Clears the spine datapath, the format table, the error counters, the
                        error tag captures (release 1.1) and every slice. ``host_in_ready`` and ``buf_in_ready`` fall one edge
                        before the logic behind them enters reset and rise one edge after it
-                       leaves. ``axi_awready``, ``axi_wready`` and ``axi_arready`` stay low
-                       while the core is in reset. A beat or AXI4-Lite transfer in flight is
-                       lost. Output valids are low while the core is in reset.
+                       leaves. ``axi_awready``, ``axi_wready`` and ``axi_arready`` fall
+                       on the first ``axi_clk`` edge after the core synchronizer's output
+                       falls and stay low while the core is in reset. A transfer taken on
+                       that edge is answered on the next ``axi_clk`` edge, if the master is
+                       ready then, and a write taken then changes no register. Other beats and AXI4-Lite transfers in flight are lost.
+                       Output valids are low while the core is in reset.
 ``axi_rst_n`` alone    Clears only the AXI4-Lite slave's handshake state. A write whose last
                        transfer (AW or W) was taken before the reset still takes effect, and
                        only its B response is lost. A write not yet complete, and a read, are
@@ -273,6 +276,21 @@ beats over the slices: at least eight open commands per direction, with
 consecutive beats on different slices, or runs of up to 256 bytes of one
 command followed by other slices' commands. One command alone is limited to
 16 bytes/ns.
+
+In extended-LBA format with 512-byte sectors and 8 or 16 bytes of metadata,
+a sector takes 17 output beats in each direction for 16.25 or 16.5 input
+beats, because an output beat carries words of one input beat and one kind.
+Those two formats therefore stay below 64 bytes/ns. On the workload above,
+with eight commands of eight sectors per direction and every namespace in
+the one format, the rates are:
+
+=========================  ====================================
+Format                     ``host_in`` + ``buf_in`` (bytes/ns)
+=========================  ====================================
+extended-LBA 512 + 8       30.21 + 30.66 = 60.86
+extended-LBA 512 + 16      30.21 + 31.25 = 61.46
+every other format         32.00 + 32.00 = 64.00
+=========================  ====================================
 
 Latency
 ~~~~~~~

@@ -361,9 +361,15 @@ same for the buffer streams. Every ``*_ready`` output comes from a register
 at its pin, and it is high only while at most one skid entry is taken, so a
 beat accepted in the cycle after ready falls still finds an entry. The queues
 behind the skid therefore need no room for beats in flight. The hub writes
-each 32-byte input beat, with its format looked up, into the queue of its
-slice and direction, and issues it to the slice as two slice beats (bytes 0 to
-15, then 16 to 31 at offset + 16).
+each 32-byte input beat, with its format, into the queue of its slice and
+direction, and issues it to the slice as two slice beats (bytes 0 to 15, then
+16 to 31 at offset + 16).
+
+A beat takes its format from the table in the cycle after the pins take it,
+when it is still in the skid's capture register, and the hub keeps that
+format beside the skid entry until the beat enters its queue. A full queue
+can hold a beat in the skid for as long as the output stalls, and the
+command must still convert in the format it opened with.
 
 Queues
 ~~~~~~
@@ -448,6 +454,26 @@ An empty queue keeps the timing of the two-entry queue. A beat is written at
 the edge after its capture, the queue's head flag is set on the same edge,
 and the beat issues on the next, so latency and the spread between slices do
 not change.
+
+Order across the streams
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice judges a tag's state from its tracker entry in the order in which
+it takes beats, and each queue keeps its own order, but the two directions'
+queues of a slice are served alternately. A tag that closes on one stream and
+opens on the other within a few edges would then reach the slice with the new
+command's first beat ahead of the old command's last, and both would be
+taken as a conflict. The hub therefore keeps arrival order between the
+streams for each tag. In the cycle after the pins take a beat, the hub looks
+for its tag among the other stream's beats still waiting for the same slice,
+in that stream's skid and in its queue. If it finds one, the beat stays in
+its skid until the other stream's beats ahead of the match have issued. When
+the match is queued, it waits for every beat of that queue, a few cycles more
+at most in exchange for a simpler test. Of two beats of one tag taken on the same edge, the
+write goes first. A wait stalls the stream's skid, so it costs throughput
+only when a tag is reused on the other stream while the old command's beats
+still queue, and it never lasts past the other queue's drain, because every
+beat waits only for beats that arrived before it.
 
 Merger and credits
 ~~~~~~~~~~~~~~~~~~
@@ -576,8 +602,9 @@ The two clocks are synchronous. The SDC declares ``axi_clk`` as a clock of its
 own at its own port, with that phase, so that paths between the two are timed
 as synchronous, and no synchronizer sits between them. The format table and
 the error counters belong to the core domain. A table write takes effect on
-the ``clk`` edge that completes both the AW and the W handshake, so an AXI
-reset never leaves a write half done.
+the ``clk`` edge after the one that completes both the AW and the W
+handshake, before its B response can be taken, so an AXI reset never leaves
+a write half done.
 
 Error tag capture
 ~~~~~~~~~~~~~~~~~
@@ -635,8 +662,11 @@ register behind it. The AXI4-Lite slave's domain does the same with
 the second stage falls on (A2, with A0 the first ``axi_clk`` edge that samples
 ``axi_rst_n`` low), its handshake state is cleared from A3, and its first
 transfer after a release is accepted at AR5. On a core reset the AXI ready
-registers fall on the first ``axi_clk`` edge after E1 and rise only once the
-spine's reset, sampled in the ``axi_clk`` domain, is high again.
+registers fall on the first ``axi_clk`` edge after E1. The slave's handshake
+state is cleared from the second ``axi_clk`` edge after E2, by the spine's
+reset sampled in the ``axi_clk`` domain, so a transfer taken on the edge at
+which the readies fall is answered on the next ``axi_clk`` edge before the
+slave clears. The readies rise only once that sampled reset is high again.
 
 =====================  ==============================================================
 Reset                  Behaviour
@@ -645,7 +675,7 @@ Reset                  Behaviour
                        slices. Tracker entries are closed by their flops, and the
                        macros keep their contents. Beats in flight are lost. The AXI4-Lite
                        slave is held in reset by a register in the ``axi_clk`` domain that
-                       samples the synchronized core reset.
+                       samples the spine's reset, from the second ``axi_clk`` edge after E2.
 ``axi_rst_n`` alone    Clears only the slave's handshake state. A transfer in progress is
                        dropped without response. The table, the counters and all traffic
                        are untouched.
