@@ -10,6 +10,40 @@ built on ASAP7 at 1.0 GHz as a spine (`mda_top`) around four hardened slices
 
 ![Routed top: the spine between the four slices, host pins south and buffer pins north (release 1.2, run r31, drawn by make picture-top-routed; r32 rebuilt the same layout)](doc/images/mda_top.png)
 
+## Release 1.3
+
+Release 1.3 repairs three faults of release 1.2 at its ports, with the same
+ports, registers, port budgets and power targets (Matheson-MDA design review,
+Faults at the ports in release 1.2):
+
+- A tag reused on the other stream right after its last beat was taken as a
+  conflict, and both commands were lost. The hub now keeps arrival order
+  between the streams for each tag (Matheson-MDA plan, Order across the
+  streams).
+- A command whose first beat waited in the input skid behind a full queue
+  took its format from the table as it left the skid. The format is now
+  looked up in the cycle after the pins take the beat and kept with it.
+- With the core reset's second synchronizer edge on an `axi_clk` edge, the
+  AXI4-Lite slave could take a request on the edge that cleared it and never
+  answer it. The slave now takes the spine's reset through an `axi_clk`
+  register (Matheson-MDA interface, Clocks and resets).
+
+Each has a testbench case that fails on release 1.2 (bench runs errors,
+backpressure and resets). The slice's RTL and layout are release 1.2's; the
+top is built anew from synthesis.
+
+The throughput goal of 62.7 bytes/ns is now also measured with every
+namespace in one format (`make format-rates`). Fourteen of the sixteen
+formats reach 64.00 bytes/ns. Extended-LBA 512 + 8 and 512 + 16 reach 60.86
+and 61.46 bytes/ns, because an output beat carries words of one input beat
+and one kind, so a sector takes 17 output beats for 16.25 or 16.5 input beats
+in each direction (Matheson-MDA interface, Traffic contract and throughput).
+That miss stands in `signoff/pending` and in the targets table.
+
+Status: the repairs and their tests are committed and the top has been laid
+out and checked on the working tree, but release 1.3 is not signed off yet;
+its release run has not been made.
+
 ## Release 1.2
 
 Release 1.2 has the function of release 1.1 (the same ports, registers, ID
