@@ -2274,9 +2274,33 @@
                      distance));
   endtask
 
+  // First beats of one closed tag on both streams on one edge: either command may open
+  // first and the other is a fault, so both end with error and the block must not hang.
+  task automatic same_edge_open(int sectors, string label);
+    logic [7:0] tag;
+    int key_write;
+    int key_read;
+    beat_t writes [$];
+    beat_t reads [$];
+    tag = new_tag(0, REUSE_SLICE);
+    key_write = command_key(0, tag);
+    key_read = command_key(1, tag);
+    writes = build_write(tag, 0, format_of(0), sectors, 0);
+    reads = build_read(tag, 0, format_of(0), sectors, 0);
+    send(0, writes);
+    send(1, reads);
+    drain(label, 2000);
+    if (commands[key_write].open_cycle != commands[key_read].open_cycle)
+      fail($sformatf("%s: first beats taken at %0d and %0d", label, commands[key_write].open_cycle,
+                     commands[key_read].open_cycle));
+  endtask
+
   task automatic errors_tag_reuse();
     string label;
     string order;
+    $display("errors: first beats of one closed tag on both streams on one edge");
+    same_edge_open(1, "errors: write and read open one tag on one edge");
+    clear_errors();
     $display("errors: tag reused on the other stream after its last beat");
     for (int first = 0; first < 2; first++)
       for (int filled = 0; filled < 2; filled++)
