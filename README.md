@@ -302,7 +302,7 @@ direction, and each pair of halves takes one wide credit (Matheson-MDA plan,
 Queues and Merger and credits; design review, R15 and Q1 to Q5). The second
 RTL freeze is commit 6c3d578, whose `rtl/` releases 1.0 and 1.1 keep (release
 1.1 patches a copy). Release 1.2 changed `rtl/` in commits 29226e3, 4d64815,
-1ce5241 and be848a9.
+1ce5241 and be848a9, and release 1.3 in 868edc4 and 58d9802.
 
 ## Targets and results
 
@@ -374,7 +374,7 @@ The test command, which CI runs, is
     make test
 
 It runs the reference model's tests, the testbench and mutants through the
-sign-off command at both levels, the slice's flow through placement with its
+sign-off command at both levels, the format rates, the slice's flow through placement with its
 checks, equivalence and early sign-off, and the top's synthesis and early
 sign-off. Other targets:
 
@@ -389,6 +389,7 @@ sign-off. Other targets:
 | `make scan-shift-slice`, `make scan-shift-top`, `make xcheck-top` | scan shift through every chain, four-state simulation after reset |
 | `make checks-top` | the routed top's floorplan check, bus plan, flat timing, scan shift and four-state simulation |
 | `make power-breakdown` | power by group, unit and memory clock pin from the sign-off's power check |
+| `make format-rates` | the traffic contract's workload with every namespace in each of the 16 table formats, on the simulator (about a minute; the known misses are listed in `tools/bench.mk` and `signoff/pending`) |
 | `make eco-src`, `make gds-eco`, ... with `ECO=NAME` | a functional ECO on the routed top (`eco/README.rst`) |
 | `make model` | the Murphi models of the edge store and the tracker pipeline (outside CI) |
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off command on the slice and then the top, then the project's checks and the power breakdown (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
