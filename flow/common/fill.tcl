@@ -8,6 +8,11 @@ load_stage 13_drt
 set reports $build/reports
 file mkdir $reports
 
+# Free the rows kept empty during placement
+foreach blockage [[ord::get_db_block] getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
+
 # Fill the rows
 # Decaps go first and fillers close the rest, so that every row is whole for
 # the wells and the rails.

@@ -55,4 +55,40 @@ add_pdn_connect -grid slices -layers {M7 M8}
 
 pdngen
 
+# Keep cells out of the two edge rows until fill
+# The pins along the south and north edges stop the M5 straps short of the
+# die's edge, so over the spine the rail on the edge itself has no via up to
+# the grid. Hold buffers beside the host pins drew their current along 100 um
+# of that rail and dropped 2.66% of the supply, against 2.5% allowed. The
+# blockages leave out the rows' fixed end and tap cells.
+set block [ord::get_db_block]
+set die_area [$block getDieArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set blockages 0
+foreach span [list [list 0 $row_height] [list [expr {[$die_area yMax] - $row_height}] [$die_area yMax]]] {
+  lassign $span y0 y1
+  set fixed {}
+  foreach inst [$block getInsts] {
+    if {![$inst isFixed]} continue
+    set box [$inst getBBox]
+    if {[$box yMin] < $y1 && [$box yMax] > $y0} {
+      lappend fixed [list [$box xMin] [$box xMax]]
+    }
+  }
+  set x [$die_area xMin]
+  foreach cell [lsort -integer -index 0 $fixed] {
+    lassign $cell cell_x0 cell_x1
+    if {$cell_x0 > $x} {
+      odb::dbBlockage_create $block $x $y0 $cell_x0 $y1
+      incr blockages
+    }
+    set x [expr {max($x, $cell_x1)}]
+  }
+  if {$x < [$die_area xMax]} {
+    odb::dbBlockage_create $block $x $y0 [$die_area xMax] $y1
+    incr blockages
+  }
+}
+puts "edge rows kept free until fill by $blockages blockages"
+
 save_stage 5_pdn
