@@ -33,16 +33,16 @@ mda_top,bench_latency_cycles,13
 mda_top,bench_latency_misaligned_cycles,13
 mda_top,bench_latency_misaligned_spread_cycles,0
 mda_top,bench_latency_spread_cycles,0
-mda_top,cell_area_um2,23541.8
-mda_top,core_area_um2,85949.7
-mda_top,die_area_um2,85949.7
+mda_top,cell_area_um2,23595.3
+mda_top,core_area_um2,86231.5
+mda_top,die_area_um2,86231.5
 mda_top,excepted_endpoints,20
 mda_top,exceptions,6
-mda_top,hold_slack_ns,0.010427
+mda_top,hold_slack_ns,0.010756
 mda_top,max_delays_ns,13
 mda_top,period_ns,1
-mda_top,power_mw,114.756
-mda_top,setup_slack_ns,0.039113
-mda_top,synth_cells,72961
+mda_top,power_mw,113.529
+mda_top,setup_slack_ns,0.027538
+mda_top,synth_cells,74102
 mda_top,timed_endpoints,173942
-mda_top,wire_length_um,1.27848e+06
+mda_top,wire_length_um,1.24518e+06

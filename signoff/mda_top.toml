@@ -1,6 +1,10 @@
 include = "signoff/mda_top.limits.toml"
 design = "designs/mda_top.json"
 
+# The constraint audit of the top ran past the default hour in run r33, so
+# every tool gets three times its time-out.
+patience = 3
+
 # axi_clk is divided from clk outside the block, with coinciding edges
 related_clocks = [["clk", "axi_clk"]]
 
