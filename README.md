@@ -285,12 +285,12 @@ is rebuilt from a checkout of that commit with its own `make signoff`:
 | 1.2 | 403ebcc | run r32 | slice and top from synthesis to GDS, their views, the sign-off of both levels and the project's checks |
 
 The layouts of those commits rebuild byte for byte (r28 rebuilt release 1.0
-from release 1.1's commit). Their sign-off runs now stop at the lock check,
-because the sign-off compares `tb/` with the locked testbench, which since
-release 1.2 is release 1.1's bench with its patch applied, while those
-commits keep release 1.0's bench in `tb/` (release 1.1's patch was applied to
-a copy). The next ECO on release 1.2 starts from this commit's routed top with
-the generic ECO flow (`eco/README.rst`, `flow/eco`, `tools/`).
+from release 1.1's commit, r32 rebuilt r31's). The locked files are now the
+two limits files alone, which those commits hold unchanged, so `signoff lock`
+passes on commits 47497c0 and 403ebcc. Release 1.3 was built from synthesis and needs no ECO. The generic
+ECO flow (`eco/README.rst`, `flow/eco`, `tools/eco.mk`) stays in the tree
+outside `make signoff` and CI: release 1.1's ECO runs at commit 2ae7f5a, and
+the next ECO starts from this commit's routed top.
 
 ## Design history
 
