@@ -4,7 +4,7 @@ PYTHON ?= python3
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 SCAN_BUILD ?= build/scan
-SCAN_JOBS ?= 8
+SCAN_JOBS ?= 6
 SCAN_MODELS := --model rtl/macros/fakeram_256x64.sv --model rtl/macros/fakeregfile_64x64.sv
 
 # the final netlist where it exists, else the placed one

@@ -545,15 +545,16 @@ def main():
     netlist_file = build / f"{arguments.top}.v"
     netlist_copy(arguments.netlist, netlist_file)
 
-    # Build the run-once code without optimization: at the stock -Os the compiler
-    # spent over an hour on the top's initialization units, which run only once.
+    # Build the bench without optimization. At the stock -Os the compiler spent
+    # over an hour on the top's initialization units, and at -O1 each of its
+    # large units took 7 GB; the shift runs only a few thousand cycles.
     log(f"building the shift bench with Verilator, {cycles} cycles")
     objects = build / "obj"
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "-Wno-MODDUP", "-Wno-TIMESCALEMOD", "--timescale", "1ns/1ps", "-Wno-UNOPTFLAT", "--x-initial", "unique",
                "--x-assign", "unique", "--top-module", "scan_shift_tb", "--Mdir", str(objects),
                "-j", str(arguments.jobs), "--output-split", "20000", "-O1",
-               "-MAKEFLAGS", "OPT_SLOW=-O0", "-MAKEFLAGS", "OPT_FAST=-O1", "-MAKEFLAGS", "OPT_GLOBAL=-O1",
+               "-MAKEFLAGS", "OPT_SLOW=-O0", "-MAKEFLAGS", "OPT_FAST=-O0", "-MAKEFLAGS", "OPT_GLOBAL=-O0",
                str(bench), str(netlist_file)] + [str(f) for f in block_files] \
               + [str(f) for f in kit_files] + [str(Path(m).resolve()) for m in arguments.model]
     (build / "build.cmd").write_text(" ".join(command) + "\n")
