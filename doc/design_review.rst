@@ -600,6 +600,12 @@ each that fails on release 1.2.
 Surviving mutants
 -----------------
 
+The draws on the RTL of release 1.3 (run r33) left the same survivors, the
+top's 1, 4 and 22 and the slice's 5, 6, 8, 19, 97 and 100. The top's draw
+picked two mutants in the new logic, a tag compare of the order logic stuck
+at 1 (caught by the workload run) and a namespace bit of the capture
+register stuck at 1 (caught by the axi run).
+
 The draws on the RTL of release 1.2 (run r31) left the top's three survivors
 of release 1.0 (1, 4 and 22 below) and the slice's six (numbered 5, 6, 8, 19,
 97 and 100 in that draw, release 1.0's 4, 5, 7, 18, 97 and 100 below), and
