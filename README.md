@@ -40,9 +40,13 @@ and one kind, so a sector takes 17 output beats for 16.25 or 16.5 input beats
 in each direction (Matheson-MDA interface, Traffic contract and throughput).
 That miss stands in `signoff/pending` and in the targets table.
 
-Status: the repairs and their tests are committed and the top has been laid
-out and checked on the working tree, but release 1.3 is not signed off yet;
-its release run has not been made.
+Status: release 1.3 is not signed off in this commit. On the working tree
+(run r33) the slice passed its sign-off whole and the top passed all but two
+groups: its static drop was 2.66% against 2.5%, on the south edge rail, and
+its constraint audit ran past the sign-off's hour. The grid now keeps the
+edge rows free of cells, and the top's configuration gives its tools three
+times their time-out. The release run of commit c166516 (r34) had not ended
+when this was written (`runs/README.rst`, record r33).
 
 ## Release 1.2
 
