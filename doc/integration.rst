@@ -72,9 +72,9 @@ constraints drop their drivers when ``MDA_VIEW_SDC`` is set. The top's view
 session removes the ``set_driving_cell`` line from a copy of
 ``constraints/mda_top.sdc``. The top's Liberty gives the insertion delay of
 ``clk`` and ``axi_clk`` as clock tree paths, which you can balance your tree
-against (see Clocks). In the views of run r33 the top's largest rising
+against (see Clocks). In the views of run r34 the top's largest rising
 clock tree path (``max_clock_tree_path``, at the smallest input slew) is
-381.6, 289.0 and 236.3 ps for ``clk`` and 426.4, 314.7 and 248.4 ps for
+382.3, 287.7 and 235.9 ps for ``clk`` and 407.0, 300.9 and 238.2 ps for
 ``axi_clk`` in the SS, TT and FF views, so each view carries its own
 corner's delays. The slice's SS view gives 232 ps for ``clk``.
 
@@ -107,26 +107,26 @@ In shift both clocks run at 10 ns with their rising edges together.
 The constraints time the two clocks as one synchronous pair, so there is no
 synchronizer between them and the phase relation must hold at the pins. The
 skew that you may leave between the two pins follows from the flat timing of
-the paths between the clocks on the routed layout (release 1.3, run r33),
-which assumes that both pins switch together:
+the paths between the clocks on the routed layout of release 1.3 (the layout
+of run r34), which assumes that both pins switch together:
 
 =========  ============================  ============================
 Corner     ``axi_clk`` later than        ``axi_clk`` earlier than
            ``clk`` by at most (ps)       ``clk`` by at most (ps)
 =========  ============================  ============================
-SS         36.3 (hold, ``clk`` to        125.9 (hold, ``axi_clk`` to
+SS         57.2 (hold, ``clk`` to        109.2 (hold, ``axi_clk`` to
            ``axi_clk``)                  ``clk``)
-FF         12.7 (hold, ``clk`` to        49.1 (hold, ``axi_clk`` to
+FF         20.4 (hold, ``clk`` to        39.6 (hold, ``axi_clk`` to
            ``axi_clk``)                  ``clk``)
 =========  ============================  ============================
 
 Each figure is the worst slack of the check named, in ``func`` with the
-sign-off's clock uncertainty. The setup checks leave more: 169.1 ps at SS
-and 535.3 ps at FF from ``clk`` to ``axi_clk``, 125.1 and 551.0 ps from
-``axi_clk`` to ``clk``. You may balance each pin against the largest rising clock tree path of
-its own clock in the top's Liberty views (see Views), which drives
-``axi_clk`` 44.8 ps early at SS, 25.7 ps at TT and 12.1 ps at FF, within the
-table. Balancing both pins to one arrival serves as well.
+sign-off's clock uncertainty. The setup checks leave more: 172.9 ps at SS
+and 513.0 ps at FF from ``clk`` to ``axi_clk``, 138.0 and 558.7 ps from
+``axi_clk`` to ``clk``. You may balance each pin against the largest rising
+clock tree path of its own clock in the top's Liberty views (see Views),
+which drives ``axi_clk`` 24.6 ps early at SS, 13.2 ps at TT and 2.3 ps at
+FF, within the table. Balancing both pins to one arrival serves as well.
 Both clocks may be stopped together between rising edges and restarted in the
 same phase, and the block keeps its state.
 
@@ -202,8 +202,8 @@ ps of uncertainty, the host ports have 320 ps, the buffer ports 520 ps and the
 AXI4-Lite ports 1,170 ps, and each such bit is captured or launched by a
 register at its pin. Your registers on these paths must be clocked at the
 mean arrival at the top's registers, which is close to the clock tree path
-that the top's Liberty gives for the port's clock (at SS in run r31, 398 ps
-for ``clk`` and 423 ps for ``axi_clk``).
+that the top's Liberty gives for the port's clock (at SS in run r34, 382.3
+ps for ``clk`` and 407.0 ps for ``axi_clk``).
 A difference between the two comes out of the budget.
 
 Slice
@@ -224,7 +224,7 @@ Port group                                Clock     ``func``    ``shift``
 The budget is half the period outside the slice, which leaves 470 ps inside
 in ``func``. It is derived in the Matheson-MDA plan (Budgets and sizes,
 Timing). The delays count from the mean clock arrival at the slice's
-registers, 187 ps after its ``clk`` pin at SS (run r31), so they assume that
+registers, 187 ps after its ``clk`` pin at SS (runs r31 to r34), so they assume that
 the top's tree reaches the slice's ``clk`` pin that much earlier than the hub
 registers. The top's clock tree balances the
 spine against the insertion delay in the slice's Liberty to keep this.
@@ -290,8 +290,8 @@ so a test program of those releases does not fit release 1.2.
 Power
 -----
 
-On the testbench's workload at TT, the top draws 114.76 mW, the four slices
-included, and each slice 16.85 mW (run r31), against 175.3 and 31.9 mW in
+On the testbench's workload at TT, the top draws 114.21 mW, the four slices
+included, and each slice 16.85 mW (run r34), against 175.3 and 31.9 mW in
 release 1.1. The slice's figure counts the specification's fixed 7.0 mW for
 its five macros (1.5 mW for each 256x64 edge-store bank and 1.0 mW for the
 64x64 tracker macro), and the top counts each slice at its own run's figure.
@@ -301,11 +301,11 @@ Group                     Slice (mW)   Top (mW)     What changed
 ========================  ===========  ===========  ==========================
 memory clock pins         3.03         (slices)     gated, from 16.14
 memory fixed figures      7.64         (slices)     unchanged
-clock tree                1.25         5.64         the new gates included
-registers                 3.01         15.63
-logic and buffers         1.89         26.10
+clock tree                1.25         5.33         the new gates included
+registers                 3.01         15.66
+logic and buffers         1.89         25.83
 hardened slices           n/a          67.40        4 x 16.85
-total                     16.85        114.76
+total                     16.85        114.21
 ========================  ===========  ===========  ==========================
 
 The static IR-drop limit of 3% of the supply is shared as 2.5% in the top and
@@ -315,7 +315,7 @@ counts the same fixed macro figures.
 The top's supply pins are vertical M9 straps, 1.6 um wide and the full
 height of the die, VDD and VSS alternating with one of each every 10.8 um.
 The top's sign-off feeds the grid over the whole of each M9 strap, so connect
-every strap from your grid. Its drop of 2.05% (run r31; 1.30% in release 1.1)
+every strap from your grid. Its drop of 0.93% (run r34; 2.05% in release 1.2)
 assumes that feed, and
 the drop of your own grid comes on top of it. The grid's ends on M1, M2, M6
 and M8 at the die edges are pins too, but they are not meant as feed points.
@@ -333,19 +333,20 @@ What was estimated
 Figures that follow the layout
 ------------------------------
 
-These figures of the top come from run r31 and change with the spine's
-layout. Releases 1.0 and 1.1 were 263.952 um wide. Read them again from the views, or from the record in the
-Matheson-MDA runs of the run that signs off a new layout.
+These figures of the top come from run r34 and change with the spine's
+layout. Releases 1.0 and 1.1 were 263.952 um wide and release 1.2 263.52 um.
+Read them again from the views, or from the record in the Matheson-MDA runs
+of the run that signs off a new layout.
 
 =================================  ====================  =================================
-Figure                             Value in run r31      Where to read it again
+Figure                             Value in run r34      Where to read it again
 =================================  ====================  =================================
-Top outline                        263.52 x 326.16 um    ``SIZE`` in the top's LEF
+Top outline                        264.384 x 326.16 um   ``SIZE`` in the top's LEF
 Pin positions                      by edge, above        the top's LEF
-Top clock latency, SS              424 ps mean at the    clock tree paths in the top's
+Top clock latency, SS              407 ps mean at the    clock tree paths in the top's
                                    registers             Liberty, the runs' records
-Top IR drop                        2.05%                 the runs' records
-Top power                          114.76 mW             the runs' records
+Top IR drop                        0.93%                 the runs' records
+Top power                          114.21 mW             the runs' records
 Reference registers of the SDC     by mode               the mode SDC files
 Spine registers of each chain      by placement          ``make scan-shift-top``
 =================================  ====================  =================================

@@ -8,7 +8,7 @@ metadata buffers, in both directions, at the line rate of a Gen6 x4 link. It is
 built on ASAP7 at 1.0 GHz as a spine (`mda_top`) around four hardened slices
 (`mda_slice`), each with a 64x64 tracker macro and four 256x64 edge-store banks.
 
-![Routed top: the spine between the four slices, host pins south and buffer pins north (release 1.2, run r31, drawn by make picture-top-routed; r32 rebuilt the same layout)](doc/images/mda_top.png)
+![Routed top: the spine between the four slices, host pins south and buffer pins north (release 1.3, the layout of run r34, drawn by make picture-top-routed)](doc/images/mda_top.png)
 
 ## Release 1.3
 
@@ -40,13 +40,94 @@ and one kind, so a sector takes 17 output beats for 16.25 or 16.5 input beats
 in each direction (Matheson-MDA interface, Traffic contract and throughput).
 That miss stands in `signoff/pending` and in the targets table.
 
-Status: release 1.3 is not signed off in this commit. On the working tree
-(run r33) the slice passed its sign-off whole and the top passed all but two
-groups: its static drop was 2.66% against 2.5%, on the south edge rail, and
-its constraint audit ran past the sign-off's hour. The grid now keeps the
-edge rows free of cells, and the top's configuration gives its tools three
-times their time-out. The release run of commit c166516 (r34) had not ended
-when this was written (`runs/README.rst`, record r33).
+Release 1.3 is not signed off yet. Its release run, r34, is `make signoff
+THREADS=8 SIGNOFF_FLAGS=--release` from a clean checkout of commit c166516
+(`runs/README.rst`, records r33 and r34):
+
+- mda_slice (r34): SIGNOFF PASS, release bars included, 29 checks (nothing
+  pending, 25 of 25 recorded figures matched). Its layout is release 1.2's
+  byte for byte: power 16.85 mW, setup +53.8 ps, hold +13.1 ps, IR drop
+  0.272%.
+- mda_top (r34): SIGNOFF FAIL with the release bars, on one item alone. The
+  record check compares the main figures with `runs/signoff.csv`, whose top
+  rows run r33 wrote on the first release 1.3 layout, and the release
+  layout's wire length, 1.2724e6 um, lies 2.2% above the recorded 1.2452e6
+  (the bar is 2%), because keeping the edge rows free moved the hold buffers
+  beside the host pins. The other 29 checks passed, judged on the slice's
+  sign-off of the same run: power 114.21 mW with the four slices (goal at
+  most 140.0), setup +27.6 ps, hold +10.8 ps, IR drop 0.93%, clock slew
+  33.2 ps, port register skew 11.0 ps, lines 100% and branches 99.4%,
+  mutants 90% and 100%, throughput 63.98 and 63.19 bytes/ns, latency 13
+  cycles with spread 0.
+- Project checks of r34: the slice's placed, floorplan and scan shift
+  checks, the routed top's floorplan check (strips, channel 4.34 um, no
+  SLVT, 24 chains with 42,668 spine flops), the bus plan (17 of 17) and flat
+  timing (func SS +38.0 ps, func FF +11.0 ps, shift SS +7,708.6 ps, shift FF
+  +12.7 ps, and the paths between the two clocks) passed. The four-state
+  simulation and the format rates passed on the working tree at the same
+  content. The top's scan shift passed on the working tree's build of the
+  same layout (24 of 24 chains, no bit wrong, `make scan-shift-top
+  SCAN_JOBS=3`, 113 minutes); r34's own shift was still building when this
+  was written.
+
+The next step is to renew the record's wire length from the release layout
+(`signoff run signoff/mda_top.toml --only routing --record`, about half an
+hour), commit `runs/signoff.csv`, and run `make signoff THREADS=8
+SIGNOFF_FLAGS=--release` from a clean checkout of that commit, which
+rebuilds the same layouts. A run takes about four hours, of which the top's
+sign-off took 2 h 10 min in r34, most of it in its constraint audit.
+
+Excerpts: `runs/reports/r34_mda_slice_signoff.txt`,
+`runs/reports/r34_mda_top_signoff.txt`, `runs/reports/r34_flat_timing.rpt`,
+`runs/reports/r34_power_breakdown_top.txt`,
+`runs/reports/r34_scan_shift_top.txt` and
+`runs/reports/r34_format_rates.txt`.
+
+What is closed: the three faults, each with a testbench case that fails on
+release 1.2 and passes now; every check of the slice's sign-off and every
+check of the top's but the record comparison, with the release bars, and
+flat timing on the release layout; latency (13 cycles, spread 0) and both
+throughput goals of the workload (63.98 and 63.19 bytes/ns); the skew
+allowed between the `clk` and `axi_clk` pins at SS and FF (Matheson-MDA
+integration notes, Clocks); the top's static drop, down from 2.05% in
+release 1.2 to 0.93% with the edge rows kept free.
+
+What is open:
+
+- The release sign-off: the top's record comparison above, and the top's
+  scan shift within a release run.
+- Extended-LBA 512 + 8 and 512 + 16 convert at 60.86 and 61.46 bytes/ns on
+  the traffic contract's workload with every namespace in that format, below
+  the goal of 62.7 (rows `format-rates:ext512+8` and `format-rates:ext512+16`
+  of `signoff/pending`, and the targets table). An output beat carries words
+  of one input beat and one kind, so those sectors take 17 output beats for
+  16.25 or 16.5 input beats, and no packing within that rule reaches the
+  goal. The other 14 formats reach 64.00.
+- A write taken on the `axi_clk` edge at which the readies fall in a core
+  reset is answered, but the core is cleared on that edge, so the write
+  changes no register. The interface states it; a master that must know
+  whether a write landed reads the register back after the reset.
+- The top's rows of `runs/signoff.csv` are r33's, except the four figures of
+  the constraint audit (timed and excepted endpoints, exceptions, maximum
+  delays), which r33 did not write when that session timed out, and which
+  stay r31's. r34 compared all of them within the 2% bar.
+- The hub's wait for older beats of a tag on the other stream is covered by
+  bench cases and an assertion, not by a model. Its freedom from deadlock
+  rests on the plan's argument that every beat waits only for beats that
+  arrived before it (Matheson-MDA plan, Order across the streams).
+- The project's own equivalence run at the top was not run on releases 1.2
+  and 1.3; the top rests on the sign-off's equiv and rtl checks, which
+  passed.
+- The surviving mutants are release 1.0's: the top's 1, 4 and 22 and the
+  slice's 5, 6, 8, 19, 97 and 100 (Matheson-MDA design review, Surviving
+  mutants). Cases P5 and G2 of the design review are still not shown by the
+  testbench.
+- The pipeline model with the access skips takes 246 to 281 s on 8 threads,
+  near its five-minute limit in `make model`.
+- The top's scan shift bench needs about 8 GB for each of its largest C++
+  units, even built without optimization, so the six jobs that `make
+  signoff` gives it may not fit in the machine's 48 GB; `make
+  scan-shift-top SCAN_JOBS=3` fits.
 
 ## Release 1.2
 
@@ -277,7 +358,7 @@ What is open, and was released with it:
 - The checks' own limits, listed below under What the checks left out
   (sampled DRC windows, no LVS deck in the kit, typical-only memory timing).
 
-## Rebuilding releases 1.0 and 1.1
+## Rebuilding releases
 
 No tag is in the repository, so each release is named by its commit, and it
 is rebuilt from a checkout of that commit with its own `make signoff`:
@@ -287,6 +368,7 @@ is rebuilt from a checkout of that commit with its own `make signoff`:
 | 1.0 | 47497c0 | run r25 | slice and top from synthesis to GDS, their views, the sign-off of both levels and the project's checks |
 | 1.1 | 2ae7f5a | run r28 | release 1.0's slice and top, then the ECO (level `mda_top_eco1`) on the routed release top, with the ECO's own sign-off |
 | 1.2 | 403ebcc | run r32 | slice and top from synthesis to GDS, their views, the sign-off of both levels and the project's checks |
+| 1.3 | c166516 | run r34 | slice and top from synthesis to GDS, their views, the sign-off of both levels and the project's checks |
 
 The layouts of those commits rebuild byte for byte (r28 rebuilt release 1.0
 from release 1.1's commit, r32 rebuilt r31's). The locked files are now the
@@ -310,6 +392,10 @@ RTL freeze is commit 6c3d578, whose `rtl/` releases 1.0 and 1.1 keep (release
 
 ## Targets and results
 
+The release 1.3 column is from run r34, the release run (`make signoff`
+from a clean checkout of commit c166516, whose top failed only its record
+comparison), with the format rates, the four-state simulation and the top's
+scan shift from the working tree's build of the same content and layouts.
 The release 1.2 column is from run r32, the release run (`make signoff`
 from a clean checkout of commit 403ebcc, whose figures equal those of run
 r31 on the working tree); the release 1.1 column from run r28 and the release
@@ -319,31 +405,35 @@ checkouts of commits 2ae7f5a and 47497c0), unless a row names another run. The l
 `runs/signoff.csv` the sign-off's figures and `runs/reports/` excerpts of the
 reports.
 
-| Target | Specification | Release 1.2 (r32) | Release 1.1 (r28) | Release 1.0 (r25) | Measured by |
-|---|---|---|---|---|---|
-| Power, workload at 1.0 GHz | slice at most 24.0 mW, top at most 140.0 mW (release 1.2's goals) | slice 16.85 mW, top 114.76 mW | top 175.3 mW | slice 31.9 mW, top 175.2 mW (the four slices included) | sign-off power, goals |
-| Throughput, beat-interleaved workload | at least 62.7 bytes/ns | 63.98 | 63.98 | 63.98 | bench workload |
-| Throughput, 256-byte runs of one command | at least 62.7 bytes/ns | 63.19 | 63.19 | 63.19 (21.31 in r17) | bench workload |
-| Latency, host pin to buffer pin and back | at most 13 cycles | 13 | 13 | 13 | bench latency |
-| Latency spread between slices | 0 | 0 | 0 | 0 | bench latency |
-| Setup slack, SS, func | at least 0 | slice +53.8 ps, top +39.1 ps, flat +53.1 ps | top +32.5 ps, flat +41.0 ps | slice +55.6 ps, top +32.2 ps, flat +40.6 ps | sign-off slack, flat timing (`runs/reports/r32_flat_timing.rpt`, `runs/reports/r28_flat_timing_eco1.rpt`, `runs/reports/flat_timing.rpt`) |
-| Hold slack, FF, func | at least 0 | slice +13.1 ps, top +10.4 ps, flat +9.8 ps | top +10.7 ps, flat +10.8 ps | slice +12.8 ps, top +10.7 ps, flat +10.8 ps | sign-off slack, flat timing |
-| Clock slew at TT | at most 60 ps | slice 33.1 ps, top 32.6 ps | top 49.4 ps | slice 33.3 ps, top 33.8 ps | sign-off clocks |
-| Port register skew from the mean | 5% of the period (50 ps on clk) | slice 21.9 ps, top 9.5 ps | top 12.7 ps | slice 19.2 ps, top 13.0 ps | sign-off clocks |
-| Static IR drop, worst rail | 0.5% slice, 2.5% top (3% in all) | 0.272%, 2.05% | top 1.30% | 0.465%, 1.30% (2.57% in r23) | sign-off ir |
-| DRC, LVS | clean | clean at both levels (sampled windows) | clean (sampled windows) | clean at both levels (sampled windows) | sign-off drc, lvs |
-| Slice outline | 11,000 to 11,700 um², about 1:2, 48% | 73.9 x 151.2 um, as before | unchanged | 73.9 x 151.2 um (11,169 um²), 2.05, 47.8% at placement | sign-off goals, check-slice |
-| Slice cells | 26,000 planned, 39,000 allowed | 13,165 | unchanged | 13,156 | sign-off size |
-| Top cells (spine) | 80,000 planned, 120,000 allowed | 72,961 | 73,312 synthesized | 73,194 | sign-off size |
-| ECO cells added, removed, moved, resized | at most 320, 80, 0, 0 (release 1.1's targets) | n/a | 276, 69, 0, 0 | n/a | sign-off frozen, goals |
-| ECO nets rerouted | at most 800 (release 1.1's target) | n/a | 705 | n/a | sign-off frozen, goals |
-| SLVT share | at most 28% | 0% at both levels | 0% | 0% at both levels | check-slice, check-top-final |
-| Channel between slices | at most 10 um | 4.34 um | 4.34 um | 4.34 um | check-top-final |
-| Spine buses | as planned | 17 of 17 pass (3 register groups added) | 14 of 14 pass | 14 of 14 pass | check-bus-plan |
-| Lines and branches covered | at least 90% | top 100%, 99.4%; slice 100%, 100% | top 100%, 99.7% | top 100%, 99.7%; slice 100%, 100% | sign-off coverage |
-| Mutants caught, all and control | 85% of 30, 70% of 20 | top 90%, 100%; slice 86.7%, 90% | top 90%, 100% | top 90%, 100%; slice 86.7%, 90% | sign-off mutants |
-| Scan chains shifted | every chain | 4 of 4 in the slice; the top's 24 traced, shift not finished (r32) | 24 of 24 in the top | 4 of 4 in the slice, 24 of 24 in the top | scan-shift-slice, scan-shift-top |
-| Control outputs known after reset | every one | no unknown in 617 cycles | no unknown in 617 cycles | no unknown in 617 cycles | xcheck-top |
+| Target | Specification | Release 1.3 (r34) | Release 1.2 (r32) | Release 1.1 (r28) | Release 1.0 (r25) | Measured by |
+|---|---|---|---|---|---|---|
+| Power, workload at 1.0 GHz | slice at most 24.0 mW, top at most 140.0 mW (release 1.2's goals) | slice 16.85 mW, top 114.21 mW | slice 16.85 mW, top 114.76 mW | top 175.3 mW | slice 31.9 mW, top 175.2 mW (the four slices included) | sign-off power, goals |
+| Throughput, beat-interleaved workload | at least 62.7 bytes/ns | 63.98 | 63.98 | 63.98 | 63.98 | bench workload |
+| Throughput, 256-byte runs of one command | at least 62.7 bytes/ns | 63.19 | 63.19 | 63.19 | 63.19 (21.31 in r17) | bench workload |
+| Throughput, every namespace in one format: 14 of the 16 formats | at least 62.7 bytes/ns | 64.00 | not measured | not measured | not measured | format-rates |
+| Throughput, every namespace in extended-LBA 512 + 8 | at least 62.7 bytes/ns | 60.86, below the goal (pending) | not measured | not measured | not measured | format-rates |
+| Throughput, every namespace in extended-LBA 512 + 16 | at least 62.7 bytes/ns | 61.46, below the goal (pending) | not measured | not measured | not measured | format-rates |
+| Latency, host pin to buffer pin and back | at most 13 cycles | 13 | 13 | 13 | 13 | bench latency |
+| Latency spread between slices | 0 | 0 | 0 | 0 | 0 | bench latency |
+| Setup slack, SS, func | at least 0 | slice +53.8 ps, top +27.6 ps, flat +38.0 ps | slice +53.8 ps, top +39.1 ps, flat +53.1 ps | top +32.5 ps, flat +41.0 ps | slice +55.6 ps, top +32.2 ps, flat +40.6 ps | sign-off slack, flat timing (`runs/reports/r32_flat_timing.rpt`, `runs/reports/r28_flat_timing_eco1.rpt`, `runs/reports/flat_timing.rpt`) |
+| Hold slack, FF, func | at least 0 | slice +13.1 ps, top +10.8 ps, flat +11.0 ps | slice +13.1 ps, top +10.4 ps, flat +9.8 ps | top +10.7 ps, flat +10.8 ps | slice +12.8 ps, top +10.7 ps, flat +10.8 ps | sign-off slack, flat timing |
+| Skew allowed between the clk and axi_clk pins | given in the integration notes | SS: axi_clk up to 57.2 ps late or 109.2 ps early; FF: 20.4 ps late or 39.6 ps early | not given | not given | not given | flat timing |
+| Clock slew at TT | at most 60 ps | slice 33.1 ps, top 33.2 ps | slice 33.1 ps, top 32.6 ps | top 49.4 ps | slice 33.3 ps, top 33.8 ps | sign-off clocks |
+| Port register skew from the mean | 5% of the period (50 ps on clk) | slice 21.9 ps, top 11.0 ps | slice 21.9 ps, top 9.5 ps | top 12.7 ps | slice 19.2 ps, top 13.0 ps | sign-off clocks |
+| Static IR drop, worst rail | 0.5% slice, 2.5% top (3% in all) | 0.272%, 0.93% | 0.272%, 2.05% | top 1.30% | 0.465%, 1.30% (2.57% in r23) | sign-off ir |
+| DRC, LVS | clean | clean at both levels (sampled windows) | clean at both levels (sampled windows) | clean (sampled windows) | clean at both levels (sampled windows) | sign-off drc, lvs |
+| Slice outline | 11,000 to 11,700 um², about 1:2, 48% | as before | 73.9 x 151.2 um, as before | unchanged | 73.9 x 151.2 um (11,169 um²), 2.05, 47.8% at placement | sign-off goals, check-slice |
+| Slice cells | 26,000 planned, 39,000 allowed | 13,165 | 13,165 | unchanged | 13,156 | sign-off size |
+| Top cells (spine) | 80,000 planned, 120,000 allowed | 74,102 | 72,961 | 73,312 synthesized | 73,194 | sign-off size |
+| ECO cells added, removed, moved, resized | at most 320, 80, 0, 0 (release 1.1's targets) | n/a | n/a | 276, 69, 0, 0 | n/a | sign-off frozen, goals |
+| ECO nets rerouted | at most 800 (release 1.1's target) | n/a | n/a | 705 | n/a | sign-off frozen, goals |
+| SLVT share | at most 28% | 0% at both levels | 0% at both levels | 0% | 0% at both levels | check-slice, check-top-final |
+| Channel between slices | at most 10 um | 4.34 um | 4.34 um | 4.34 um | 4.34 um | check-top-final |
+| Spine buses | as planned | 17 of 17 pass | 17 of 17 pass (3 register groups added) | 14 of 14 pass | 14 of 14 pass | check-bus-plan |
+| Lines and branches covered | at least 90% | top 100%, 99.4%; slice 100%, 100% | top 100%, 99.4%; slice 100%, 100% | top 100%, 99.7% | top 100%, 99.7%; slice 100%, 100% | sign-off coverage |
+| Mutants caught, all and control | 85% of 30, 70% of 20 | top 90%, 100%; slice 86.7%, 90% | top 90%, 100%; slice 86.7%, 90% | top 90%, 100% | top 90%, 100%; slice 86.7%, 90% | sign-off mutants |
+| Scan chains shifted | every chain | 4 of 4 in the slice; 24 of 24 in the top on the working tree's identical layout | 4 of 4 in the slice; the top's 24 traced, shift not finished (r32) | 24 of 24 in the top | 4 of 4 in the slice, 24 of 24 in the top | scan-shift-slice, scan-shift-top |
+| Control outputs known after reset | every one | no unknown in 617 cycles (working tree) | no unknown in 617 cycles | no unknown in 617 cycles | no unknown in 617 cycles | xcheck-top |
 
 ## What the checks left out
 
