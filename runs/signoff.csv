@@ -45,4 +45,4 @@ mda_top,power_mw,113.529
 mda_top,setup_slack_ns,0.027538
 mda_top,synth_cells,74102
 mda_top,timed_endpoints,173942
-mda_top,wire_length_um,1.24518e+06
+mda_top,wire_length_um,1.27245e+06
