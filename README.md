@@ -70,10 +70,10 @@ THREADS=8 SIGNOFF_FLAGS=--release` from a clean checkout of commit c166516
   SCAN_JOBS=3`, 113 minutes); r34's own shift was still building when this
   was written.
 
-The next step is to renew the record's wire length from the release layout
-(`signoff run signoff/mda_top.toml --only routing --record`, about half an
-hour), commit `runs/signoff.csv`, and run `make signoff THREADS=8
-SIGNOFF_FLAGS=--release` from a clean checkout of that commit, which
+The record's wire length has since been renewed from the release layout
+(commit befd3bf, `signoff run signoff/mda_top.toml --only routing
+--record`). The next step is `make signoff THREADS=8 SIGNOFF_FLAGS=--release`
+from a clean checkout of that commit, whose code equals c166516's and which
 rebuilds the same layouts. A run takes about four hours, of which the top's
 sign-off took 2 h 10 min in r34, most of it in its constraint audit.
 
