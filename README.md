@@ -67,8 +67,9 @@ THREADS=8 SIGNOFF_FLAGS=--release` from a clean checkout of commit c166516
   simulation and the format rates passed on the working tree at the same
   content. The top's scan shift passed on the working tree's build of the
   same layout (24 of 24 chains, no bit wrong, `make scan-shift-top
-  SCAN_JOBS=3`, 113 minutes); r34's own shift was still building when this
-  was written.
+  SCAN_JOBS=3`, 113 minutes). r34's `make signoff` was stopped at 02:24 UTC
+  while its top's shift bench was building, so the steps after it did not
+  run in r34.
 
 The record's wire length has since been renewed from the release layout
 (commit befd3bf, `signoff run signoff/mda_top.toml --only routing
