@@ -4,7 +4,8 @@ PYTHON ?= python3
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 SCAN_BUILD ?= build/scan
-SCAN_JOBS ?= 6
+# Four jobs: the top bench's largest C++ units take about 8 GB each
+SCAN_JOBS ?= 4
 SCAN_MODELS := --model rtl/macros/fakeram_256x64.sv --model rtl/macros/fakeregfile_64x64.sv
 
 # the final netlist where it exists, else the placed one

@@ -126,9 +126,9 @@ What is open:
 - The pipeline model with the access skips takes 246 to 281 s on 8 threads,
   near its five-minute limit in `make model`.
 - The top's scan shift bench needs about 8 GB for each of its largest C++
-  units, even built without optimization, so the six jobs that `make
-  signoff` gives it may not fit in the machine's 48 GB; `make
-  scan-shift-top SCAN_JOBS=3` fits.
+  units, even built without optimization; `make scan-shift-top` builds it
+  on four jobs (`SCAN_JOBS`), which fits in the machine's 48 GB beside
+  nothing else heavy.
 
 ## Release 1.2
 
