@@ -131,6 +131,12 @@ the fault, from any beat on (see Errors). The fault is reported on the stream
 of each later ``last`` beat of that tag. When beats of a closed tag arrive on
 both streams on one edge, either may open its command first.
 
+A beat of a tag whose previous command on the other stream still has beats
+waiting in the block waits until those have been converted, and the beats
+behind it on its stream wait with it. While that command's output is
+stalled, reusing its tag on the other stream therefore stalls the other
+input stream.
+
 Formats
 ~~~~~~~
 
@@ -287,9 +293,9 @@ the one format, the rates are:
 =========================  ====================================
 Format                     ``host_in`` + ``buf_in`` (bytes/ns)
 =========================  ====================================
-extended-LBA 512 + 8       30.21 + 30.66 = 60.86
-extended-LBA 512 + 16      30.21 + 31.25 = 61.46
-every other format         32.00 + 32.00 = 64.00
+extended-LBA 512 + 8       at least 60.5
+extended-LBA 512 + 16      at least 61.0
+every other format         64.00
 =========================  ====================================
 
 Latency

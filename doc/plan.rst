@@ -472,8 +472,10 @@ the match is queued, it waits for every beat of that queue, a few cycles more
 at most in exchange for a simpler test. Of two beats of one tag taken on the same edge, the
 write goes first. A wait stalls the stream's skid, so it costs throughput
 only when a tag is reused on the other stream while the old command's beats
-still queue, and it never lasts past the other queue's drain, because every
-beat waits only for beats that arrived before it.
+still queue. It never lasts past the other queue's drain, because every
+beat waits only for beats that arrived before it, but while the other
+direction's output is stalled that queue does not drain, and the waiting
+stream stalls with it.
 
 Merger and credits
 ~~~~~~~~~~~~~~~~~~
@@ -529,7 +531,8 @@ fell below 58.5 bytes/ns. A lone run issues a pair every 2 cycles, so about
 
 The credit counts were chosen with the bench. A beat that follows a lone
 run into its emptied queue must meet the latency bound, and with one output
-stalled the other direction must keep its line rate.
+stalled the other direction must keep its line rate, unless a tag of the
+stalled direction is reused on it (see Order across the streams).
 
 ==============================  ============================  =========================================
 Join and wide credits           Beat after a lone run         Other direction, one output stalled

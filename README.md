@@ -35,7 +35,8 @@ top is built anew from synthesis.
 The throughput goal of 62.7 bytes/ns is now also measured with every
 namespace in one format (`make format-rates`). Fourteen of the sixteen
 formats reach 64.00 bytes/ns. Extended-LBA 512 + 8 and 512 + 16 reach 60.86
-and 61.46 bytes/ns, because an output beat carries words of one input beat
+and 61.46 bytes/ns there, and the interface gives at least 60.5 and 61.0 for
+any order of that workload's beats, because an output beat carries words of one input beat
 and one kind, so a sector takes 17 output beats for 16.25 or 16.5 input beats
 in each direction (Matheson-MDA interface, Traffic contract and throughput).
 That miss stands in `signoff/pending` and in the targets table.
