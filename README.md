@@ -113,6 +113,11 @@ What is open:
   the constraint audit (timed and excepted endpoints, exceptions, maximum
   delays), which r33 did not write when that session timed out, and which
   stay r31's. r34 compared all of them within the 2% bar.
+- A tag reused on the other stream while the previous command's beats still
+  wait behind a stalled output stalls the reusing input stream as long as
+  that output is stalled, whatever the tags of the beats behind it
+  (Matheson-MDA interface, Commands and tags). The wait is kept because a
+  slice holds one tracker entry for each tag.
 - The hub's wait for older beats of a tag on the other stream is covered by
   bench cases and an assertion, not by a model. Its freedom from deadlock
   rests on the plan's argument that every beat waits only for beats that
