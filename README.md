@@ -8,7 +8,7 @@ metadata buffers, in both directions, at the line rate of a Gen6 x4 link. It is
 built on ASAP7 at 1.0 GHz as a spine (`mda_top`) around four hardened slices
 (`mda_slice`), each with a 64x64 tracker macro and four 256x64 edge-store banks.
 
-![Routed top: the spine between the four slices, host pins south and buffer pins north (release 1.3, the layout of run r34, drawn by make picture-top-routed)](doc/images/mda_top.png)
+![Routed top: the spine between the four slices, host pins south and buffer pins north (release 1.3, the layout of runs r34 and r35, drawn by make picture-top-routed from r34's)](doc/images/mda_top.png)
 
 ## Release 1.3
 
@@ -41,63 +41,50 @@ and one kind, so a sector takes 17 output beats for 16.25 or 16.5 input beats
 in each direction (Matheson-MDA interface, Traffic contract and throughput).
 That miss stands in `signoff/pending` and in the targets table.
 
-Release 1.3 is not signed off yet. Its release run, r34, is `make signoff
-THREADS=8 SIGNOFF_FLAGS=--release` from a clean checkout of commit c166516
-(`runs/README.rst`, records r33 and r34):
+Release 1.3 is signed off by run r35, `make signoff THREADS=8
+SIGNOFF_FLAGS=--release` from a clean checkout of commit 8ed7b04
+(`runs/README.rst`, records r33 to r35). Its layouts are byte for byte those
+of run r34 (commit c166516, the same code), whose top failed only its record
+comparison before the record's wire length was renewed from this layout:
 
-- mda_slice (r34): SIGNOFF PASS, release bars included, 29 checks (nothing
+- mda_slice (r35): SIGNOFF PASS, release bars included, 29 checks (nothing
   pending, 25 of 25 recorded figures matched). Its layout is release 1.2's
   byte for byte: power 16.85 mW, setup +53.8 ps, hold +13.1 ps, IR drop
   0.272%.
-- mda_top (r34): SIGNOFF FAIL with the release bars, on one item alone. The
-  record check compares the main figures with `runs/signoff.csv`, whose top
-  rows run r33 wrote on the first release 1.3 layout, and the release
-  layout's wire length, 1.2724e6 um, lies 2.2% above the recorded 1.2452e6
-  (the bar is 2%), because keeping the edge rows free moved the hold buffers
-  beside the host pins. The other 29 checks passed, judged on the slice's
+- mda_top (r35): SIGNOFF PASS, release bars included, 30 checks (nothing
+  pending, 26 of 26 recorded figures matched), judged on the slice's
   sign-off of the same run: power 114.21 mW with the four slices (goal at
   most 140.0), setup +27.6 ps, hold +10.8 ps, IR drop 0.93%, clock slew
   33.2 ps, port register skew 11.0 ps, lines 100% and branches 99.4%,
   mutants 90% and 100%, throughput 63.98 and 63.19 bytes/ns, latency 13
-  cycles with spread 0.
-- Project checks of r34: the slice's placed, floorplan and scan shift
-  checks, the routed top's floorplan check (strips, channel 4.34 um, no
-  SLVT, 24 chains with 42,668 spine flops), the bus plan (17 of 17) and flat
-  timing (func SS +38.0 ps, func FF +11.0 ps, shift SS +7,708.6 ps, shift FF
-  +12.7 ps, and the paths between the two clocks) passed. The four-state
-  simulation and the format rates passed on the working tree at the same
-  content. The top's scan shift passed on the working tree's build of the
-  same layout (24 of 24 chains, no bit wrong, `make scan-shift-top
-  SCAN_JOBS=3`, 113 minutes). r34's `make signoff` was stopped at 02:24 UTC
-  while its top's shift bench was building, so the steps after it did not
-  run in r34.
+  cycles with spread 0. The top's sign-off took 1 h 56 min.
+- Project checks of r35, all passed: the slice's placed, floorplan and scan
+  shift checks (4 of 4 chains); the routed top's floorplan check (strips,
+  channel 4.34 um, no SLVT, 24 chains with 42,668 spine flops), the bus plan
+  (17 of 17), flat timing (func SS +38.0 ps, func FF +11.0 ps, shift SS
+  +7,708.6 ps, shift FF +12.7 ps, and the paths between the two clocks), the
+  top's scan shift (24 of 24 chains, no bit wrong, 95 minutes on four
+  jobs), the four-state simulation (no unknown output in 617 cycles), the
+  power breakdown and the format rates (14 of 16
+  formats at 64.00 bytes/ns, the two known misses at 60.86 and 61.46 above
+  their floors).
 
-The record's wire length has since been renewed from the release layout
-(commit befd3bf, `signoff run signoff/mda_top.toml --only routing
---record`). The next step is `make signoff THREADS=8 SIGNOFF_FLAGS=--release`
-from a clean checkout of that commit, whose code equals c166516's and which
-rebuilds the same layouts. A run takes about four hours, of which the top's
-sign-off took 2 h 10 min in r34, most of it in its constraint audit.
-
-Excerpts: `runs/reports/r34_mda_slice_signoff.txt`,
-`runs/reports/r34_mda_top_signoff.txt`, `runs/reports/r34_flat_timing.rpt`,
-`runs/reports/r34_power_breakdown_top.txt`,
-`runs/reports/r34_scan_shift_top.txt` and
-`runs/reports/r34_format_rates.txt`.
+Excerpts: `runs/reports/r35_mda_slice_signoff.txt`,
+`runs/reports/r35_mda_top_signoff.txt`, `runs/reports/r35_flat_timing.rpt`,
+`runs/reports/r35_power_breakdown_top.txt`,
+`runs/reports/r35_scan_shift_top.txt` and
+`runs/reports/r35_format_rates.txt`.
 
 What is closed: the three faults, each with a testbench case that fails on
-release 1.2 and passes now; every check of the slice's sign-off and every
-check of the top's but the record comparison, with the release bars, and
-flat timing on the release layout; latency (13 cycles, spread 0) and both
-throughput goals of the workload (63.98 and 63.19 bytes/ns); the skew
-allowed between the `clk` and `axi_clk` pins at SS and FF (Matheson-MDA
-integration notes, Clocks); the top's static drop, down from 2.05% in
-release 1.2 to 0.93% with the edge rows kept free.
+release 1.2 and passes now; the sign-off of both levels with the release
+bars, and flat timing on the release layout; latency (13 cycles, spread 0)
+and both throughput goals of the workload (63.98 and 63.19 bytes/ns); the
+skew allowed between the `clk` and `axi_clk` pins at SS and FF
+(Matheson-MDA integration notes, Clocks); the top's static drop, down from
+2.05% in release 1.2 to 0.93% with the edge rows kept free.
 
 What is open:
 
-- The release sign-off: the top's record comparison above, and the top's
-  scan shift within a release run.
 - Extended-LBA 512 + 8 and 512 + 16 convert at 60.86 and 61.46 bytes/ns on
   the traffic contract's workload with every namespace in that format, below
   the goal of 62.7 (rows `format-rates:ext512+8` and `format-rates:ext512+16`
@@ -109,10 +96,11 @@ What is open:
   reset is answered, but the core is cleared on that edge, so the write
   changes no register. The interface states it; a master that must know
   whether a write landed reads the register back after the reset.
-- The top's rows of `runs/signoff.csv` are r33's, except the four figures of
+- The top's rows of `runs/signoff.csv` are r33's, except the wire length,
+  renewed from the release layout (commit befd3bf), and the four figures of
   the constraint audit (timed and excepted endpoints, exceptions, maximum
   delays), which r33 did not write when that session timed out, and which
-  stay r31's. r34 compared all of them within the 2% bar.
+  stay r31's. r35 compared all of them within the 2% bar.
 - A tag reused on the other stream while the previous command's beats still
   wait behind a stalled output stalls the reusing input stream as long as
   that output is stalled, whatever the tags of the beats behind it
@@ -134,7 +122,7 @@ What is open:
 - The top's scan shift bench needs about 8 GB for each of its largest C++
   units, even built without optimization; `make scan-shift-top` builds it
   on four jobs (`SCAN_JOBS`), which fits in the machine's 48 GB beside
-  nothing else heavy.
+  nothing else heavy, and took 95 minutes in r35.
 
 ## Release 1.2
 
@@ -375,12 +363,12 @@ is rebuilt from a checkout of that commit with its own `make signoff`:
 | 1.0 | 47497c0 | run r25 | slice and top from synthesis to GDS, their views, the sign-off of both levels and the project's checks |
 | 1.1 | 2ae7f5a | run r28 | release 1.0's slice and top, then the ECO (level `mda_top_eco1`) on the routed release top, with the ECO's own sign-off |
 | 1.2 | 403ebcc | run r32 | slice and top from synthesis to GDS, their views, the sign-off of both levels and the project's checks |
-| 1.3 | c166516 | run r34 | slice and top from synthesis to GDS, their views, the sign-off of both levels and the project's checks |
+| 1.3 | 8ed7b04 | run r35 | slice and top from synthesis to GDS, their views, the sign-off of both levels and the project's checks |
 
 The layouts of those commits rebuild byte for byte (r28 rebuilt release 1.0
-from release 1.1's commit, r32 rebuilt r31's). The locked files are now the
+from release 1.1's commit, r32 rebuilt r31's and r35 rebuilt r34's). The locked files are now the
 two limits files alone, which those commits hold unchanged, so `signoff lock`
-passes on commits 47497c0 and 403ebcc. Release 1.3 was built from synthesis and needs no ECO. The generic
+passes on commits 47497c0, 403ebcc and 8ed7b04. Release 1.3 was built from synthesis and needs no ECO. The generic
 ECO flow (`eco/README.rst`, `flow/eco`, `tools/eco.mk`) stays in the tree
 outside `make signoff` and CI: release 1.1's ECO runs at commit 2ae7f5a, and
 the next ECO starts from this commit's routed top.
@@ -399,10 +387,8 @@ RTL freeze is commit 6c3d578, whose `rtl/` releases 1.0 and 1.1 keep (release
 
 ## Targets and results
 
-The release 1.3 column is from run r34, the release run (`make signoff`
-from a clean checkout of commit c166516, whose top failed only its record
-comparison), with the format rates, the four-state simulation and the top's
-scan shift from the working tree's build of the same content and layouts.
+The release 1.3 column is from run r35, the release run (`make signoff`
+from a clean checkout of commit 8ed7b04).
 The release 1.2 column is from run r32, the release run (`make signoff`
 from a clean checkout of commit 403ebcc, whose figures equal those of run
 r31 on the working tree); the release 1.1 column from run r28 and the release
@@ -412,7 +398,7 @@ checkouts of commits 2ae7f5a and 47497c0), unless a row names another run. The l
 `runs/signoff.csv` the sign-off's figures and `runs/reports/` excerpts of the
 reports.
 
-| Target | Specification | Release 1.3 (r34) | Release 1.2 (r32) | Release 1.1 (r28) | Release 1.0 (r25) | Measured by |
+| Target | Specification | Release 1.3 (r35) | Release 1.2 (r32) | Release 1.1 (r28) | Release 1.0 (r25) | Measured by |
 |---|---|---|---|---|---|---|
 | Power, workload at 1.0 GHz | slice at most 24.0 mW, top at most 140.0 mW (release 1.2's goals) | slice 16.85 mW, top 114.21 mW | slice 16.85 mW, top 114.76 mW | top 175.3 mW | slice 31.9 mW, top 175.2 mW (the four slices included) | sign-off power, goals |
 | Throughput, beat-interleaved workload | at least 62.7 bytes/ns | 63.98 | 63.98 | 63.98 | 63.98 | bench workload |
@@ -439,8 +425,8 @@ reports.
 | Spine buses | as planned | 17 of 17 pass | 17 of 17 pass (3 register groups added) | 14 of 14 pass | 14 of 14 pass | check-bus-plan |
 | Lines and branches covered | at least 90% | top 100%, 99.4%; slice 100%, 100% | top 100%, 99.4%; slice 100%, 100% | top 100%, 99.7% | top 100%, 99.7%; slice 100%, 100% | sign-off coverage |
 | Mutants caught, all and control | 85% of 30, 70% of 20 | top 90%, 100%; slice 86.7%, 90% | top 90%, 100%; slice 86.7%, 90% | top 90%, 100% | top 90%, 100%; slice 86.7%, 90% | sign-off mutants |
-| Scan chains shifted | every chain | 4 of 4 in the slice; 24 of 24 in the top on the working tree's identical layout | 4 of 4 in the slice; the top's 24 traced, shift not finished (r32) | 24 of 24 in the top | 4 of 4 in the slice, 24 of 24 in the top | scan-shift-slice, scan-shift-top |
-| Control outputs known after reset | every one | no unknown in 617 cycles (working tree) | no unknown in 617 cycles | no unknown in 617 cycles | no unknown in 617 cycles | xcheck-top |
+| Scan chains shifted | every chain | 4 of 4 in the slice, 24 of 24 in the top | 4 of 4 in the slice; the top's 24 traced, shift not finished (r32) | 24 of 24 in the top | 4 of 4 in the slice, 24 of 24 in the top | scan-shift-slice, scan-shift-top |
+| Control outputs known after reset | every one | no unknown in 617 cycles | no unknown in 617 cycles | no unknown in 617 cycles | no unknown in 617 cycles | xcheck-top |
 
 ## What the checks left out
 
